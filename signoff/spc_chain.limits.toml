@@ -35,3 +35,13 @@ name = "rx_fclk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# outline at RTL freeze: 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4900                         # 90.72 x 54.00 um
+
+# sustained rate of the chain, from the workload run's line 'FIGURE msps_min'
+[[goal]]
+figure = "bench_msps_min"
+min = 245.6                        # 245.76 Msps, less under 0.1% for output timing on 4 ns slots over a 20 us window

@@ -118,3 +118,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_msps_min"
 min = 245.6                        # 245.76 Msps, less under 0.1% for output timing on 4 ns slots over a 20 us window
+
+# outline at RTL freeze: chains at 58% starting utilization in a row on the south edge, 10 um channels at most
+[[goal]]
+figure = "die_area_um2"
+max = 54050                        # 390.10 x 138.51 um
