@@ -46,6 +46,7 @@
       "rtl/top/delay_line.sv",
       "rtl/top/delay_ram.sv",
       "rtl/top/out_stage.sv",
+      "rtl/top/rate_loop.sv",
       "rtl/top/ref_gen.sv",
       "rtl/top/reg_port.sv",
       "rtl/top/spc_top.sv",

@@ -382,11 +382,38 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
      - ``TAPS`` as built, 20 (chain field 0, other chains read 0)
      - RO
      -
+   * - 5
+     - 1
+     - 0
+     - ``STEER``: [0] enable, [7:4] kp, [11:8] ki of the rate loop (chain
+       field 0 only)
+     - RW
+     - ``32'h0000_0B40`` (kp 4, ki 11)
+   * - 5
+     - 1
+     - 1
+     - ``FREQ``: ``F``, the rate offset of the reference generator, signed
+       15 bits sign-extended to 32 (chain field 0 only)
+     - RO
+     - 0
+   * - 5
+     - 2
+     - 0
+     - ``LOOP``: [1:0] source, [2] active, [3] averaging, [4] lock (chain
+       field 0 only)
+     - RO
+     - 0
    * - 6
      - 0
      - 0
      - ``SCRATCH``, 32 bits (chain field 0 only)
      - RW
+     - 0
+   * - 6
+     - 1
+     - 0
+     - ``LOST``: [15:0] lost words of chain c, saturating
+     - any write clears
      - 0
    * - 7
      - 0
@@ -421,9 +448,10 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
 
 Bits not listed read 0. Any other address reads 0 and ignores writes, without an
 error. ``CTRL.clear`` reads 1 while a clear runs and 0 otherwise, and bit 3
-reads 0. The registers of ``sram`` 7 are reset by ``core_rst_n``, ``SCRATCH``
-as well. ``DROPS`` is kept in the receive domain and reads 0 while the receive
-side of the chain is in reset.
+reads 0. The registers of ``sram`` 7 are reset by ``core_rst_n``, and so are
+``SCRATCH``, ``STEER``, ``FREQ``, ``LOOP`` and ``LOST``. ``DROPS`` is kept in
+the receive domain and reads 0 while the receive side of the chain is in
+reset.
 
 Rules of the registers:
 
@@ -437,6 +465,22 @@ Rules of the registers:
   parallel). Writing clear = 1 together with enable = 1 is an access error, and
   the write is dropped.
 * ``STATUS.dropped`` is set whenever ``DROPS`` increases.
+* ``STEER`` and ``LOST`` writes take effect at the transfer's decode in
+  ``clk_core``, and reads of ``FREQ``, ``LOOP`` and ``LOST`` return the value
+  at the decode. Writes to ``FREQ`` and ``LOOP`` are ignored.
+* ``STEER.enable`` = 1 starts the rate loop. It chooses the lowest-numbered
+  chain that is enabled and running as its source, averages 3,072 takes of that
+  chain and then steers the reference to it (Bampton-SPC specification, Rate
+  steering). ``LOOP.active`` is 1 while it averages or steers,
+  ``LOOP.averaging`` while it averages, and ``LOOP.lock`` once a block of
+  3,072 takes has kept its mean within 1/16 sample of the set point.
+  ``LOOP.source`` keeps the last source while the loop is idle.
+* ``FREQ`` is in units of 2^-16 phase unit per cycle, 0.0199 ppm of the
+  reference rate, and lies within -16,383 to 16,383 (about +/-325 ppm). It
+  holds its value whenever the loop is idle.
+* ``LOST`` counts the empty slots of chain c that its take monitor finds to be
+  lost words. A stream that stops leaves 15 or 16 of them before the chain
+  stops.
 
 
 Requests that meet
@@ -483,8 +527,34 @@ Requests that meet
    * - FIFO overflow
      - the arriving word is dropped and ``DROPS`` counts it. The reference is
        paired by count, so each dropped word moves the pairing by one sample,
-       like a slip. The staging sees it as one sample of drift and corrects it
-       only when ``L`` goes beyond 2.
+       like a slip. Every slot takes a word while the FIFO is full, so no
+       empty slot marks the drop, and ``LOST`` does not count it. The staging
+       sees it as one sample of drift and corrects it only when ``L`` goes
+       beyond 2.
+   * - word lost ahead of the FIFO while the chain runs (a spoiled frame,
+       the words around a receive reset)
+     - the chain finds one empty slot more than the sample rate gives.
+       ``LOST`` counts it, and the staging moves on by one sample at the next
+       edge, without a slip, so the pairing stays right. A lost word in the
+       last 6 or 7 slots before a regular empty slot is taken as the regular
+       one, and the regular slot that follows is counted instead.
+   * - stream pause while the chain runs
+     - shorter than 16 slots: every empty slot after the first counts as a
+       lost word and moves the staging on by one sample, and so does the
+       first when fewer than 52 slots have passed since the last regular one.
+       At 16 empty slots in a row the chain stops. The staging then tracks
+       ``P - D`` again, and the next take restarts at ``q_0 = P - D`` as after
+       an enable.
+   * - ``STEER.enable`` written 0 while the loop runs
+     - idle at the next edge. ``FREQ`` holds, so the reference keeps the rate
+       it had, and ``LOOP.lock`` falls.
+   * - ``STEER.kp`` or ``ki`` changed while the loop runs
+     - the new gain applies from the next take of the source (its update,
+       three edges after the take is registered)
+   * - source chain disabled or stopped while the loop runs
+     - idle at the next edge with ``FREQ`` held. One edge later the loop
+       chooses the lowest-numbered chain that is enabled and running, and
+       averages it again before it steers.
    * - slip
      - ``ref_slip`` pulses, ``SLIPS`` increments. Outputs continue without a
        gap.
@@ -492,6 +562,8 @@ Requests that meet
      - the bit stays set
    * - ``SLIPS`` write in the cycle of a slip
      - the count is cleared and the slip counted, so ``SLIPS`` reads 1
+   * - ``LOST`` write in the cycle of a new lost word
+     - the count is cleared and the lost word counted, so ``LOST`` reads 1
    * - ``DROPS`` read while words are dropped
      - returns a count that the receive side held, never a mixture of two
        (Gray code across the clocks)
@@ -520,7 +592,9 @@ Requests that meet
      - the FIFO is emptied on both sides. Claimed samples not yet popped are
        cancelled (no output, no update driven by them). Neither side restarts
        until both are out of reset. Words arriving meanwhile are dropped and
-       counted.
+       counted. After a receive reset alone, the chain's take monitor counts
+       the missing words as lost words, or stops the chain after 16 empty
+       slots.
    * - weight read and write of one address at one edge
      - never happens in the slot pipeline (a slot reads group g at A + 1 + g
        and the previous slot wrote it at A + g). The SRAM model returns the
@@ -529,7 +603,8 @@ Requests that meet
      - serialized in the order in which the master issues them. Between the
        chains there is no other ordering: each chain applies its own writes
        at its own decode, and the order in which chains act is free.
-   * - ``SLIPS`` or ``DROPS`` read at the edge of a new slip or drop
+   * - ``SLIPS``, ``DROPS`` or ``LOST`` read at the edge of a new slip, drop
+       or lost word
      - the order is free: the read returns the count before or after it
    * - ``agc_set`` changes on several chains at one edge
      - independent, each chain follows its own select

@@ -1,21 +1,30 @@
 module delay_line (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            scan_en,
-  input  logic            sample_strobe,
-  input  logic [7:0]      sample,
-  input  logic [9:0]      sample_count,
-  input  logic            history_full,
-  output logic            ram_ce,
-  output logic            ram_we,
-  output logic [7:0]      ram_addr,
-  output logic [31:0]     ram_wdata,
-  input  logic [31:0]     ram_rdata,
-  input  logic [3:0]      chain_enable,
-  input  logic [3:0][9:0] ref_delay,
-  input  logic [3:0]      ref_take,
-  output logic [3:0][7:0] ref_sample,
-  output logic [3:0]      ref_slip
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             sample_strobe,
+  input  logic [7:0]       sample,
+  input  logic [9:0]       sample_count,
+  input  logic [11:0]      sample_phase,
+  input  logic             history_full,
+  output logic             ram_ce,
+  output logic             ram_we,
+  output logic [7:0]       ram_addr,
+  output logic [31:0]      ram_wdata,
+  input  logic [31:0]      ram_rdata,
+  input  logic [3:0]       chain_enable,
+  input  logic [3:0][9:0]  ref_delay,
+  input  logic [3:0]       ref_take,
+  output logic [3:0][7:0]  ref_sample,
+  output logic [3:0]       ref_slip,
+  output logic [3:0]       chain_enabled,
+  output logic [3:0]       chain_running,
+  output logic [3:0]       take_valid,
+  output logic [3:0][9:0]  take_count,
+  output logic [3:0][11:0] take_phase,
+  output logic [3:0]       lost_word,
+  input  logic [3:0]       lost_clear,
+  output logic [3:0][15:0] lost_count
 );
 
   logic [1:0]  lane;
@@ -130,10 +139,15 @@ module delay_line (
   // per-chain staging
   for (genvar c = 0; c < 4; c++) begin : gen_stage
     logic             enabled;
+    logic [9:0]       stage_count;
+    logic [11:0]      stage_phase;
+    logic             stage_full;
+    logic             stage_strobe;
     logic [9:0]       target;
     logic             target_neg;
     logic [9:0]       index;
     logic             index_neg;
+    logic [10:0]      index_next;
     logic [9:0]       shown;
     logic             shown_neg;
     logic [9:0]       shown_prev;
@@ -144,6 +158,18 @@ module delay_line (
     logic             repeat_one;
     logic [1:0]       step;
     logic [10:0]      advanced;
+    logic [6:0]       gap;
+    logic [4:0]       run;
+    logic [5:0]       space;
+    logic [5:0]       space_next;
+    logic             running;
+    logic             empty_slot;
+    logic             regular;
+    logic             lost;
+    logic [15:0]      lost_total;
+    logic             snapshot_valid;
+    logic [9:0]       snapshot_count;
+    logic [11:0]      snapshot_phase;
     logic [7:0]       head;
     logic             head_neg;
     logic [7:0]       shown_sample;
@@ -173,27 +199,43 @@ module delay_line (
       end
     end
 
+    // P and its phase through a stage of the chain's own, the only copy of P
+    // that the staging reads
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_count  <= '0;
+        stage_phase  <= '0;
+        stage_full   <= 1'b0;
+        stage_strobe <= 1'b0;
+      end else begin
+        stage_count  <= sample_count;
+        stage_phase  <= sample_phase;
+        stage_full   <= history_full;
+        stage_strobe <= sample_strobe;
+      end
+    end
+
     // target P - D, below sample 0 until P reaches D once
     always_ff @(posedge clk) begin
       if (rst) begin
         target     <= '0;
         target_neg <= 1'b0;
       end else begin
-        target     <= sample_count - ref_delay[c];
-        target_neg <= ~history_full & (sample_count < ref_delay[c]);
+        target     <= stage_count - ref_delay[c];
+        target_neg <= ~stage_full & (stage_count < ref_delay[c]);
       end
     end
 
     // slip rule on L = (P - D) - (q + 1), formed one edge ahead: at the edge
     // that sees a take, shown_prev is what shown is now, and P - D is target
-    // plus the strobe that comes with a new count
+    // plus the staged strobe that comes with a new count
     assign lag = target - shown - 10'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         skip       <= 1'b0;
         repeat_one <= 1'b0;
-      end else if (sample_strobe) begin
+      end else if (stage_strobe) begin
         skip       <= ~lag[9] & (lag > 10'd1);
         repeat_one <= lag[9] & (lag < 10'h3fd);
       end else begin
@@ -204,8 +246,10 @@ module delay_line (
 
     assign step = repeat_one ? 2'd0 : (skip ? 2'd2 : 2'd1);
     assign advanced = {1'b0, shown_prev} + {9'd0, step};
+    assign index_next = {1'b0, index} + 11'd1;
 
-    // the taken sample is shown_prev, because tracking moves index up to the take
+    // the taken sample is shown_prev, because tracking moves index up to the take.
+    // a lost word moves the index on by one sample, which is no slip
     always_ff @(posedge clk) begin
       if (rst) begin
         index     <= '0;
@@ -222,13 +266,96 @@ module delay_line (
           if (!locked) begin
             index     <= target;
             index_neg <= target_neg;
+          end else if (lost) begin
+            index     <= index_next[9:0];
+            index_neg <= index_neg & ~index_next[10];
           end
-          if (!enabled) begin
+          if (!enabled || !running) begin
             locked <= 1'b0;
           end
         end
       end
     end
+
+    // take monitor
+    // a slot boundary falls 4, 8 .. 64 edges after the last take; one
+    // without a take is regular when it is the first of its run and 52 or
+    // more slots from the last regular one, and a lost word otherwise
+    assign empty_slot = enabled & running & ~ref_take[c] & (gap[1:0] == 2'd3) & ~gap[6];
+    assign regular = (run == 5'd0) & (space >= 6'd52);
+    assign space_next = (space == 6'd63) ? space : space + 6'd1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        gap     <= '1;
+        run     <= '0;
+        space   <= '1;
+        running <= 1'b0;
+        lost    <= 1'b0;
+      end else begin
+        lost <= empty_slot & ~regular;
+        if (ref_take[c]) begin
+          gap     <= '0;
+          run     <= '0;
+          space   <= space_next;
+          running <= 1'b1;
+        end else begin
+          if (gap != 7'd127) begin
+            gap <= gap + 7'd1;
+          end
+          if (!enabled) begin
+            run     <= '0;
+            space   <= '1;
+            running <= 1'b0;
+          end else if (empty_slot) begin
+            run <= run + 5'd1;
+            if (run == 5'd15) begin
+              space   <= '1;
+              running <= 1'b0;
+            end else if (regular) begin
+              space <= '0;
+            end else begin
+              space <= space_next;
+            end
+          end
+        end
+      end
+    end
+
+    // lost words, cleared by any register write
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lost_total <= '0;
+      end else if (lost_clear[c]) begin
+        lost_total <= {15'd0, lost};
+      end else if (lost & (lost_total != 16'hffff)) begin
+        lost_total <= lost_total + 16'd1;
+      end
+    end
+
+    // take snapshot for the rate loop
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        snapshot_valid <= 1'b0;
+      end else begin
+        snapshot_valid <= ref_take[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ref_take[c]) begin
+        snapshot_count <= stage_count;
+        snapshot_phase <= stage_phase;
+      end
+    end
+
+    assign chain_enabled[c] = enabled;
+    assign chain_running[c] = running;
+    assign take_valid[c] = snapshot_valid;
+    assign take_count[c] = snapshot_count;
+    assign take_phase[c] = snapshot_phase;
+    assign lost_word[c] = lost;
+    assign lost_count[c] = lost_total;
 
     // presented sample
     assign word = entry[index[3:2]];

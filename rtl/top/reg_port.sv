@@ -16,7 +16,17 @@ module reg_port #(
   output logic [9:0]   chain_addr,
   output logic [31:0]  chain_wdata,
   input  logic [3:0]   chain_ack,
-  input  logic [127:0] chain_rdata
+  input  logic [127:0] chain_rdata,
+  output logic         steer_enable,
+  output logic [3:0]   steer_kp,
+  output logic [3:0]   steer_ki,
+  input  logic [14:0]  loop_frequency,
+  input  logic [1:0]   loop_source,
+  input  logic         loop_active,
+  input  logic         loop_averaging,
+  input  logic         loop_lock,
+  output logic [3:0]   lost_clear,
+  input  logic [63:0]  lost_count
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5350_4301;
@@ -214,13 +224,21 @@ module reg_port #(
   // local registers
   logic        id_select;
   logic        taps_select;
+  logic        steer_select;
+  logic        frequency_select;
+  logic        loop_select;
   logic        scratch_select;
+  logic        lost_select;
   logic [31:0] scratch;
   logic [31:0] local_data;
 
   assign id_select = (transfer_addr == {2'd0, 3'd5, 6'd0, 1'b0});
   assign taps_select = (transfer_addr == {2'd0, 3'd5, 6'd0, 1'b1});
+  assign steer_select = (transfer_addr == {2'd0, 3'd5, 6'd1, 1'b0});
+  assign frequency_select = (transfer_addr == {2'd0, 3'd5, 6'd1, 1'b1});
+  assign loop_select = (transfer_addr == {2'd0, 3'd5, 6'd2, 1'b0});
   assign scratch_select = (transfer_addr == {2'd0, 3'd6, 6'd0, 1'b0});
+  assign lost_select = (transfer_addr[9:0] == {3'd6, 6'd1, 1'b0});
 
   always_comb begin
     local_data = 32'd0;
@@ -228,8 +246,16 @@ module reg_port #(
       local_data = ID_VALUE;
     end else if (taps_select) begin
       local_data = 32'(TAPS);
+    end else if (steer_select) begin
+      local_data = {20'd0, steer_ki, steer_kp, 3'd0, steer_enable};
+    end else if (frequency_select) begin
+      local_data = {{17{loop_frequency[14]}}, loop_frequency};
+    end else if (loop_select) begin
+      local_data = {27'd0, loop_lock, loop_averaging, loop_active, loop_source};
     end else if (scratch_select) begin
       local_data = scratch;
+    end else if (lost_select) begin
+      local_data = {16'd0, lost_count[16 * chain_index +: 16]};
     end
   end
 
@@ -239,6 +265,23 @@ module reg_port #(
     end else if (issue & scratch_select & transfer_we) begin
       scratch <= transfer_wdata;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      steer_enable <= 1'b0;
+      steer_kp     <= 4'd4;
+      steer_ki     <= 4'd11;
+    end else if (issue & steer_select & transfer_we) begin
+      steer_enable <= transfer_wdata[0];
+      steer_kp     <= transfer_wdata[7:4];
+      steer_ki     <= transfer_wdata[11:8];
+    end
+  end
+
+  // LOST of the addressed chain, cleared at the decode edge
+  for (genvar c = 0; c < 4; c++) begin : gen_lost_clear
+    assign lost_clear[c] = issue & lost_select & transfer_we & (chain_index == 2'(c));
   end
 
   // acknowledge and read data

@@ -55,10 +55,12 @@ module spc_top (
   logic                  cfg_rst;
   logic                  ref_rst;
   logic                  line_rst;
+  logic                  loop_rst;
   logic [3:0]            out_rst;
   logic                  sample_strobe;
   logic [7:0]            sample;
   logic [9:0]            sample_count;
+  logic [11:0]           sample_phase;
   logic                  history_full;
   logic                  ram_ce;
   logic                  ram_we;
@@ -70,6 +72,23 @@ module spc_top (
   logic [3:0]            ref_take;
   logic [3:0][7:0]       ref_sample;
   logic [3:0]            ref_slip;
+  logic [3:0]            chain_enabled;
+  logic [3:0]            chain_running;
+  logic [3:0]            take_valid;
+  logic [3:0][9:0]       take_count;
+  logic [3:0][11:0]      take_phase;
+  logic [3:0]            lost_word;
+  logic [3:0]            lost_clear;
+  logic [3:0][15:0]      lost_count;
+  logic                  steer_enable;
+  logic [3:0]            steer_kp;
+  logic [3:0]            steer_ki;
+  logic signed [14:0]    frequency;
+  logic signed [25:0]    correction;
+  logic [1:0]            loop_source;
+  logic                  loop_active;
+  logic                  loop_averaging;
+  logic                  loop_lock;
   logic [3:0]            chain_req;
   logic                  chain_we;
   logic [9:0]            chain_addr;
@@ -111,6 +130,7 @@ module spc_top (
   always_ff @(posedge clk_core) begin
     ref_rst  <= core_rst;
     line_rst <= core_rst;
+    loop_rst <= core_rst;
     out_rst  <= {4{core_rst}};
   end
 
@@ -119,9 +139,12 @@ module spc_top (
     .clk           (clk_core),
     .rst           (ref_rst),
     .agg_in        (agg_in),
+    .frequency     (frequency),
+    .correction    (correction),
     .sample_strobe (sample_strobe),
     .sample        (sample),
     .sample_count  (sample_count),
+    .sample_phase  (sample_phase),
     .history_full  (history_full)
   );
 
@@ -132,6 +155,7 @@ module spc_top (
     .sample_strobe (sample_strobe),
     .sample        (sample),
     .sample_count  (sample_count),
+    .sample_phase  (sample_phase),
     .history_full  (history_full),
     .ram_ce        (ram_ce),
     .ram_we        (ram_we),
@@ -142,7 +166,36 @@ module spc_top (
     .ref_delay     (ref_delay),
     .ref_take      (ref_take),
     .ref_sample    (ref_sample),
-    .ref_slip      (ref_slip)
+    .ref_slip      (ref_slip),
+    .chain_enabled (chain_enabled),
+    .chain_running (chain_running),
+    .take_valid    (take_valid),
+    .take_count    (take_count),
+    .take_phase    (take_phase),
+    .lost_word     (lost_word),
+    .lost_clear    (lost_clear),
+    .lost_count    (lost_count)
+  );
+
+  // rate steering
+  rate_loop u_rate_loop (
+    .clk           (clk_core),
+    .rst           (loop_rst),
+    .steer_enable  (steer_enable),
+    .steer_kp      (steer_kp),
+    .steer_ki      (steer_ki),
+    .chain_enabled (chain_enabled),
+    .chain_running (chain_running),
+    .take_valid    (take_valid),
+    .take_count    (take_count),
+    .take_phase    (take_phase),
+    .lost_word     (lost_word),
+    .frequency     (frequency),
+    .correction    (correction),
+    .source        (loop_source),
+    .active        (loop_active),
+    .averaging     (loop_averaging),
+    .lock          (loop_lock)
   );
 
   delay_ram u_dram (
@@ -158,22 +211,32 @@ module spc_top (
   reg_port #(
     .TAPS (TAPS)
   ) u_reg_port (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst     (cfg_rst),
-    .reg_req     (reg_req),
-    .reg_we      (reg_we),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .clk_core    (clk_core),
-    .core_rst    (core_rst),
-    .chain_req   (chain_req),
-    .chain_we    (chain_we),
-    .chain_addr  (chain_addr),
-    .chain_wdata (chain_wdata),
-    .chain_ack   (chain_ack),
-    .chain_rdata (chain_rdata)
+    .cfg_clk        (cfg_clk),
+    .cfg_rst        (cfg_rst),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .clk_core       (clk_core),
+    .core_rst       (core_rst),
+    .chain_req      (chain_req),
+    .chain_we       (chain_we),
+    .chain_addr     (chain_addr),
+    .chain_wdata    (chain_wdata),
+    .chain_ack      (chain_ack),
+    .chain_rdata    (chain_rdata),
+    .steer_enable   (steer_enable),
+    .steer_kp       (steer_kp),
+    .steer_ki       (steer_ki),
+    .loop_frequency (frequency),
+    .loop_source    (loop_source),
+    .loop_active    (loop_active),
+    .loop_averaging (loop_averaging),
+    .loop_lock      (loop_lock),
+    .lost_clear     (lost_clear),
+    .lost_count     (lost_count)
   );
 
   // output and select registers
