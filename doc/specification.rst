@@ -28,11 +28,12 @@ FIFO brings the samples into ``clk_core``. The core side works in slots of four
 ``clk_core`` cycles (250 Msps), so a slot is available for every sample and
 about one slot in 59 stays empty.
 
-The top generates one reference stream at exactly 245.76 Msps in the
-``clk_core`` domain and stores it in a delay line of 1,024 samples. Each chain
-reads the reference at its own programmed delay and takes one reference sample
-for every receive sample it processes. Each chain holds ``TAPS`` complex
-weights for each of 16 weight sets, selected per slot by ``agc_set<c>``.
+The top generates one reference stream in the ``clk_core`` domain at the
+receive sample rate, steered to the samples of one chain, and stores it in a
+delay line of 1,024 samples. Each chain reads the reference at its own
+programmed delay and takes one reference sample for every receive sample it
+processes. Each chain holds ``TAPS`` complex weights for each of 16 weight
+sets, selected per slot by ``agc_set<c>``.
 
 ``TAPS`` is 20 in the design as built, so a chain has ``NW = TAPS/4 = 5``
 weight SRAMs and the top holds 20 weight SRAMs and the delay-line SRAM. The
@@ -90,11 +91,16 @@ Units
    * - unit
      - function
    * - ``ref_gen``
-     - three-flop synchronizer on ``agg_in``, phase accumulator and
-       interpolation to 245.76 Msps, sample counter ``P``
+     - three-flop synchronizer on ``agg_in``, steered phase accumulator and
+       interpolation to the receive sample rate, sample counter ``P`` and
+       its paired phase
+   * - ``rate_loop``
+     - take errors of the source chain, set point, proportional and integral
+       steering (``F``, ``corr``) and lock
    * - ``delay_line``
-     - packing into 32-bit words, the delay-line SRAM schedule and the
-       staging of each chain
+     - packing into 32-bit words, the delay-line SRAM schedule, and per chain
+       the register stage of ``P``, the staging, the take monitor and the
+       lost-word counter
    * - ``reg_port``
      - ``cfg_clk`` register port, four-phase handshake into ``clk_core``,
        decode and configuration bus to the chains
@@ -259,23 +265,45 @@ every ``clk_core`` edge the synchronizer's output gives ``s_cur = +1`` when it
 is 1 and -1 otherwise, and ``s_prev`` is the value one edge earlier. Both are
 -1 at reset.
 
-The phase accumulator ``ph`` (12 bits, 0 at reset) advances by 768 at every
-edge. When ``ph + 768`` reaches 3,125 or more, ``ph`` becomes
-``ph + 768 - 3125`` and a reference instant occurs with ``r`` equal to the new
-``ph`` (0 to 767). The instant lies ``r/768`` of a cycle before the edge, so the
-sample is interpolated between the two 1 GS/s values around it::
+A phase unit is 1/768 of a ``clk_core`` cycle, and a sample period is 3,125
+phase units at the nominal rate. The phase accumulator ``acc`` (28 bits, 0 at
+reset) holds the integer phase ``ph = acc[27:16]`` (0 to 3,124) and 16
+fraction bits. At every edge it adds::
 
-   a      = (r * 85) >> 10                  (0 to 63)
+   step = 768 * 2^16 + F + corr
+
+with the steering word ``F`` and the correction ``corr`` as registered before
+the edge (see Rate steering). When ``acc + step`` reaches ``3125 * 2^16`` or
+more, ``acc`` becomes ``acc + step - 3125 * 2^16`` and a reference instant
+occurs with ``r = ph`` of the new ``acc``. Otherwise ``acc`` becomes
+``acc + step``. The instant lies about ``r/768`` of a cycle before the edge, so
+the sample is interpolated between the two 1 GS/s values around it::
+
+   a      = (min(r, 768) * 85) >> 10        (0 to 63)
    sample = s_prev * a + s_cur * (64 - a)   (-64 to 64)
 
-This gives exactly 768 samples in every 3,125 cycles (245.76 Msps). The sample
-of an instant found at edge n is registered at edge n + 2, and the sample
-counter ``P`` (10 bits, the samples produced since reset, modulo 1,024) counts
-it at the same edge. Edge 0 of the generator is its first active edge. The
-top's blocks take the core reset through one register more than the chains,
-so edge 0 of the generator falls one edge after edge A of the chains' slot 0
-(when the synchronizers of the top and the chain resolve the release at the
-same edge).
+``r`` is at most 767 at the nominal step and 768 with a positive ``F``. It
+exceeds 768 only when ``corr`` is larger than one phase unit, which the fast
+gains can give (see Steering word and accumulator), and such an instant is
+interpolated as ``r = 768``.
+
+With ``F`` and ``corr`` at 0 the generator gives exactly 768 samples in every
+3,125 cycles (245.76 Msps) and is identical to the generator before steering.
+The sample of an instant found at edge n is registered at edge n + 2, and the
+sample counter ``P`` (10 bits, the samples produced since reset, modulo 1,024)
+counts it at the same edge. Edge 0 of the generator is its first active edge.
+The top's blocks take the core reset through one register more than the
+chains, so edge 0 of the generator falls one edge after edge A of the chains'
+slot 0 (when the synchronizers of the top and the chain resolve the release at
+the same edge).
+
+The generator registers ``ph`` twice more, as ``ph_d1`` and ``ph_d2``, so that
+after edge n the pair of ``P`` and ``ph_d2`` describes edge n - 2. ``P``
+counts the instants up to that edge and ``ph_d2`` is the phase after it. The
+pair forms the count ``X = P + ph_d2 / 3125`` samples, which never steps back
+from one edge to the next (apart from the wrap of ``P``). ``P`` with ``ph``
+itself would step back after every instant, because ``ph`` falls at the
+instant two edges before ``P`` counts it.
 
 Two choices of the generator follow from the receive path:
 
@@ -296,13 +324,108 @@ image folds to within 10 MHz of the tone at 245.76 Msps, which limits the
 cancellation there (see the cancellation figures below).
 
 
+Rate steering
+-------------
+
+The forwarded receive clocks come from one transceiver synthesizer (one
+frequency, unrelated phases) and ``clk_core`` from another PLL. Their ratio
+can be up to 100 ppm off the nominal 768 samples in 3,125 cycles, and at a
+fixed rate every chain's staging would slip one sample every ``10^6 / x``
+samples for an offset of x ppm (see Slips). The rate loop (``rate_loop``)
+therefore steers the generator to the takes of one chain, the source. The other
+chains receive at the same rate and follow with it.
+
+At the edge T at which the staging registers a take of chain c, it also
+registers a snapshot of its own register stage (see Delay line and staging),
+the count ``snap_count`` and phase ``snap_phase`` of edge T - 4, with a valid
+flag for one edge. The loop keeps a 10-bit take count ``Tc`` of the source.
+For each take of the source, seen at T + 1::
+
+   d  = signed10(snap_count - Tc)       (Tc taken as snap_count at the first take)
+   e  = d * 3125 + snap_phase           (phase units, 17 bits)
+   Tc = Tc + 1                          (snap_count + 1 at the first take)
+
+A lost word of the source (see Take monitor) adds one to ``Tc``, so that ``e``
+keeps its value across it. ``e`` is the generator's count at the take less the
+source's count of samples, in phase units and up to a constant. Takes fall on
+4 ns slot boundaries while samples arrive every 4.069 ns, so ``e`` carries a
+sawtooth of about one sample peak to peak with a period of 59 slots. At the
+nominal ratio the take pattern repeats exactly every 3,072 takes (3,125 slots,
+12.5 us).
+
+.. list-table:: Loop states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - action
+   * - IDLE
+     - ``F`` and ``I`` hold, ``corr`` is 0. When ``STEER.enable`` is 1 and a
+       chain is eligible (enabled and running), the lowest-numbered eligible
+       chain becomes the source, and the state is AVERAGE.
+   * - AVERAGE
+     - ``F`` and ``I`` hold, ``corr`` is 0. The first take of the source sets
+       ``Tc``. The sum of ``e`` over 3,072 takes becomes the set point ``S0``
+       (28 bits), and the state is RUN.
+   * - RUN
+     - for every take ``eps = S0 - 3072 * e`` (29 bits), and the integrator
+       ``I`` and ``corr`` are updated from ``eps``. Every 3,072 takes the
+       block sum ``S`` of ``e`` gives ``lock = |S - S0| < 600000`` (the block
+       mean within 1/16 sample of the set point).
+
+AVERAGE and RUN return to IDLE at the edge that sees ``STEER.enable`` at 0,
+the source disabled or stopped, or a take with ``d`` outside -8 to 7. That
+edge changes nothing else and clears ``lock``. A new source is chosen in IDLE
+one edge later, so a lower-numbered chain that is enabled while the source
+runs never takes the source back.
+
+The update in RUN is::
+
+   I    = clamp(I + (eps >>> STEER.ki), -16383 * 4096, 16383 * 4096)   (28 bits)
+   corr = eps >>> (4 + STEER.kp)                                      (26 bits, one edge)
+   F    = (I + 2048) >>> 12                                           (15 bits, every edge)
+
+``eps`` is positive when the reference has fallen behind the takes, and a
+positive ``F`` speeds the reference up. Shifts are arithmetic and round
+towards minus infinity.
+
+.. list-table:: Edges of a take of the source
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - action
+   * - T
+     - take registered by the staging, snapshot registered
+   * - T + 1
+     - ``d``, ``e`` and ``Tc`` registered, or IDLE for a take out of range
+   * - T + 2
+     - ``S`` in AVERAGE (``S0`` at the 3,072nd take), or ``eps`` and the block
+       sum in RUN, with ``lock`` at the end of a block
+   * - T + 3
+     - ``I`` and ``corr`` registered in RUN
+   * - T + 4
+     - ``corr`` in the step of ``acc``, ``F`` registered from the new ``I``,
+       ``corr`` back to 0
+   * - T + 5
+     - the new ``F`` in the step of ``acc``
+
+The registers ``STEER`` (enable, ``kp``, ``ki``), ``FREQ`` (``F``), ``LOOP``
+(source, active, averaging, lock) and ``LOST`` (per chain) are given in the
+Bampton-SPC interface, Register port. ``STEER`` resets to enable 0, ``kp`` 4
+and ``ki`` 11, so the design runs at the fixed rate until steering is enabled.
+The fast setting ``kp`` 0 and ``ki`` 3 serves the testbench. The sizes, gains
+and the figures of the loop are derived under Sizes and margins.
+
+
 Delay line and staging
 ----------------------
 
 The delay line (``u_dram``, ``fakeram7_256x32``) stores the reference samples
 four to a word. Sample ``4j + i`` occupies bits ``[8i+7:8i]`` of word
 ``j mod 256``, so the line holds the last 1,024 samples. A word is complete at
-most once in 16 cycles, because four samples take at least 16.3 cycles.
+most once in 16 cycles, because four samples take at least 16.3 cycles at the
+nominal rate and 16.2 at the highest rate that ``F`` allows.
 
 The SRAM runs on a fixed 16-cycle frame counted from reset. A complete word is
 written in frame cycle 0, so it waits up to 15 cycles. Chain c may read one word
@@ -313,57 +436,94 @@ staging two edges after the read is issued. Each staging holds up to four
 words around its next sample, one of them behind it because the first take can
 step back. It reads a word only when that word has been written.
 
-Each chain's staging presents ``ref_sample`` ``q_k`` for the chain's k-th take
-after enabling. Samples below index 0, before ``P`` first reaches ``D``, are
+Each chain's staging takes ``P``, ``ph_d2`` and the history flag through a
+register stage of its own (``stage_count``, ``stage_phase``), placed in the
+chain's column. The stage is the only copy of ``P`` that the staging reads.
+The staging presents ``ref_sample`` ``q_k`` for the chain's k-th take after
+enabling. Samples below index 0, before ``P`` first reaches ``D``, are
 presented as 0.
 
-* While the chain is disabled, the staging tracks the target ``P - D``. The
-  first take after enabling, at edge A, gets ``q_0 = P - D`` with ``P`` as
-  sampled at edge A - 3.
+* While the chain is disabled or stopped, the staging tracks the target
+  ``P - D``. The first take after enabling, or after a stop, at edge A gets
+  ``q_0 = P - D`` with ``P`` as sampled at edge A - 4.
 * After take k, ``q_(k+1) = q_k + 1 + s``. With
-  ``L = (P - D) - (q_k + 1)`` and ``P`` as sampled at the take edge A, ``s``
-  is +1 (one sample skipped) when ``L > 2``, -1 (one sample repeated) when
+  ``L = (P - D) - (q_k + 1)`` and ``P`` as sampled at edge A - 1, ``s`` is +1
+  (one sample skipped) when ``L > 2``, -1 (one sample repeated) when
   ``L < -2`` and 0 otherwise. The staging applies it at A + 1.
 * Every ``s`` other than 0 is a slip. ``ref_slip`` is high in the cycle after
   A + 1, and the chain's ``SLIPS`` register counts it at A + 2.
+* A lost word found by the take monitor at edge E moves the index on by one
+  sample at E + 1. It is not a slip.
+
+The staging registers the take at A + 1, so on the generator's edges a take
+of the chain at A is seen by the take monitor and the rate loop at edge
+T = A + 1.
 
 ``D`` is the ``DELAY`` register (reset value 64). It can only change while the
-chain is disabled. Its range is 16 to 1,000 samples.
+chain is disabled. Its range is 16 to 1,000 samples (see Sizes and margins,
+Delay range).
 
-The lower bound comes from the write schedule. A take can need a sample up to
-one ahead of ``P - D``. That sample's word is complete up to 3 samples later,
-waits up to 17 cycles to be written, up to 4 cycles for the chain's next read
-cycle, and 3 cycles to be read and presented, which is 24 cycles or about 6
-samples. With the two edges of the counter's latency and the staging's own
-registers, a delay under about 11 samples can present a word that was not yet
-read. The staging asserts that the word of every take was loaded. The range
-starts at 16, which leaves 5 samples of margin.
+Take monitor
+~~~~~~~~~~~~
 
-The upper bound keeps the oldest word that the staging can still read (the
-word behind ``q_k``, with a lag of up to 3 samples) clear of the word that is
-being overwritten, with about a word to spare in 1,024 samples.
+A chain claims no slot for a word that never reached its FIFO, so a lost word
+shows as one more empty slot than the sample rate gives. The monitor of each
+chain classifies every empty slot while the chain runs. A chain runs from its
+first take after enabling until it is disabled or stopped. Its slot boundaries
+fall 4, 8 and up to 64 edges after its last take.
+
+.. list-table:: Take monitor of chain c
+   :header-rows: 1
+   :widths: 16 84
+
+   * - register
+     - rule
+   * - ``gap``
+     - edges since the last take, 0 at a take, counting up to 127 and holding
+   * - ``run``
+     - empty slots since the last take (0 to 16)
+   * - ``space``
+     - slots taken or lost since the last regular empty slot, saturating at
+       63, and set to 63 at reset, while the chain is disabled and at a stop
+   * - ``running``
+     - set at a take, cleared while disabled and at a stop
+
+An empty slot is found at an edge without a take at which ``gap + 1`` (its
+value before the edge) is a multiple of 4 from 4 to 64, while the chain runs.
+It is regular when ``run`` is 0 and ``space`` is at least 52, and ``space``
+becomes 0. Otherwise it is a lost word, for which ``lost`` is high for one
+edge and ``space`` counts up. Every empty slot adds one to ``run``, and at the
+16th the chain is stopped, with ``space`` set to 63. A take sets ``run`` to 0
+and adds one to ``space``. A disabled chain makes no takes, and its monitor
+holds ``space`` at 63 and ``run`` at 0, so the first empty slot after a start
+is regular.
+
+``LOST`` counts the lost words of the chain (16 bits, saturating, cleared by
+any write). A stream that stops leaves 16 empty slots before the stop, and the
+last 15 of them, or all 16 when the first falls within 52 slots of a regular
+one, are counted as lost words.
 
 Slips
 ~~~~~
 
-The staging follows ``P``, which counts in ``clk_core`` time, while the chain
-takes references at the receive sample rate. When ``rx_fclk`` is exactly
-491.52 MHz for a ``clk_core`` of exactly 1 GHz the two rates are equal and no
-slip occurs. For a relative offset of x ppm the staging drifts by one sample
-every ``10^6 / x`` samples (about 4 ms at 1 ppm). The first slip comes after
-two to three samples of drift, and then one slip follows every ``10^6 / x``
-samples.
+The staging follows ``P``, which counts the generator's instants, while the
+chain takes references at its receive sample rate. When the loop runs, the
+generator follows the source's takes. Every chain on the same transceiver
+synthesizer then keeps a constant lag apart from the sawtooth of its own take
+pattern, and no chain slips (none in 10^6 samples of each chain at +10 and
+-10 ppm, see Sizes and margins, Slips and hold time).
 
-Every slip moves the reference by one sample against the receive samples, and
-the converged filter then shifts the phase of every tone by
-``360 * f / 245.76 MHz`` degrees (226 degrees at 400 MHz, 146 degrees at
+At the fixed rate (steering off or not yet running) and for a chain whose
+clock differs from the source's, a relative offset of x ppm drifts the staging
+by one sample every ``10^6 / x`` samples (about 4 ms at 1 ppm). The first slip
+comes after two to three samples of drift, and then one slip follows every
+``10^6 / x`` samples. Every slip moves the reference by one sample against the
+receive samples, and the converged filter then shifts the phase of every tone
+by ``360 * f / 245.76 MHz`` degrees (226 degrees at 400 MHz, 146 degrees at
 100 MHz). For steps beyond 60 degrees the spur right after the slip is larger
-than without cancellation, until the LMS loop converges again. This is a
-known limitation of the design as built, which keeps the fixed rate of 768 in
-3,125 and counts the slips. The integrator must derive the transceiver's
-forwarded clocks and ``clk_core`` from one reference, or accept the slip rate
-that results from the offset. The ``SLIPS`` register shows the rate in use.
-The residual measured after one slip is given with the cancellation figures.
+than without cancellation, until the LMS loop converges again (see Reference
+model and cancellation). The ``SLIPS`` register counts the slips, and lost
+words are not counted there.
 
 
 Weight layout
@@ -413,11 +573,11 @@ Resets
      - effect
    * - ``core_rst_n``
      - every ``clk_core`` register of the top and the chains: ``CTRL``,
-       ``DELAY``, ``SCRATCH``, ``STATUS``, ``SLIPS``, the window, the slot
-       grid, ``ref_gen`` (``ph``, ``P``), the delay line's schedule and
-       staging, the output and select registers. Through the FIFO coupling
-       the write side of every capture FIFO is emptied as well. Weights in
-       SRAM are kept.
+       ``DELAY``, ``SCRATCH``, ``STATUS``, ``SLIPS``, ``STEER``, ``LOST``, the
+       window, the slot grid, ``ref_gen`` (``acc``, ``P``), the rate loop, the
+       delay line's schedule, staging and take monitors, the output and
+       select registers. Through the FIFO coupling the write side of every
+       capture FIFO is emptied as well. Weights in SRAM are kept.
    * - ``rx_rst_n<c>``
      - chain c's ``rx_fclk`` logic and ``DROPS``, and through the coupling
        the read side of its FIFO. Outstanding claims of chain c are
@@ -433,8 +593,9 @@ the registers are cleared at the third. It falls after the second edge at which
 the pin is seen high, so the first active edge is the third (one edge later
 when the first flop resolves late). The top's blocks (reference generator,
 delay line, output stages) each take a registered copy of the top's core
-reset, so their first active edge is the fourth. The chains' slot grid and the
-top's register port use the synchronized reset directly.
+reset, so their first active edge is the fourth. The rate loop takes its own
+copy as well, so it starts at the generator's edge 0. The chains' slot grid and
+the top's register port use the synchronized reset directly.
 
 Further synchronizers that resets pass through:
 
@@ -733,16 +894,501 @@ receive clock 2.6 ppm off the fixed ratio the 400 MHz spur moves by
 ``mu`` = 4 to 8.
 
 
+Steering word and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One LSB of ``F`` adds ``2^-16`` phase unit per edge, which is
+``2^-16 / 768 = 1.99e-8`` of the rate (0.0199 ppm). The specified steering
+range of +/-200 ppm needs ``F`` = +/-10,066, and 15 bits give +/-16,383
+(+/-325.5 ppm), which leaves room for the loop's overshoot while it acquires.
+``-16,384`` never occurs, because ``I`` is clamped. The other widths follow
+from the ranges of the loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - quantity
+     - bits
+     - range
+   * - ``acc``
+     - 28
+     - 12 integer bits for 0 to 3,124 and 16 fraction bits, so that one LSB of
+       ``F`` is a fraction of a phase unit. ``acc + step`` needs 29 bits
+       before the wrap.
+   * - ``e``
+     - 17
+     - ``d`` of -8 to 7 gives -25,000 to 24,999
+   * - ``S``, ``S0``
+     - 28
+     - 3,072 takes of at most 25,000 in magnitude, 76.8 M
+   * - ``eps``
+     - 29
+     - ``S0 - 3072 * e``, at most 153.6 M in magnitude
+   * - ``I``
+     - 28
+     - clamped to +/-16,383 * 4,096, with 12 bits below ``F``'s LSB
+   * - ``corr``
+     - 26
+     - ``eps >>> 4`` at ``kp`` 0 is at most 9.6 M in magnitude
+   * - ``Tc``, ``d``
+     - 10
+     - as ``P``, so that a lag of up to 7 samples wraps correctly
+   * - take counter of a block
+     - 12
+     - 0 to 3,071
+
+The integrator keeps 12 bits below ``F``, so that an error too small to move
+``F`` by one LSB per take still accumulates, and ``F`` is rounded to nearest
+from it. The mean of ``F`` after lock is then within about one LSB of its ideal
+value, ``768 * 2^16 * x * 10^-6`` for an offset of x ppm (see Lock time).
+
+A correction of more than one phase unit (``|corr| >= 2^16``) moves an instant
+by a whole phase unit at once and can give ``r`` above 768. At the default
+``kp`` of 4 this needs an error of more than about one sample, and the
+largest ``corr`` (0.6 M, 9 phase units) gives ``r`` of at most 777. At ``kp``
+0 ``r`` can reach 914. The interpolator takes every ``r`` above 768 as 768,
+which keeps ``a`` within 6 bits. In the runs of the record ``r`` reached 768
+at the default gains and 771 at the fast gains.
+
+Loop gains
+~~~~~~~~~~
+
+A phase error of ``D`` phase units of the reference against the source gives
+``eps = 3072 * D`` per take (4.069 ns). The correction moves ``acc`` once by
+``3072 * D / 2^(20 + kp)`` phase units, and the integrator changes ``F`` by
+``3072 * D / 2^(12 + ki)`` LSB, which adds ``F * 4.069 / 2^16`` phase units
+per take. The loop is therefore of second order with, per take::
+
+   Kp = 3072 / 2^(20 + kp)
+   Ki = 12500 / 2^(28 + ki)
+   fn = sqrt(Ki) / (2 * pi * 4.069 ns)
+   zeta = Kp / (2 * sqrt(Ki))
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``kp``
+     - ``ki``
+     - ``Kp``
+     - ``Ki``
+     - natural frequency
+     - damping
+     - time constant ``1 / (zeta * wn)``
+   * - default
+     - 4
+     - 11
+     - 1.83e-4
+     - 2.27e-8
+     - 5.90 kHz
+     - 0.61
+     - 44.4 us
+   * - fast
+     - 0
+     - 3
+     - 2.93e-3
+     - 5.82e-6
+     - 94.4 kHz
+     - 0.61
+     - 2.78 us
+
+The damping does not depend on the setting as long as ``ki - 2 * kp`` stays
+at 3. From the snapshot at T - 4 to the correction at T + 4 the loop is
+delayed by 8 edges, two takes, which is small against ``1 / wn`` (6,600 takes
+at the default and 415 at the fast setting).
+
+Added jitter
+~~~~~~~~~~~~
+
+The sawtooth of ``e`` (one sample peak to peak, period 59 slots, a
+fundamental of 0.92 ns rms at 4.2 MHz) reaches the reference mainly through
+``corr``. The loop passes it with a gain of about ``Kp / (2 * pi * 53 / 3072)``,
+1.7e-3 at the default and 2.7e-2 at the fast setting, which gives 1.55 ps and
+24.8 ps rms. The reference instants were measured against their straight line
+over 100,000 samples after the loop settled. The part faster than a
+256-sample moving average matches this estimate at every offset from -200 to
++200 ppm (run record Cancellation runs, Rate steering):
+
+.. list-table:: Deviation of the reference instants from a straight line, ps
+   :header-rows: 1
+
+   * - offset
+     - default, rms
+     - default, peak to peak
+     - default, fast part rms
+     - fast gains, rms
+   * - 0 ppm
+     - 1.78
+     - 7.7
+     - 1.52
+     - 29.5
+   * - +10 ppm
+     - 8.48
+     - 33.8
+     - 1.51
+     - 33.5
+   * - -10 ppm
+     - 1.72
+     - 7.6
+     - 1.54
+     - 26.9
+   * - +100 ppm
+     - 1.65
+     - 6.9
+     - 1.53
+     - 26.8
+   * - -100 ppm
+     - 1.66
+     - 6.7
+     - 1.53
+     - 26.5
+   * - +200 ppm
+     - 1.82
+     - 8.9
+     - 1.54
+     - 26.9
+   * - -200 ppm
+     - 1.78
+     - 8.6
+     - 1.52
+     - 26.0
+   * - +10.5 ppm
+     - 16.71
+     - 64.4
+     - 1.52
+     - 33.0
+   * - +11.5 ppm
+     - 18.96
+     - 67.9
+     - 1.54
+     - 33.4
+   * - -136 ppm
+     - 7.21
+     - 28.2
+     - 1.52
+     - 27.9
+
+The slower part is a wander of the reference that the takes alias from the
+sawtooth. Near an offset at which the take pattern has a short period (58
+takes at +11.0 ppm, 115 takes at -136 ppm) the alias falls inside the loop's
+bandwidth, and the reference follows it by up to 1/58 of a sample (70 ps)
+peak to peak. At the offset itself the alias is constant and the wander
+vanishes (1.66 ps rms at +11.0 ppm). The wander is slower than the loop's
+natural frequency, and the LMS loop follows it: at +11.5 ppm every tone is
+cancelled within 0.5 dB of its figure at 0 ppm (see Reference model and
+cancellation).
+
+Lock time
+~~~~~~~~~
+
+The lock time runs from the write of ``STEER.enable`` with every chain
+running to the first rise of ``LOOP.lock``. It is at least 25 us, the 12.5 us
+of averaging and one block of 3,072 takes. At +/-100 ppm the reference drifts
+by 0.31 sample during the averaging, because ``F`` still holds its value, and
+the loop removes the resulting error with its time constant of 44 us. No chain
+slipped while the loop acquired in any of the runs.
+
+.. list-table:: Lock and ``F`` after lock (run record Cancellation runs, Rate steering)
+   :header-rows: 1
+
+   * - offset
+     - gains
+     - lock time
+     - ideal ``F``
+     - mean ``F``
+     - ``F`` range
+   * - +100 ppm
+     - default
+     - 112.5 us
+     - 5,033.2
+     - 5,032.1
+     - 5,028 to 5,039
+   * - -100 ppm
+     - default
+     - 100.0 us
+     - -5,033.2
+     - -5,034.1
+     - -5,038 to -5,028
+   * - +10 ppm
+     - default
+     - 25.0 us
+     - 503.3
+     - 502.8
+     - 485 to 532
+   * - -10 ppm
+     - default
+     - 25.0 us
+     - -503.3
+     - -504.3
+     - -508 to -497
+   * - +100 ppm
+     - fast
+     - 25.0 us
+     - 5,033.2
+     - 5,033.3
+     - 4,124 to 6,563
+   * - -100 ppm
+     - fast
+     - 25.0 us
+     - -5,033.2
+     - -5,032.9
+     - -5,909 to -3,562
+
+``F`` was taken from 400 us after the start to the end of the run (about
+400 us). Its range is the sawtooth and the wander that the integrator passes,
+about +/-5 LSB at the default gains, up to +/-24 LSB near +11 ppm and several
+hundred LSB at the fast gains.
+
+Slips and hold time
+~~~~~~~~~~~~~~~~~~~
+
+With the loop running, no chain slipped in 10^6 samples of each of the four
+chains at +10 and -10 ppm. The same streams at the fixed rate gave 8 or 9
+slips per chain, the first after 171,475 to 255,983 samples and then one every
+about 99,900 samples (run record Cancellation runs, Rate steering).
+
+``F`` holds while the loop is in IDLE or AVERAGE. Its resolution limits the
+rate error to half an LSB (0.0099 ppm), which takes 2 samples of drift, the
+margin of the slip rule, in ``2 * 10^8`` samples (0.82 s). ``F`` holds the
+value of the edge at which the source stopped, and within the range of the
+lock table. The hold was measured with the source (chain 0) stopping and
+``STEER.enable`` cleared at the same edge, so that the loop stays in IDLE
+while chains 1 to 3 keep receiving:
+
+.. list-table:: First slip with ``F`` held
+   :header-rows: 1
+
+   * - offset
+     - ``F`` held
+     - ideal ``F``
+     - rate error
+     - first slip of chains 1 to 3
+   * - +100 ppm
+     - 5,030
+     - 5,033.2
+     - -0.063 ppm
+     - 96.6 ms
+   * - -100 ppm
+     - -5,035
+     - -5,033.2
+     - -0.037 ppm
+     - 191.0 ms
+   * - +10 ppm
+     - 495
+     - 503.3
+     - -0.165 ppm
+     - 51.5 ms
+
+A change of source holds ``F`` for the 12.5 us of averaging only, in which
+the reference moves by at most about 2 ps at these errors.
+
+Set point and change of source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set point is the sum of ``e`` over the first 3,072 takes of a source,
+which is a whole take pattern at the nominal ratio. Its sawtooth sums to the
+same value over any whole pattern, so the loop holds the reference where it
+stood when the source was chosen, whatever the phase of the source's own
+clock. A set point taken from a single take would move the reference by up to
+half a sample at every change of source.
+
+The source is chosen only in IDLE, as the lowest-numbered eligible chain, and
+is kept until it is disabled or stopped, until ``STEER.enable`` is cleared or
+until a take falls out of range. The loop leaves at the first edge that sees
+the source ineligible, chooses the next source one edge later and averages for
+12.5 us with ``F`` held before it steers again. In the run record, with
+chain 0 disabled after 60,000 samples, chain 1 took over 1 ns later and ran
+12.5 us later:
+
+.. list-table:: Change of source, cancellation of chains 1 to 3 (``mu`` = 6)
+   :header-rows: 1
+
+   * - tone, offset
+     - 1,000 samples before
+     - 1,000 samples after
+     - next 1,000 samples
+     - reference offset moved
+   * - 400 MHz, +10 ppm
+     - 36.6 dB
+     - 36.5 dB
+     - 36.6 dB
+     - +41.6 ps
+   * - 400 MHz, -100 ppm
+     - 36.7 to 36.8 dB
+     - 37.1 to 37.2 dB
+     - 37.0 dB
+     - +4.1 ps
+   * - 100 MHz, +10 ppm
+     - 45.2 to 45.5 dB
+     - 45.2 to 45.6 dB
+     - 45.8 to 46.2 dB
+     - -39.5 ps
+   * - 100 MHz, -100 ppm
+     - 45.6 dB
+     - 45.5 to 45.7 dB
+     - 45.8 to 46.1 dB
+     - -1.4 ps
+
+The offset moved is the difference of straight lines fitted to the instants
+over 100 us before the change and 100 us after the new source ran. At
++10 ppm it lies within the slow wander of the reference there (34 ps peak to
+peak), which the new set point takes at the value it has during its
+averaging. No chain slipped.
+
+Lost words
+~~~~~~~~~~
+
+Over +/-200 ppm regular empty slots come 58 to 60 slots apart, so ``space`` is
+57 to 59 at a regular empty slot, and the threshold of 52 leaves 5 slots of
+margin. A lost word adds one empty slot. When it falls at ``space`` of 52 or
+more, within the last 6 or 7 slots before a regular one, it is taken as the
+regular one, and the true regular slot that follows is counted as the lost
+word. The count is right and the index moves on up to 7 slots late.
+
+The rule holds for receive clocks down to about 2,300 ppm slow, where regular
+empty slots come 52 slots apart. A slower stream (the testbench runs one 0.5%
+slow, with regular empty slots about 46 slots apart) has every second regular
+empty slot counted as a lost word. Its staging then moves ahead, and the slip
+rule brings it back, so such a stream slips about twice as often as at a fixed
+rate. This lies far outside the 100 ppm that the steering assumes. Dropped
+words at a full FIFO leave no empty slot, because every slot takes a word while
+the FIFO is full, so they are corrected by slips as before.
+
+.. list-table:: Take monitor, four streams of 100,000 samples each (run record Cancellation runs, Rate steering)
+   :header-rows: 1
+
+   * - offset
+     - ``space`` at regular slots
+     - lost words, clean streams
+     - dropped words
+     - lost words found
+     - found late
+     - slips
+   * - -200 ppm
+     - 57 to 58
+     - 0
+     - 784
+     - 784
+     - 71, at most 6 slots
+     - 0
+   * - -100 ppm
+     - 57 to 58
+     - 0
+     - 784
+     - 784
+     - 79, at most 6 slots
+     - 0
+   * - 0 ppm
+     - 57 to 58
+     - 0
+     - 784
+     - 784
+     - 80, at most 6 slots
+     - 0
+   * - +11 ppm
+     - 57 to 58
+     - 0
+     - 784
+     - 784
+     - 81, at most 6 slots
+     - 0
+   * - +100 ppm
+     - 58 to 59
+     - 0
+     - 784
+     - 784
+     - 86, at most 7 slots
+     - 0
+   * - +200 ppm
+     - 58 to 59
+     - 0
+     - 784
+     - 784
+     - 95, at most 7 slots
+     - 0
+
+A lost word of the source adds one to ``Tc``, so it does not reach the loop
+as a step of one sample. Against the same run without the loss, a lost word
+found at its own slot moved the reference by at most 0.6 ps, and one found 2
+and 5 slots late by 1.1 and 3.3 ps.
+
+Delay range
+~~~~~~~~~~~
+
+The lower bound comes from the write schedule. A take can need a sample up to
+one ahead of ``P - D``. That sample's word is complete up to 3 samples later,
+waits up to 17 cycles to be written, up to 4 cycles for the chain's next read
+cycle, and 3 cycles to be read and presented, which is 24 cycles or about 6
+samples. With the two edges of the counter's latency and the staging's own
+registers, a delay under about 11 samples can present a word that was not yet
+read. The register stage of ``P`` makes the target one edge older, so the
+newest sample that a take can need comes a quarter of a sample earlier. The
+steering changes the rate by at most 325 ppm, and a correction moves an
+instant by less than one cycle. A lost word moves the index to where it would
+have been without the loss, which the slip rule already bounds. The range
+therefore still starts at 16, which leaves just over 5 samples of margin. The
+staging asserts that the word of every take was loaded.
+
+The upper bound keeps the oldest word that the staging can still read (the
+word behind ``q_k``, with a lag of up to 3 samples) clear of the word that is
+being overwritten, with about a word to spare in 1,024 samples.
+
+Steering across resets and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - event
+     - effect
+   * - ``core_rst_n``
+     - the loop to IDLE with ``F``, ``I``, ``corr`` and ``lock`` at 0 and
+       source 0, ``acc`` and ``P`` to 0, ``STEER`` to its reset value
+       (enable 0), ``LOST`` to 0 and every take monitor to ``space`` 63 and
+       stopped. The generator runs at the fixed rate until steering is
+       enabled again.
+   * - ``cfg_rst_n``
+     - no effect on the loop, which lies in ``clk_core``. A write to
+       ``STEER`` that the reset abandons may or may not have taken effect.
+   * - ``rx_rst_n<c>``
+     - the emptied FIFO and the words dropped around the reset show to chain
+       c's monitor as lost words, or as a stop after 16 empty slots. As
+       source, chain c keeps its ``Tc`` across lost words, and a stop returns
+       the loop to IDLE, which chooses the next source with ``F`` held. The
+       staging of chain c moves on by one sample for each lost word, and
+       after a stop starts again at ``P - D``.
+   * - ``STEER.enable`` written 0
+     - IDLE at the next edge, ``F`` and ``I`` hold, ``lock`` falls
+   * - ``STEER.enable`` written 1
+     - a source is chosen in IDLE, averaged for 12.5 us and steered
+   * - ``STEER.kp`` or ``ki`` written
+     - the new gain applies from the next update of ``I`` and ``corr``, at
+       T + 3 of the next take of the source
+   * - ``CTRL.enable`` of the source written 0
+     - the source is no longer eligible, and the loop changes source as above
+   * - ``CTRL.enable`` of another chain written 1
+     - nothing, the source is kept
+   * - ``FREQ``, ``LOOP`` written
+     - ignored
+   * - ``LOST`` written
+     - cleared
+
+
 Reference model and cancellation
 --------------------------------
 
 The Python model in ``model/`` follows this specification bit for bit for the
-reference generator, the staging (with the edges of ``P`` given above) and the
-chain's slot pipeline. It abstracts the FIFO timing to the order of samples: a
-word is claimed at the first slot boundary at least 4 ``clk_core`` edges after
-the first edge following its write, and never in a slot that an earlier word
-claimed. Its time axis counts the generator's edges, so the chains' slot grid
-starts at edge -1.
+steered reference generator, the rate loop, the take monitors, the staging
+(with the edges of ``P`` given above) and the chain's slot pipeline. It
+abstracts the FIFO timing to the order of samples: a word is claimed at the
+first slot boundary at least 4 ``clk_core`` edges after the first edge
+following its write, and never in a slot that an earlier word claimed. Its
+time axis counts the generator's edges, so the chains' slot grid starts at
+edge -1 and the staging registers the take of a slot starting at A at edge
+A + 1, a multiple of 4. The first two tables below run with steering off and
+the receive clocks 2.6 ppm off the fixed ratio.
 
 .. list-table:: Cancellation at ``TAPS = 20``, ``python3 model/cancellation.py`` (``mu`` = 6)
    :header-rows: 1
@@ -815,11 +1461,12 @@ with ``--taps``, show how the length of the filter sets these figures:
      - 35.1 dB
      - 35.6 dB
 
-The residual after one slip is measured by ``python3 model/cancellation.py
---slip``: a 400 MHz aggressor, the receive clock 10 ppm slow, ``mu`` = 6,
-``TAPS = 20``. The first slip comes after 212,294 samples, with 32.4 dB of
-cancellation before it, and the second 99,926 samples later. The run takes
-about 35 s.
+The residual after one slip at the fixed rate, the reason for the rate
+steering, is measured by ``python3 model/cancellation.py --slip``: a 400 MHz
+aggressor, the receive clock 10 ppm slow, steering off, ``mu`` = 6,
+``TAPS = 20``. The first slip comes after 237,261 samples, with 32.4 dB of
+cancellation before it. The run takes about 31 s (run record Cancellation
+runs, Rate steering).
 
 .. list-table:: Residual after the first slip, 400 MHz
    :header-rows: 1
@@ -827,23 +1474,79 @@ about 35 s.
    * - samples after the slip
      - residual relative to the spur
    * - 0 to 31
-     - +2.7 dB
+     - +2.5 dB
    * - 32 to 63
      - +4.3 dB
    * - 64 to 95
-     - +3.0 dB
+     - +3.1 dB
    * - 96 to 127
-     - +1.5 dB
+     - +1.6 dB
    * - 128 to 159
-     - -0.1 dB
+     - -0.2 dB
    * - 160 to 191
-     - -2.0 dB
+     - -2.1 dB
+   * - 192 to 223
+     - -4.3 dB
    * - 224 to 255
      - -7.0 dB
 
 The spur is worse than without cancellation for about 130 samples (0.53 us)
-and is back within 3 dB of its level before the slip after 1,568 samples
-(6.4 us). At 10 ppm this repeats every 100,000 samples (0.41 ms).
+and is back within 3 dB of its level before the slip after 1,696 samples
+(6.9 us). At 10 ppm this repeats every 100,000 samples (0.41 ms). With the
+steering running no chain slips (see Sizes and margins, Slips and hold time).
+
+``python3 model/steering.py`` runs the four chains with the rate loop at the
+default gains and measures the figures of the loop given under Sizes and
+margins. Its cancellation run steers from edge 0, runs 60,000 samples per
+chain and measures the last 10,000, after the loop has locked. The receive
+clocks are x ppm fast against ``clk_core``'s fixed ratio, and the +11.5 ppm
+column shows the slow wander of the reference (see Added jitter). The run
+takes about 57 s, and all the figures of the loop about 160 s on three
+processes.
+
+.. list-table:: Cancellation with steering, worst chain (``mu`` = 6, ``TAPS = 20``)
+   :header-rows: 1
+
+   * - aggressor
+     - 0 ppm
+     - +10 ppm
+     - -10 ppm
+     - +100 ppm
+     - -100 ppm
+     - +11.5 ppm
+   * - 100 MHz
+     - 45.3 dB
+     - 45.2 dB
+     - 45.4 dB
+     - 45.2 dB
+     - 45.5 dB
+     - 45.2 dB
+   * - 250 MHz
+     - 26.3 dB
+     - 26.5 dB
+     - 27.0 dB
+     - 26.2 dB
+     - 26.5 dB
+     - 26.7 dB
+   * - 266.7 MHz
+     - 25.7 dB
+     - 25.8 dB
+     - 25.8 dB
+     - 25.8 dB
+     - 25.5 dB
+     - 25.8 dB
+   * - 400 MHz
+     - 36.6 dB
+     - 36.7 dB
+     - 36.6 dB
+     - 36.6 dB
+     - 36.6 dB
+     - 36.6 dB
+
+No chain slipped in these runs. They measure later than the fixed-rate table
+(samples 50,000 to 60,000 against 10,000 to 20,000), after the filter has
+converged further, so the worst chains of the two tables differ by up to
+1.4 dB.
 
 The model's per-slot interface (``Chain.step``) takes the weight set, whether
 the slot carries a sample, the sample, the staging's reference sample and
@@ -853,16 +1556,28 @@ that the RTL shows on ``ref_take``. ``slot_compute`` is the same step without
 state: the words read for the set, the window after the take, the sample (or
 none), the error of slot m-2 (or none) and k give the filter sums, the output,
 the error and the words written back. ``Staging`` and ``counter_at`` give
-``q_k`` and the slips from the take edges. ``RegisterMap`` gives the register
-map and its rules at transfer level, with a core reset either meeting a pending
-transfer (the transfer takes effect after the reset) or following its
-acknowledge (the transfer is lost with the reset).
+``q_k`` and the slips from the take edges, with ``P`` of the fixed rate or of
+a steered run. ``SteeringBlock`` runs the steered generator, the staging's
+register stage, the take monitors and the rate loop edge by edge from the
+``agg_in`` levels, the chains' enables and takes and the ``STEER`` writes, and
+gives ``P`` at every edge, the instants with their ``r``, the lost words,
+stops and loop states, and a trace of every edge on request.
+``RegisterMap`` gives the register map and its rules at transfer level, with a
+core reset either meeting a pending transfer (the transfer takes effect after
+the reset) or following its acknowledge (the transfer is lost with the
+reset).
 
 The model is built for ``TAPS = 20`` unless a size is given (``Chain(taps)``,
 ``RegisterMap(taps)``, ``--taps``). ``python3 model/selftest.py`` checks the
 arithmetic, the reference generator, the staging, the claims, the register
 rules and the tap layout against hand-computed values, and fails when the
-model's default differs from the ``TAPS`` of the RTL package.
+model's default differs from the ``TAPS`` of the RTL package. For the steering
+it checks that the generator with ``F`` at 0 matches the fixed-rate one, that
+``P + ph_d2 / 3125`` never steps back while the loop corrects at the fast
+gains and that ``P + ph / 3125`` does, the edges from a take to ``corr`` and
+``F``, the lost words and the stop of a stream that ends, the take monitor on
+streams at -200, 0 and +200 ppm (no lost word on a clean stream, one for every
+dropped word) and the lock on a constant offset of 50 ppm.
 
 ``python3 model/write_vectors.py`` writes the vectors in ``tests/cases/``, one
 record per line with fields separated by spaces:
@@ -884,7 +1599,23 @@ record per line with fields separated by spaces:
        valid out_i out_q e_i e_q writes``: the inputs of slot m as taken at
        its edge A, and its output, error and number of weight words written.
        ``final set tap wi wq``: weights after the last slot.
+   * - ``rate_loop.txt``
+     - ``edge level enable take lost stopped steer kp ki F corr state source
+       lock ph P sample``, one per ``clk_core`` edge of the generator. The
+       inputs are as seen at the edge: the ``agg_in`` level of the first
+       synchronizer flop, and as four bits (chain 3 first) the chains'
+       enables, the takes that the staging registers, the monitors' lost
+       words and stopped flags, then ``STEER``'s fields. The outputs are
+       after the edge: ``F``, ``corr``, the state (0 IDLE, 1 AVERAGE, 2
+       RUN), the source, ``lock``, ``ph``, ``P`` and the registered sample
+       (``-`` when none). The snapshot of a take is formed from ``P`` and
+       ``ph_d2`` as the staging forms it.
 
 The chain vectors cover empty slots, two set changes, a cancelled slot,
 ``adapt`` off and on, ``mu`` of 3, 7 and 15, and saturation of the output,
-the error and the accumulators.
+the error and the accumulators. The rate loop vectors run 48,000 edges at
+120 ppm and the fast gains: averaging and lock with chain 1 as source, a
+change of ``ki`` while running, chain 0 enabled under source 1 without taking
+it, chain 1 disabled and chain 0 taking over, a stream of chain 3 that stops
+with its lost words, lost words of chain 2 and of the source, and
+``STEER.enable`` cleared and set again. They contain no take out of range.

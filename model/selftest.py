@@ -134,8 +134,8 @@ stream.delay = 16
 stream.enable = 1
 arrivals = 100.0 + 4.3 * np.arange(120)
 _, _, indices, slips, _ = spc.run_chain(stream, list(range(400)), [(0, 0)] * 120, arrivals)
-check("first references of the stream", indices[:3].tolist(), [9, 10, 11])
-check("slips of the stream", slips, [64, 77, 91, 117])
+check("first references of the stream", indices[:3].tolist(), [8, 9, 10])
+check("slips of the stream", slips, [51, 64, 77, 104, 117])
 
 single = spc.Chain()
 single.delay = 16
@@ -174,6 +174,167 @@ registers.transfer(True, delay, 200, core_reset="before")
 check("write met by a core reset is applied after it", registers.transfer(False, delay), 200)
 registers.transfer(True, delay, 300, core_reset="after")
 check("write acknowledged before a core reset is lost with it", registers.transfer(False, delay), 64)
+
+# steering registers
+registers = spc.RegisterMap()
+steer = (0 << 10) | (5 << 7) | (1 << 1)
+check("STEER at reset", registers.transfer(False, steer), 0x00000B40)
+registers.transfer(True, steer, 0xFFFFFFFF)
+check("STEER keeps its fields", registers.transfer(False, steer), 0x00000FF1)
+registers.transfer(True, steer | 1, 5)
+check("FREQ ignores writes", registers.transfer(False, steer | 1), 0)
+registers.steering.freq = -3
+check("FREQ sign-extended", registers.transfer(False, steer | 1), 0xFFFFFFFD)
+registers.steering.state = spc.AVERAGE
+registers.steering.source = 2
+check("LOOP while averaging", registers.transfer(False, (5 << 7) | (2 << 1)), 0b01110)
+lost = (3 << 10) | (6 << 7) | (1 << 1)
+registers.steering.lost_count[3] = 9
+check("LOST of chain 3", registers.transfer(False, lost), 9)
+registers.transfer(True, lost, 0)
+check("LOST cleared by a write", registers.transfer(False, lost), 0)
+registers.transfer(True, steer, 0x301, core_reset="after")
+check("STEER after a core reset", (registers.transfer(False, steer), registers.transfer(False, steer | 1)), (0x00000B40, 0))
+
+
+def takes_at(ppm, count, start=600.0, drop=()):
+    period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
+    arrivals = start + period * np.arange(count, dtype=np.float64)
+    slots = spc.claim_slots(arrivals)
+    keep = np.ones(count, dtype=bool)
+    keep[list(drop)] = False
+    return spc.take_edges(slots[keep]), spc.take_edges(slots[list(drop)])
+
+
+def block_run(edges, take_lists, steer=(), enable=None, levels=None, trace=False, block=None):
+    take = np.zeros(edges, dtype=np.int64)
+    for c, takes in enumerate(take_lists):
+        take[takes[takes < edges]] |= 1 << c
+    if enable is None:
+        enable = np.full(edges, (1 << len(take_lists)) - 1)
+    block = block or spc.SteeringBlock(len(take_lists))
+    return block, block.run(edges, enable, take, levels, steer, trace)
+
+
+# steered generator with F = 0 against the frozen generator
+levels = rng.integers(0, 2, 6000)
+frozen_values, frozen_edges = spc.ref_generate(levels)
+block, result = block_run(6000, [np.array([], dtype=np.int64)], levels=levels, trace=True)
+check("steered instants at F = 0", result["instant_edges"].tolist(), frozen_edges.tolist())
+check("steered P at F = 0", [int(result["counts"][n]) for n in (5, 6, 100, 5999)],
+      [spc.counter_at(6), spc.counter_at(7), spc.counter_at(101), spc.counter_at(6000)])
+registered = [s for s in result["trace"]["sample"] if s is not None]
+check("steered samples at F = 0", registered, frozen_values[:len(registered)].tolist())
+
+# paired count: P with ph_d2 never steps back, P with ph does
+takes, _ = takes_at(150.0, 9000)
+block, result = block_run(36000, [takes], [(100, spc.steer_word(1, *spc.FAST_GAINS))], trace=True)
+trace = result["trace"]
+kicked = sum(1 for corr in trace["corr"] if corr)
+check("corrections seen in the pairing run", kicked > 1000, True)
+check("P + ph_d2 / 3125 never steps back", spc.first_step_back(trace["count"], trace["ph_d2"]), None)
+check("P + ph / 3125 steps back", spc.first_step_back(trace["count"], trace["ph"]) is not None, True)
+registered = [s for s in trace["sample"] if s is not None]
+check("samples of the steered run", registered,
+      spc.interpolate_at([], result["instant_edges"], result["remainders"]).tolist()[:len(registered)])
+
+# the loop's edges: a take at T gives e at T + 1, eps at T + 2, corr and I at T + 3, F at T + 4
+block = spc.SteeringBlock(1)
+block.steer = spc.steer_word(1, 0, 0)
+block.state = spc.RUN
+block.take_count = 5
+block.set_point = 3072 * 1000
+block.stage_count = 5
+block.stage_phase = 400
+block.stopped = [0]
+block.last_take = [-4]
+_, result = block_run(8, [np.array([0])], block=block, trace=True)
+trace = result["trace"]
+eps = 3072 * 600
+check("corr only at T + 3", trace["corr"], [0, 0, 0, eps >> 4, 0, 0, 0, 0])
+check("F from T + 4", trace["freq"], [0, 0, 0, 0] + [(eps + 2048) >> 12] * 4)
+
+# take monitor: a stream that stops gives 15 lost words and a stop
+takes = np.arange(4, 44, 4)
+block, result = block_run(200, [takes], trace=True)
+check("lost words before a stop", [edge for edge, _ in result["events"]["lost"]], list(range(48, 108, 4)))
+check("stop after 16 empty slots", result["events"]["stop"], [(104, 0)])
+check("stopped flag", [result["trace"]["stopped"][n] for n in (0, 4, 103, 104)], [1, 0, 0, 1])
+
+# lost words on clean and dropped streams at -200, 0 and +200 ppm
+for ppm in (-200.0, 0.0, 200.0):
+    clean, _ = takes_at(ppm, 20000)
+    block, result = block_run(int(clean[-1]) - 8, [clean])
+    spaces = [space for _, _, space in result["events"]["regular"][1:]]
+    check(f"no lost word on a clean stream at {ppm:+.0f} ppm", result["events"]["lost"], [])
+    check(f"spaces of regular empty slots at {ppm:+.0f} ppm", (min(spaces) >= 57, max(spaces) <= 59), (True, True))
+    drops = list(range(500, 19500, 397))
+    lossy, dropped = takes_at(ppm, 20000, drop=drops)
+    block, result = block_run(int(clean[-1]) - 8, [lossy])
+    check(f"one lost word per dropped word at {ppm:+.0f} ppm", len(result["events"]["lost"]), len(drops))
+    check(f"lost words at or after their drop at {ppm:+.0f} ppm",
+          all(lost >= drop for (lost, _), drop in zip(result["events"]["lost"], dropped.tolist())), True)
+
+# lock on a constant drift at the fast gains, and F against its ideal value
+takes, _ = takes_at(50.0, 30000)
+block, result = block_run(120000, [takes], [(1000, spc.steer_word(1, *spc.FAST_GAINS))], trace=True)
+locks = [edge for edge, lock in result["events"]["lock"] if lock]
+check("lock at the first block after averaging", bool(locks) and locks[0] < 1000 + 2 * 12600, True)
+mean_freq = float(np.mean(result["trace"]["freq"][60000:]))
+check("F after lock within 1% of its ideal value", abs(mean_freq - spc.ideal_freq(50.0)) < 0.01 * spc.ideal_freq(50.0), True)
+check("loop source and state", (block.state, block.source, block.lock), (2, 0, 1))
+check("LOOP word in lock", spc.loop_word(block.state, 3, block.lock), 0b10111)
+
+# widths and limits of the loop
+check("nominal step and modulus", (spc.NOMINAL_STEP, spc.ACC_MODULUS), (50331648, 204800000))
+check("F of +100 ppm", round(spc.ideal_freq(100.0), 2), 5033.16)
+check("take edges of slots 0 and 1", spc.take_edges([0, 1]).tolist(), [0, 4])
+
+
+def loop_at(take_count, snap_count, phase=0, takes=0, total=0, set_point=0, integral=0, steer=None):
+    block = spc.SteeringBlock(1)
+    block.steer = steer if steer is not None else spc.steer_word(1, *spc.DEFAULT_GAINS)
+    block.state = spc.RUN
+    block.take_count = take_count
+    block.stage_count = snap_count
+    block.stage_phase = phase
+    block.stopped = [0]
+    block.last_take = [-4]
+    block.takes = takes
+    block.total = total
+    block.set_point = set_point
+    block.integral = integral
+    _, result = block_run(6, [np.array([0])], block=block)
+    block.moves = result["events"]["state"]
+    return block
+
+
+check("ph after edge 0", block_run(1, [np.array([], dtype=np.int64)], trace=True)[1]["trace"]["ph"], [768])
+check("take 7 samples ahead in range", loop_at(100, 107).state, spc.RUN)
+check("take 8 samples ahead out of range", loop_at(100, 108).moves[:2], [(1, spc.IDLE, 0), (2, spc.AVERAGE, 0)])
+check("take 8 samples behind in range", loop_at(100, 92).state, spc.RUN)
+check("take 9 samples behind out of range", loop_at(100, 91).moves[:1], [(1, spc.IDLE, 0)])
+check("take count wraps at 1024", loop_at(1020, 2).state, spc.RUN)
+check("lock at 599999", loop_at(0, 0, 0, 3071, 599999).lock, 1)
+check("no lock at 600000", loop_at(0, 0, 0, 3071, 600000).lock, 0)
+check("no lock at -600000", loop_at(0, 0, 0, 3071, -600000).lock, 0)
+high = loop_at(0, 0, set_point=3072 * 24000, integral=16383 * 4096 - 5, steer=spc.steer_word(1, 0, 0))
+check("integrator clamped high", (high.integral, high.freq), (16383 * 4096, 16383))
+low = loop_at(0, 7, set_point=-3072 * 24000, integral=-16383 * 4096 + 5, steer=spc.steer_word(1, 0, 0))
+check("integrator clamped low", (low.integral, low.freq), (-16383 * 4096, -16383))
+
+# regular empty slot at space 52, a lost word at 51, LOST saturating
+for spacing, lost_words in ((52, 0), (51, 1)):
+    takes = np.concatenate([np.arange(4, 44, 4), np.arange(48, 48 + 4 * spacing, 4)])
+    takes = np.concatenate([takes, [takes[-1] + 8, takes[-1] + 12]])
+    block, result = block_run(int(takes[-1]) + 4, [takes])
+    check(f"empty slot after {spacing} slots", (len(result["events"]["lost"]), len(result["events"]["regular"])),
+          (lost_words, 2 - lost_words))
+check("space saturates at 63", block_run(400, [np.arange(4, 400, 4)])[0].space, [63])
+block = spc.SteeringBlock(1)
+block.lost_count = [0xFFFF]
+block_run(80, [np.array([4, 8, 16, 24])], block=block)
+check("LOST saturates", block.lost_count, [0xFFFF])
 
 for failure in failures:
     print("FAIL", failure)

@@ -17,10 +17,41 @@ DELAY_MAX = 1000
 DELAY_RESET = 64
 SLIP_LIMIT = 2
 
-# staging edges, relative to the take edge A
+# staging edges, relative to the take edge A; the staging's own register of
+# P puts both one edge before the frozen design's
 COUNTER_LATENCY = 2
-FIRST_INDEX_EDGE = -3
-SLIP_CHECK_EDGE = 0
+FIRST_INDEX_EDGE = -4
+SLIP_CHECK_EDGE = -1
+STAGING_TAKE_EDGE = 1
+
+# rate steering
+ACC_FRACTION = 16
+ACC_MODULUS = PHASE_MODULUS << ACC_FRACTION
+NOMINAL_STEP = PHASE_STEP << ACC_FRACTION
+FREQ_LIMIT = 16383
+INTEGRATOR_FRACTION = 12
+INTEGRATOR_LIMIT = FREQ_LIMIT << INTEGRATOR_FRACTION
+COUNT_BITS = 10
+TAKE_ERROR_MIN = -8
+TAKE_ERROR_MAX = 7
+AVERAGE_TAKES = 3072
+LOCK_LIMIT = 600000
+PROPORTIONAL_SHIFT = 4
+STEER_RESET = 0x00000B40
+STEER_MASK = 0x00000FF1
+DEFAULT_GAINS = (4, 11)
+FAST_GAINS = (0, 3)
+
+# take monitor
+SPACE_LIMIT = 63
+REGULAR_SPACE = 52
+STOP_RUN = 16
+LOST_LIMIT = 0xFFFF
+
+# loop states
+IDLE = 0
+AVERAGE = 1
+RUN = 2
 
 # the top's blocks take one more register of the core reset than the chains,
 # so the chains' slot 0 starts one edge before the reference generator's edge 0
@@ -72,7 +103,8 @@ def weight_update(weight, error, reference, mu):
 
 
 def interpolate(r, s_prev, s_cur):
-    a = (r * INTERP_SCALE) >> 10
+    # a correction over one phase unit can give r above 768, which is taken as 768
+    a = (min(r, PHASE_STEP) * INTERP_SCALE) >> 10
     return s_prev * a + s_cur * (REF_FULL - a)
 
 
@@ -96,10 +128,25 @@ def ref_generate(agg_levels):
     edge = np.arange(count, dtype=np.int64)
     phase = (PHASE_STEP * (edge + 1)) % PHASE_MODULUS
     instant = phase < PHASE_STEP
-    r = phase[instant]
-    a = (r * INTERP_SCALE) >> 10
-    values = sync_prev[instant] * a + sync[instant] * (REF_FULL - a)
-    return values.astype(np.int64), edge[instant]
+    return interpolate_at(levels, edge[instant], phase[instant]), edge[instant]
+
+
+def interpolate_at(agg_levels, instant_edges, remainders):
+    """Samples of instants found at the given edges with remainders r."""
+    levels = np.asarray(agg_levels, dtype=np.int64)
+    edges = np.asarray(instant_edges, dtype=np.int64)
+    r = np.asarray(remainders, dtype=np.int64)
+
+    # synchronizer output at edge n is the level captured at n - 3, -1 before that
+    def sign_at(at):
+        source = at - AGG_SYNC_STAGES
+        inside = (source >= 0) & (source < len(levels))
+        value = np.full(len(at), -1, dtype=np.int64)
+        value[inside] = np.where(levels[source[inside]] != 0, 1, -1)
+        return value
+
+    a = (np.minimum(r, PHASE_STEP) * INTERP_SCALE) >> 10
+    return sign_at(edges - 1) * a + sign_at(edges) * (REF_FULL - a)
 
 
 class RefGen:
@@ -127,6 +174,348 @@ class RefGen:
         self.sign_prev = sign_cur
         self.sync = [1 if agg_level else 0] + self.sync[:-1]
         return sample
+
+
+def steer_word(enable, kp, ki):
+    return (enable & 1) | ((kp & 15) << 4) | ((ki & 15) << 8)
+
+
+def steer_fields(word):
+    return word & 1, (word >> 4) & 15, (word >> 8) & 15
+
+
+def ideal_freq(ppm):
+    """F that matches a receive rate ppm above 245.76 Msps against clk_core."""
+    return NOMINAL_STEP * ppm * 1e-6
+
+
+def loop_word(state, source, lock):
+    return (source & 3) | (int(state != IDLE) << 2) | (int(state == AVERAGE) << 3) | (lock << 4)
+
+
+def first_step_back(counts, phases):
+    """First edge at which P + phase/3125 is below its value one edge earlier, or None."""
+    formed = np.asarray(counts, dtype=np.int64) * PHASE_MODULUS + np.asarray(phases, dtype=np.int64)
+    back = np.nonzero(np.diff(formed) < 0)[0]
+    return int(back[0]) + 1 if len(back) else None
+
+
+class SteeringBlock:
+    """Steered generator, staging registers, take monitors and rate loop.
+
+    One step per core edge on the generator's axis. run() takes per edge the
+    agg_in level captured by the first synchronizer flop, the chains' enables
+    and takes as the staging sees them (bit c for chain c; a take at edge T is
+    the edge at which the staging registers ref_take) and STEER as decoded.
+    """
+
+    def __init__(self, chains=4):
+        self.chains = chains
+        self.reset()
+
+    def reset(self):
+        self.edge_index = 0
+        self.steer = STEER_RESET
+
+        # generator
+        self.acc = 0
+        self.ph_d1 = 0
+        self.ph_d2 = 0
+        self.count = 0
+        self.hits = [None, None]
+        self.sync = [0] * AGG_SYNC_STAGES
+        self.sign_prev = -1
+        self.stage_count = 0
+        self.stage_phase = 0
+
+        # take monitors and snapshots
+        self.snapshots = [None] * self.chains
+        self.last_take = [None] * self.chains
+        self.space = [SPACE_LIMIT] * self.chains
+        self.run_length = [0] * self.chains
+        self.stopped = [1] * self.chains
+        self.lost = [0] * self.chains
+        self.lost_count = [0] * self.chains
+
+        # rate loop
+        self.state = IDLE
+        self.source = 0
+        self.lock = 0
+        self.freq = 0
+        self.corr = 0
+        self.integral = 0
+        self.take_count = 0
+        self.first = 0
+        self.error = 0
+        self.error_valid = 0
+        self.eps = 0
+        self.eps_valid = 0
+        self.total = 0
+        self.takes = 0
+        self.set_point = 0
+
+    def run(self, length, enable, take, levels=None, steer=(), trace=False, times=False):
+        """Advance length edges from self.edge_index.
+
+        enable, take: arrays of chain masks, one per edge. levels: agg_in
+        levels or None for 0. steer: (edge, STEER word) changes, the word
+        being in effect from that edge on. Returns a dict of arrays: counts
+        (P after each edge, not wrapped), instant edges and remainders r, and
+        per-edge traces when asked. Events: lost words, regular empty slots with
+        their space, stops, state changes and lock decisions.
+        """
+        chains = self.chains
+        base = self.edge_index
+        enable = enable.tolist() if isinstance(enable, np.ndarray) else enable
+        take = take.tolist() if isinstance(take, np.ndarray) else take
+        levels = levels.tolist() if isinstance(levels, np.ndarray) else levels
+        changes = sorted(steer)
+        change = 0
+        steer_enable, kp, ki = steer_fields(self.steer)
+
+        acc = self.acc
+        ph_d1 = self.ph_d1
+        ph_d2 = self.ph_d2
+        count = self.count
+        hit_a, hit_b = self.hits
+        sync = list(self.sync)
+        sign_prev = self.sign_prev
+        stage_count = self.stage_count
+        stage_phase = self.stage_phase
+        freq = self.freq
+        corr = self.corr
+
+        snapshots = list(self.snapshots)
+        last_take = list(self.last_take)
+        space = list(self.space)
+        run_length = list(self.run_length)
+        stopped = list(self.stopped)
+        lost = list(self.lost)
+
+        state = self.state
+        source = self.source
+        lock = self.lock
+        integral = self.integral
+        take_count = self.take_count
+        first = self.first
+        error = self.error
+        error_valid = self.error_valid
+        eps = self.eps
+        eps_valid = self.eps_valid
+        total = self.total
+        takes = self.takes
+        set_point = self.set_point
+
+        counts = np.zeros(length, dtype=np.int64)
+        instant_edges = []
+        remainders = []
+        instant_times = []
+        events = {"lost": [], "regular": [], "stop": [], "state": [], "lock": []}
+        columns = ("freq", "corr", "state", "source", "lock", "ph", "ph_d2", "count",
+                   "lost", "stopped", "sample", "steer")
+        record = {name: [] for name in columns} if trace else None
+
+        for i in range(length):
+            n = base + i
+            while change < len(changes) and changes[change][0] <= n:
+                self.steer = changes[change][1] & STEER_MASK
+                steer_enable, kp, ki = steer_fields(self.steer)
+                change += 1
+            enabled = int(enable[i])
+            taken = int(take[i])
+            level = int(levels[i]) if levels is not None else 0
+
+            # generator, with F and corr as registered before the edge
+            sign_cur = 1 if sync[-1] else -1
+            step = NOMINAL_STEP + freq + corr
+            following = acc + step
+            hit = None
+            if following >= ACC_MODULUS:
+                following -= ACC_MODULUS
+                r = following >> ACC_FRACTION
+                hit = interpolate(r, sign_prev, sign_cur)
+                instant_edges.append(n)
+                remainders.append(r)
+                if times:
+                    instant_times.append(n - following / step)
+            sample = hit_b
+            count_before = count
+            if hit_b is not None:
+                count += 1
+            ph = acc >> ACC_FRACTION
+            old_stage_count = stage_count
+            old_stage_phase = stage_phase
+            stage_count = count_before
+            stage_phase = ph_d2
+            ph_d2 = ph_d1
+            ph_d1 = ph
+            acc = following
+            hit_b = hit_a
+            hit_a = hit
+            sign_prev = sign_cur
+            sync = [1 if level else 0] + sync[:-1]
+            counts[i] = count
+
+            # staging: snapshots and take monitors, outputs as registered before the edge
+            old_snapshots = snapshots
+            old_lost = lost
+            old_stopped = stopped
+            snapshots = [None] * chains
+            lost = [0] * chains
+            stopped = list(old_stopped)
+            for c in range(chains):
+                if not (enabled >> c) & 1:
+                    space[c] = SPACE_LIMIT
+                    run_length[c] = 0
+                    if not stopped[c]:
+                        events["stop"].append((n, c))
+                    stopped[c] = 1
+                elif (taken >> c) & 1:
+                    snapshots[c] = (old_stage_count, old_stage_phase)
+                    last_take[c] = n
+                    space[c] = min(space[c] + 1, SPACE_LIMIT)
+                    run_length[c] = 0
+                    stopped[c] = 0
+                elif not stopped[c]:
+                    gap = n - last_take[c]
+                    if gap & 3 == 0 and 4 <= gap <= 4 * STOP_RUN:
+                        if run_length[c] == 0 and space[c] >= REGULAR_SPACE:
+                            events["regular"].append((n, c, space[c]))
+                            space[c] = 0
+                        else:
+                            lost[c] = 1
+                            space[c] = min(space[c] + 1, SPACE_LIMIT)
+                            events["lost"].append((n, c))
+                            self.lost_count[c] = min(self.lost_count[c] + 1, LOST_LIMIT)
+                        run_length[c] += 1
+                        if run_length[c] == STOP_RUN:
+                            stopped[c] = 1
+                            space[c] = SPACE_LIMIT
+                            events["stop"].append((n, c))
+
+            # rate loop, from the registers before the edge
+            old_state = state
+            new_freq = (integral + (1 << (INTEGRATOR_FRACTION - 1))) >> INTEGRATOR_FRACTION
+            new_corr = 0
+            new_error_valid = 0
+            new_eps_valid = 0
+            if old_state != IDLE:
+                leave = (not steer_enable or not (enabled >> source) & 1 or old_stopped[source])
+                snapshot = old_snapshots[source]
+                if not leave and snapshot is not None:
+                    reference = snapshot[0] if first else take_count
+                    d = to_signed(snapshot[0] - reference, COUNT_BITS)
+                    if d > TAKE_ERROR_MAX or d < TAKE_ERROR_MIN:
+                        leave = True
+                    else:
+                        error_next = d * PHASE_MODULUS + snapshot[1]
+                        new_error_valid = 1
+                        take_count = (reference + 1) & ((1 << COUNT_BITS) - 1)
+                        first = 0
+                elif not leave and old_lost[source]:
+                    take_count = (take_count + 1) & ((1 << COUNT_BITS) - 1)
+                if leave:
+                    state = IDLE
+                    lock = 0
+                    new_error_valid = 0
+                else:
+                    if error_valid and old_state == AVERAGE:
+                        if takes == AVERAGE_TAKES - 1:
+                            set_point = total + error
+                            total = 0
+                            takes = 0
+                            state = RUN
+                        else:
+                            total += error
+                            takes += 1
+                    elif error_valid and old_state == RUN:
+                        eps_next = set_point - AVERAGE_TAKES * error
+                        new_eps_valid = 1
+                        if takes == AVERAGE_TAKES - 1:
+                            lock = int(abs(total + error - set_point) < LOCK_LIMIT)
+                            events["lock"].append((n, lock))
+                            total = 0
+                            takes = 0
+                        else:
+                            total += error
+                            takes += 1
+                    if eps_valid and old_state == RUN:
+                        integral = min(max(integral + (eps >> ki), -INTEGRATOR_LIMIT), INTEGRATOR_LIMIT)
+                        new_corr = eps >> (PROPORTIONAL_SHIFT + kp)
+                if new_error_valid:
+                    error = error_next
+                if new_eps_valid:
+                    eps = eps_next
+            elif steer_enable:
+                eligible = [c for c in range(chains) if (enabled >> c) & 1 and not old_stopped[c]]
+                if eligible:
+                    source = eligible[0]
+                    state = AVERAGE
+                    takes = 0
+                    total = 0
+                    first = 1
+            error_valid = new_error_valid
+            eps_valid = new_eps_valid
+            freq = new_freq
+            corr = new_corr
+            if state != old_state:
+                events["state"].append((n, state, source))
+
+            if trace:
+                record["freq"].append(freq)
+                record["corr"].append(corr)
+                record["state"].append(state)
+                record["source"].append(source)
+                record["lock"].append(lock)
+                record["ph"].append(acc >> ACC_FRACTION)
+                record["ph_d2"].append(ph_d2)
+                record["count"].append(count)
+                record["lost"].append(sum(bit << c for c, bit in enumerate(lost)))
+                record["stopped"].append(sum(bit << c for c, bit in enumerate(stopped)))
+                record["sample"].append(sample)
+                record["steer"].append(self.steer)
+
+        self.edge_index = base + length
+        self.acc = acc
+        self.ph_d1 = ph_d1
+        self.ph_d2 = ph_d2
+        self.count = count
+        self.hits = [hit_a, hit_b]
+        self.sync = sync
+        self.sign_prev = sign_prev
+        self.stage_count = stage_count
+        self.stage_phase = stage_phase
+        self.freq = freq
+        self.corr = corr
+        self.snapshots = snapshots
+        self.last_take = last_take
+        self.space = space
+        self.run_length = run_length
+        self.stopped = stopped
+        self.lost = lost
+        self.state = state
+        self.source = source
+        self.lock = lock
+        self.integral = integral
+        self.take_count = take_count
+        self.first = first
+        self.error = error
+        self.error_valid = error_valid
+        self.eps = eps
+        self.eps_valid = eps_valid
+        self.total = total
+        self.takes = takes
+        self.set_point = set_point
+
+        result = {"counts": counts,
+                  "instant_edges": np.array(instant_edges, dtype=np.int64),
+                  "remainders": np.array(remainders, dtype=np.int64),
+                  "events": events}
+        if times:
+            result["instant_times"] = np.array(instant_times, dtype=np.float64)
+        if trace:
+            result["trace"] = record
+        return result
 
 
 class Staging:
@@ -158,6 +547,11 @@ class Staging:
             self.next_index += step
             self.slips = min(self.slips + 1, 0xFFFF)
         return step
+
+    def lose(self):
+        """A lost word: the index moves on by one sample, not counted as a slip."""
+        if self.next_index is not None:
+            self.next_index += 1
 
 
 def filter_sums(words, window, taps):
@@ -289,18 +683,30 @@ def produced_by(edge):
     return (PHASE_STEP * edge) // PHASE_MODULUS if edge > 0 else 0
 
 
-def counter_at(edge):
-    """P as sampled at a core edge: instants counted two edges after they occur."""
-    return produced_by(edge - COUNTER_LATENCY)
+def counter_at(edge, counts=None):
+    """P as sampled at a core edge: instants counted two edges after they occur.
+
+    counts: P after each edge of a steered run (counts[n] after edge n), or
+    None for the fixed rate.
+    """
+    if counts is None:
+        return produced_by(edge - COUNTER_LATENCY)
+    return int(counts[edge - 1]) if edge >= 1 else 0
+
+
+def take_edges(slots, slot_origin=CHAIN_GRID_ORIGIN):
+    """Edges at which the staging registers the takes of the given slots."""
+    return slot_origin + SLOT_CYCLES * np.asarray(slots, dtype=np.int64) + STAGING_TAKE_EDGE
 
 
 def run_chain(chain, ref_values, samples, arrival_ns, weight_set=0,
-              slot_origin=CHAIN_GRID_ORIGIN, on_slot=None):
+              slot_origin=CHAIN_GRID_ORIGIN, on_slot=None, counts=None, staging_events=()):
     """Stream samples through one enabled chain with its staging.
 
     Samples are (di, dq) pairs written into the FIFO at arrival_ns on the core
     time axis (edge n at n ns, edge 0 the reference generator's first edge out
-    of reset).
+    of reset). counts: P after each edge of a steered run. staging_events:
+    (edge, "lost" or "stop") of this chain's take monitor, in edge order.
     """
     slots = claim_slots(arrival_ns, slot_origin)
     staging = Staging(chain.delay)
@@ -316,16 +722,24 @@ def run_chain(chain, ref_values, samples, arrival_ns, weight_set=0,
     last_slot = int(slots[-1]) if len(slots) else -1
     slot_list = slots.tolist()
     current_set = sets[0] if sets else 0
+    events = list(staging_events)
+    event = 0
     for slot in range(last_slot + 1):
         edge_a = slot_origin + SLOT_CYCLES * slot
+        while event < len(events) and events[event][0] < edge_a:
+            if events[event][1] == "lost":
+                staging.lose()
+            else:
+                staging.disable()
+            event += 1
         carried = position < len(slot_list) and slot_list[position] == slot
         if carried:
             current_set = sets[position]
-            index = staging.take(counter_at(edge_a + FIRST_INDEX_EDGE))
+            index = staging.take(counter_at(edge_a + FIRST_INDEX_EDGE, counts))
             ref_index[position] = index
             reference = ref_list[index] if 0 <= index < len(ref_list) else 0
             result = chain.step(current_set, True, sample_list[position], reference)
-            if staging.settle(counter_at(edge_a + SLIP_CHECK_EDGE)):
+            if staging.settle(counter_at(edge_a + SLIP_CHECK_EDGE, counts)):
                 slips.append(position)
             if result["out"] is not None:
                 outputs[position] = result["out"]
@@ -372,10 +786,12 @@ class RegisterMap:
     def __init__(self, taps=TAPS):
         self.taps = taps
         self.chains = [Chain(taps) for _ in range(4)]
+        self.steering = SteeringBlock(len(self.chains))
         self.core_reset()
 
     def core_reset(self):
         self.scratch = 0
+        self.steering.reset()
         for chain in self.chains:
             chain.reset()
         self.status = [[0, 0] for _ in self.chains]
@@ -403,6 +819,21 @@ class RegisterMap:
         half = address & 1
         chain = self.chains[chain_index]
         status = self.status[chain_index]
+
+        steering = self.steering
+        if sram == 6 and word == 1 and half == 0:
+            if write:
+                steering.lost_count[chain_index] = 0
+                return 0
+            return steering.lost_count[chain_index]
+        if sram == 5 and chain_index == 0 and word in (1, 2):
+            if write:
+                if word == 1 and half == 0:
+                    steering.steer = data & STEER_MASK
+                return 0
+            if word == 1:
+                return steering.steer if half == 0 else steering.freq & 0xFFFFFFFF
+            return loop_word(steering.state, steering.source, steering.lock) if half == 0 else 0
 
         if sram in (5, 6):
             if chain_index or word:

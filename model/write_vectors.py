@@ -76,6 +76,67 @@ def write_chain_slots(path, taps, slots, seed):
                 out.write(f"final {weight_set} {tap} {wi} {wq}\n")
 
 
+def stream_takes(ppm, start, count, drop=()):
+    period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
+    slots = spc.claim_slots(start + period * np.arange(count, dtype=np.float64))
+    keep = np.ones(count, dtype=bool)
+    keep[list(drop)] = False
+    return spc.take_edges(slots[keep])
+
+
+def write_rate_loop(path, edges, seed):
+    rng = np.random.default_rng(seed)
+    levels = []
+    while len(levels) < edges:
+        levels += [int(rng.integers(0, 2))] * int(rng.integers(1, 6))
+    levels = np.array(levels[:edges])
+
+    # chains 1 and 2 from the start, chain 3 until its stream stops, chain 0
+    # enabled under source 1, which is then disabled so that chain 0 takes over
+    ppm = 120.0
+    count = int(edges / 4.0) + 64
+    starts = rng.uniform(40.0, 60.0, 4)
+    takes = [stream_takes(ppm, starts[0], count, drop=[10850]),
+             stream_takes(ppm, starts[1], count),
+             stream_takes(ppm, starts[2], count, drop=[2000, 2001, 5000]),
+             stream_takes(ppm, starts[3], 2400)]
+    enable = np.zeros(edges, dtype=np.int64)
+    enable[30:] |= 0b0110
+    enable[1000:] |= 0b1000
+    enable[27000:] |= 0b0001
+    enable[30000:] &= ~0b0010
+    take = np.zeros(edges, dtype=np.int64)
+    for c, edge in enumerate(takes):
+        edge = edge[edge < edges]
+        edge = edge[(enable[edge] >> c) & 1 == 1]
+        take[edge] |= 1 << c
+
+    fast_kp, fast_ki = spc.FAST_GAINS
+    steer = [(100, spc.steer_word(1, fast_kp, fast_ki)),
+             (26000, spc.steer_word(1, fast_kp, fast_ki + 1)),
+             (45000, spc.steer_word(0, fast_kp, fast_ki + 1)),
+             (45500, spc.steer_word(1, fast_kp, fast_ki))]
+    block = spc.SteeringBlock()
+    result = block.run(edges, enable, take, levels, steer, trace=True)
+    trace = result["trace"]
+
+    # inputs as seen at each edge, outputs after it
+    with open(path, "w") as out:
+        lost_before = 0
+        stopped_before = 0b1111
+        for n in range(edges):
+            kp_ki = spc.steer_fields(trace["steer"][n])
+            sample = trace["sample"][n]
+            out.write(f"{n} {levels[n]} {enable[n]:04b} {take[n]:04b} {lost_before:04b} {stopped_before:04b}"
+                      f" {kp_ki[0]} {kp_ki[1]} {kp_ki[2]}"
+                      f" {trace['freq'][n]} {trace['corr'][n]} {trace['state'][n]} {trace['source'][n]}"
+                      f" {trace['lock'][n]} {trace['ph'][n]} {trace['count'][n] & 1023}"
+                      f" {'-' if sample is None else sample}\n")
+            lost_before = trace["lost"][n]
+            stopped_before = trace["stopped"][n]
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -85,6 +146,7 @@ def main():
     write_ref_gen(os.path.join(args.out, "ref_gen.txt"), 4000, 11)
     for taps in spc.TAPS_ACCEPTED:
         write_chain_slots(os.path.join(args.out, f"chain_slots_taps{taps}.txt"), taps, 600, 20 + taps)
+    write_rate_loop(os.path.join(args.out, "rate_loop.txt"), 48000, 31)
 
 
 if __name__ == "__main__":

@@ -118,11 +118,174 @@ module spc_model_tb;
     $display("%s: %0d slots compared", path, slots);
   endtask
 
+  // steered generator and rate loop, driven edge by edge from the vectors; the
+  // staging registers and the take snapshots are formed here as the delay line forms them
+  logic               clk = 0;
+  logic               rst = 1;
+  logic               agg_in = 0;
+  logic               steer_enable = 0;
+  logic [3:0]         steer_kp = 4'd4;
+  logic [3:0]         steer_ki = 4'd11;
+  logic [3:0]         chain_enabled = '0;
+  logic [3:0]         chain_running = '0;
+  logic [3:0]         ref_take = '0;
+  logic [3:0]         lost_word = '0;
+  logic signed [14:0] frequency;
+  logic signed [25:0] correction;
+  logic               sample_strobe;
+  logic [7:0]         sample;
+  logic [9:0]         sample_count;
+  logic [11:0]        sample_phase;
+  logic               history_full;
+  logic [1:0]         source;
+  logic               active;
+  logic               averaging;
+  logic               lock;
+  logic [9:0]         stage_count;
+  logic [11:0]        stage_phase;
+  logic [3:0]         take_valid;
+  logic [3:0][9:0]    take_count;
+  logic [3:0][11:0]   take_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count <= '0;
+      stage_phase <= '0;
+      take_valid  <= '0;
+      take_count  <= '0;
+      take_phase  <= '0;
+    end else begin
+      stage_count <= sample_count;
+      stage_phase <= sample_phase;
+      take_valid  <= ref_take;
+      for (int c = 0; c < 4; c++) begin
+        if (ref_take[c]) begin
+          take_count[c] <= stage_count;
+          take_phase[c] <= stage_phase;
+        end
+      end
+    end
+  end
+
+  ref_gen u_ref_gen (
+    .clk           (clk),
+    .rst           (rst),
+    .agg_in        (agg_in),
+    .frequency     (frequency),
+    .correction    (correction),
+    .sample_strobe (sample_strobe),
+    .sample        (sample),
+    .sample_count  (sample_count),
+    .sample_phase  (sample_phase),
+    .history_full  (history_full)
+  );
+
+  rate_loop u_rate_loop (
+    .clk           (clk),
+    .rst           (rst),
+    .steer_enable  (steer_enable),
+    .steer_kp      (steer_kp),
+    .steer_ki      (steer_ki),
+    .chain_enabled (chain_enabled),
+    .chain_running (chain_running),
+    .take_valid    (take_valid),
+    .take_count    (take_count),
+    .take_phase    (take_phase),
+    .lost_word     (lost_word),
+    .frequency     (frequency),
+    .correction    (correction),
+    .source        (source),
+    .active        (active),
+    .averaging     (averaging),
+    .lock          (lock)
+  );
+
+  // one record per edge: the inputs as seen at the edge, then the outputs after it
+  task automatic check_rate_loop(string path);
+    int file;
+    int edge_index;
+    int level;
+    logic [3:0] enable_bits;
+    logic [3:0] take_bits;
+    logic [3:0] lost_bits;
+    logic [3:0] stopped_bits;
+    int enable;
+    int kp;
+    int ki;
+    int freq;
+    int corr;
+    int state;
+    int chain;
+    int locked;
+    int phase;
+    int count;
+    string field;
+    int expected_sample;
+    int phase_history [$];
+    int got_state;
+    int expected_phase;
+    int edges;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s cannot be read", path));
+      return;
+    end
+
+    rst = 1;
+    repeat (4) begin
+      #0.5 clk = 1;
+      #0.5 clk = 0;
+    end
+    rst = 0;
+
+    edges = 0;
+    while ($fscanf(file, "%d %d %b %b %b %b %d %d %d %d %d %d %d %d %d %d %s", edge_index, level, enable_bits,
+                   take_bits, lost_bits, stopped_bits, enable, kp, ki, freq, corr, state, chain, locked, phase,
+                   count, field) == 17) begin
+      agg_in = level[0];
+      chain_enabled = enable_bits;
+      ref_take = take_bits;
+      lost_word = lost_bits;
+      chain_running = ~stopped_bits;
+      steer_enable = enable[0];
+      steer_kp = kp[3:0];
+      steer_ki = ki[3:0];
+      #0.5 clk = 1;
+      #0.25;
+
+      edges++;
+      got_state = active ? (averaging ? 1 : 2) : 0;
+      phase_history.push_back(phase);
+      if (frequency != freq) fail($sformatf("%s: edge %0d F %0d, the vectors %0d", path, edge_index, frequency, freq));
+      if (correction != corr) fail($sformatf("%s: edge %0d corr %0d, the vectors %0d", path, edge_index, correction, corr));
+      if (got_state != state) fail($sformatf("%s: edge %0d state %0d, the vectors %0d", path, edge_index, got_state, state));
+      if (source != chain) fail($sformatf("%s: edge %0d source %0d, the vectors %0d", path, edge_index, source, chain));
+      if (lock != locked) fail($sformatf("%s: edge %0d lock %0d, the vectors %0d", path, edge_index, lock, locked));
+      if (sample_count != count) fail($sformatf("%s: edge %0d P %0d, the vectors %0d", path, edge_index, sample_count, count));
+      expected_phase = phase_history.size() > 2 ? phase_history.pop_front() : 0;
+      if (sample_phase != expected_phase) begin
+        fail($sformatf("%s: edge %0d ph_d2 %0d, the vectors %0d", path, edge_index, sample_phase, expected_phase));
+      end
+      if (field == "-") begin
+        if (sample_strobe) fail($sformatf("%s: edge %0d registers %0d, the vectors none", path, edge_index, $signed(sample)));
+      end else begin
+        void'($sscanf(field, "%d", expected_sample));
+        if (!sample_strobe) fail($sformatf("%s: edge %0d registers no sample, the vectors %0d", path, edge_index, expected_sample));
+        else if ($signed(sample) != expected_sample) fail($sformatf("%s: edge %0d registers %0d, the vectors %0d", path, edge_index, $signed(sample), expected_sample));
+      end
+      #0.25 clk = 0;
+    end
+    $fclose(file);
+    $display("%s: %0d edges compared", path, edges);
+  endtask
+
   initial begin
     check_reference("tests/cases/ref_gen.txt");
     check_chain("tests/cases/chain_slots_taps12.txt", 12);
     check_chain("tests/cases/chain_slots_taps16.txt", 16);
     check_chain("tests/cases/chain_slots_taps20.txt", 20);
+    check_rate_loop("tests/cases/rate_loop.txt");
     $display("model check: %0d errors", errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
