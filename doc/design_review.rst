@@ -120,10 +120,9 @@ insertion and skew scripts.
        phase step, and the spur after it stays above the uncancelled level
        (by up to 4.3 dB at ``TAPS`` = 20) for about 130 samples.
      - medium
-     - None in the design, which keeps the fixed rate and counts slips in
-       ``SLIPS``. The specification states the limitation: the integrator
-       derives the forwarded clocks and ``clk_core`` from one reference, or
-       accepts the slip rate.
+     - At first none: the design kept the fixed rate and counted slips in
+       ``SLIPS``. After RTL freeze the generator's rate is steered from one
+       chain (row A1).
      - model slip figure; ``reference`` and ``sets`` (slips counted against
        the bench's model)
    * - C3
@@ -141,3 +140,106 @@ insertion and skew scripts.
        with an access error. With the write schedule and staging as built
        the need is about 11 samples, so 16 leaves 5 samples of margin.
      - ``reference`` (delays 16 to 1,000), ``access``
+
+Changes after RTL freeze
+------------------------
+
+The first full layout of both levels left four faults that lie in the
+architecture. The plan was amended, and the amendment was reviewed by a
+reader who had the requirements, the amended plan and the specification's
+sections on the reference path. Rows A1 to A4 are the faults of the first
+layout, R11 to R14 the findings of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - With the forwarded clocks 10 ppm off the fixed ratio of 768 in
+       3,125, every chain slips one reference sample about every 100,000
+       samples, and a converged chain leaves the spur above its uncancelled
+       level after each slip (row C2).
+     - high
+     - The generator's increment is steered to ``768 + F`` by a
+       proportional-integral loop on the takes of one source chain. ``F``
+       has a resolution of 0.0199 ppm and a range of +/-325 ppm.
+     - model figures with steering at 0, +/-10 and +/-100 ppm (no slip in
+       10^6 samples at +/-10 ppm); steering bench ``lock``, ``past``
+   * - A2
+     - In r17 the staging of chain 3 subtracted its delay from the sample
+       count in one cycle across about 300 um from the generator, and missed
+       setup at SS by 105 ps.
+     - high
+     - The count and phase reach each chain's staging through a register
+       stage placed in that chain's column. The target moves one edge older,
+       inside the delay range.
+     - sign-off slack, setup at SS; ``reference`` (first take and slip
+       edges)
+   * - A3
+     - The functional-mode paths from the west-edge ``scan_in`` ports to the
+       falling-edge head flops of chains 2 and 3 missed setup flat.
+     - medium
+     - The scan ports of each chain's scan chains are on the south edge under
+       that chain, beside its receive ports. The top's own scan ports stay
+       on the west edge.
+     - the placement check (pin sides); the flat timing script
+   * - A4
+     - In scan shift the lanes' input delay of 0 at the pin met the 51 ps
+       capture hold of the chain's view and missed hold by 40 ps at 28 lane
+       endpoints.
+     - medium
+     - The test protocol holds every input other than the clocks, resets,
+       ``scan_en``, ``scan_mode`` and ``scan_in`` at a constant value in
+       shift, and the shift-mode constraints express it.
+     - sign-off slack, hold in shift at SS, TT and FF
+   * - R11
+     - Four chains converged at 400 MHz with the loop locked on chain 0.
+       Chain 0 is disabled for a weight access, chain 1 becomes the source,
+       and its next single error (say +1.9 ns, anywhere in the 59-slot
+       sawtooth) becomes the set point. The common reference moves by up to
+       2 ns and cancellation falls to about 26 dB for tens of microseconds.
+     - high
+     - On a change of source ``F`` holds while the new source's error is
+       averaged over 3,072 takes, a whole period of the take pattern, and
+       that average is the set point. The source is kept until it stops, and
+       a lower-numbered chain enabled later does not take it back.
+     - model figure of the spur over the 1,000 samples after a change of
+       source; steering bench ``source``
+   * - R12
+     - The source loses one word to a spoiled frame without a reset. A single
+       missing take looks like the empty slot that comes once in 59, so the
+       error steps by one sample and stays, which moves every chain's
+       reference by 226 degrees at 400 MHz.
+     - medium
+     - A take monitor in every chain marks an empty slot within 52 slots of
+       the last regular one, or a second empty slot in a row, as a lost word.
+       Lost words are added to the loop's take count, advance that chain's
+       staging by one sample and are counted in ``LOST``. Words dropped at a
+       full FIFO leave no empty slot and are corrected by slips.
+     - model lost-word figures; steering bench ``lost``; ``fifo_edge``
+   * - R13
+     - The sample count counts an instant two edges after the accumulator
+       wraps for it, so a count and fraction taken at one edge are one
+       sample low in 49% of edges, adding a square wave at 4.24 MHz to the
+       error.
+     - medium
+     - The accumulator's integer phase is delayed by the same two edges as
+       the count, and the pair passes the register stage together.
+     - the model's self-test (the mispaired count is seen to step back); the
+       RTL assertion that the formed count never steps back
+   * - R14
+     - With ``F`` itself as the integrator at 0.04 ppm steps and the gains
+       that the jitter budget allows, the integrator never moves for the
+       errors of a locked loop. After a core reset at 100 ppm ``F`` stays 0,
+       and when the source stops every chain slips every 41 us.
+     - medium
+     - The integrator has 12 bits below ``F`` and ``F`` is its rounded upper
+       part. When the source stops ``F`` holds, and the first slip at
+       100 ppm comes after about 97 ms.
+     - model figures of ``F`` after lock at +/-10 and +/-100 ppm and of the
+       hold; steering bench ``hold``
