@@ -77,3 +77,11 @@ reason = "the synchronized core reset, synchronized again into cfg_clk so that t
 scheme = "qualified"
 from = ["u_reg_port.hold_*", "u_reg_port.read_data*"]
 reason = "held write, address and data registers, and the read data, stable while the request or acknowledge is up and taken only after that level has crossed"
+
+# rate steering, with the receive clocks offset from nominal
+[[extra_bench]]
+top = "spc_steer_tb"
+files = ["tb/spc_tb_pkg.sv", "tb/spc_reg_master.sv", "tb/spc_steer_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lock +ppm=200", "+test=lock +ppm=-100", "+test=past +ppm=800", "+test=source +ppm=100",
+            "+test=lost +ppm=-150", "+test=hold +ppm=100", "+test=registers +ppm=50"]

@@ -80,11 +80,48 @@ bench: $(BENCH_NEEDS)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the steering bench: each run is named by its plusargs, with commas between them
+BENCH_STEER_RUNS := test=lock,ppm=200 test=lock,ppm=-100 test=past,ppm=800 test=source,ppm=100 \
+	test=lost,ppm=-150 test=hold,ppm=100 test=registers,ppm=50
+BENCH_STEER_TB := tb/spc_tb_pkg.sv tb/spc_reg_master.sv tb/spc_steer_tb.sv
+BENCH_STEER_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_STEER_TB)
+BENCH_STEER_BINARY := $(BENCH_DIR)/steer/verilated/Vspc_steer_tb
+
+$(BENCH_DIR)/steer/files.f: $(BENCH_STEER_FILES)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(BENCH_STEER_FILES) > $@
+
+$(BENCH_STEER_BINARY): $(BENCH_STEER_FILES)
+	@mkdir -p $(BENCH_DIR)/steer
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+		--x-assign unique --x-initial unique --timescale 1ns/1ps \
+		--top-module spc_steer_tb -Mdir $(BENCH_DIR)/steer/verilated $(BENCH_STEER_FILES) \
+		> $(BENCH_DIR)/steer/verilate.log 2>&1 || (grep -m10 -A3 Error $(BENCH_DIR)/steer/verilate.log; exit 1)
+
+ifeq ($(BENCH_ENGINE),sim)
+BENCH_STEER_NEEDS := $(BENCH_DIR)/steer/files.f
+bench_steer_command = $(call SIM_BENCH,$(BENCH_DIR)/steer/files.f,spc_steer_tb) $(1) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD)
+else
+BENCH_STEER_NEEDS := $(BENCH_STEER_BINARY)
+bench_steer_command = $(BENCH_STEER_BINARY) $(1) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD)
+endif
+
+.PHONY: bench-steer
+bench-steer: $(BENCH_STEER_NEEDS)
+	@passed=0; failed=0; \
+	for run in $(BENCH_STEER_RUNS); do \
+		name=$$run; log=$(BENCH_DIR)/steer/$$(echo $$run | tr ',=' '__').log; \
+		$(call bench_steer_command,+$$(echo $$run | sed 's/,/ +/g')) > $$log 2>&1; status=$$?; \
+		$(bench_verdict); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # the bench's own model against the reference model's vectors in tests/cases
 .PHONY: bench-model
 bench-model:
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' tb/spc_tb_pkg.sv tb/spc_model_tb.sv > $(BENCH_DIR)/model.f
+	@printf '%s\n' rtl/common/sync_bit.sv rtl/top/ref_gen.sv rtl/top/rate_loop.sv tb/spc_tb_pkg.sv tb/spc_model_tb.sv > $(BENCH_DIR)/model.f
 	@passed=0; failed=0; \
 	name="model vectors"; log=$(BENCH_DIR)/model.log; \
 	$(call SIM_BENCH,$(BENCH_DIR)/model.f,spc_model_tb) > $$log 2>&1; status=$$?; \

@@ -316,6 +316,7 @@ module spc_tb;
 
   // checking state per chain
   chain_model model [CHAINS];
+  take_monitor monitor [CHAINS];
   int mode [CHAINS] = '{default: MODE_OFF};
   bit origin_known [CHAINS] = '{default: 0};
   longint origin [CHAINS] = '{default: 0};
@@ -346,7 +347,10 @@ module spc_tb;
   int spur_count [CHAINS] = '{default: 0};
 
   initial begin
-    for (int c = 0; c < CHAINS; c++) model[c] = new(c, TAPS);
+    for (int c = 0; c < CHAINS; c++) begin
+      model[c] = new(c, TAPS);
+      monitor[c] = new();
+    end
   end
 
   function automatic void check_output(int c, longint slot_start, logic [15:0] oi, logic [15:0] oq);
@@ -370,6 +374,7 @@ module spc_tb;
     di = 0;
     dq = 0;
     n = -1;
+    monitor[c].take();
 
     // after an enable while samples flow, the first output names its sample on the I rail
     if (mode[c] == MODE_EXACT && resync[c]) begin
@@ -489,6 +494,7 @@ module spc_tb;
     longint unused_e_i;
     longint unused_e_q;
     bit unused_written;
+    bit stopped;
     realtime edge_time;
 
     edge_time = $realtime - core_period / 2.0;
@@ -509,6 +515,10 @@ module spc_tb;
           end else begin
             model[c].slot(0, 0, int'(set_history[c][(slot_start - 1) % HISTORY]), 0, 0, 0, unused_i, unused_q,
                           unused_e_i, unused_e_q, unused_written);
+
+            // a lost word moves the staging on by one sample, and a stop restarts it at P - D
+            if (monitor[c].empty(stopped)) next_q[c]++;
+            if (stopped) model[c].first_take = 1;
           end
         end else if (out_valid[c] === 1'b1) begin
           fail($sformatf("chain %0d: output at cycle %0d is off the slot grid (slots start at %0d mod 4)", c, slot_start, origin[c] % SLOT));
@@ -577,10 +587,54 @@ module spc_tb;
     wait (word_toggle[c] != start);
   endtask
 
+  // An enable reaches the model before the write, because the first output can come before the
+  // acknowledge. Empty slots seen while a disable is under way may fall after its decode, so the
+  // lost words found then are open.
   task automatic set_control(int c, bit enable, bit adapt, int mu);
+    bit disabling;
+    disabling = model[c].enable && !enable;
+    if (enable && !model[c].enable) model[c].set_control(enable, adapt, mu);
+    if (disabling) monitor[c].doubt = 1;
     reg_write(ctrl_address(c), ctrl_word(enable, adapt, 0, mu));
     model[c].set_control(enable, adapt, mu);
+    if (disabling) begin
+      monitor[c].reset();
+      monitor[c].doubt = 0;
+    end
   endtask
+
+  // LOST against the bench's count. The bench classifies a slot OUT_EDGE cycles after the design,
+  // so the count before the read is a lower bound and the count once the slots up to the
+  // acknowledge are known an upper one.
+  task automatic check_lost(int c, string what);
+    logic [31:0] value;
+    int low;
+    int high;
+    low = monitor[c].expected() - monitor[c].slack;
+    reg_read(lost_address(c), value);
+    wait_core(OUT_EDGE + SLOT + 2);
+    high = monitor[c].expected() + monitor[c].slack;
+    if (verbose || monitor[c].slack > 0) begin
+      $display("chain %0d: %s: LOST %0d, bench %0d to %0d", c, what, value, low, high);
+    end
+    if (value[31:16] !== 0 || int'(value[15:0]) < low || int'(value[15:0]) > high) begin
+      fail($sformatf("chain %0d: %s: LOST %0d, the bench counted %0d to %0d lost words", c, what, value, low, high));
+    end
+  endtask
+
+  // any write clears LOST; a word lost meanwhile may count before or after the clear
+  task automatic clear_lost(int c);
+    int earlier;
+    earlier = monitor[c].lost;
+    reg_write(lost_address(c), 32'h0000_0001);
+    wait_core(OUT_EDGE + SLOT + 2);
+    monitor[c].lost -= earlier;
+    monitor[c].slack = monitor[c].lost;
+  endtask
+
+  for (genvar c = 0; c < CHAINS; c++) begin : g_lost_slack
+    always @(negedge rx_rst_n[c]) monitor[c].receive_reset();
+  end
 
   task automatic set_delay(int c, int delay);
     reg_write(delay_address(c), delay);
@@ -620,7 +674,11 @@ module spc_tb;
     fork
       begin
         #((TOP_RST_STAGES + 1) * core_period);
-        for (int c = 0; c < CHAINS; c++) model[c].core_reset();
+        for (int c = 0; c < CHAINS; c++) begin
+          model[c].core_reset();
+          monitor[c].reset();
+          monitor[c].clear_count();
+        end
       end
     join_none
   endtask
@@ -1227,6 +1285,20 @@ module spc_tb;
     reg_write(reg_address(0, SRAM_ID, 0, 0), 32'h0);
     reg_expect(reg_address(0, SRAM_ID, 0, 0), ID_VALUE, "ID after a write");
 
+    // steering registers: the loop stays off here, so the reference keeps its fixed rate
+    reg_expect(steer_address(), STEER_RESET, "STEER after reset");
+    reg_expect(freq_address(), 0, "FREQ after reset");
+    reg_expect(loop_address(), 0, "LOOP after reset");
+    reg_write(freq_address(), 32'h0000_1234);
+    reg_expect(freq_address(), 0, "FREQ after a write");
+    reg_write(loop_address(), 32'h0000_001f);
+    reg_expect(loop_address(), 0, "LOOP after a write");
+    reg_write(steer_address(), 32'hffff_fffe);
+    reg_expect(steer_address(), STEER_MASK & 32'hffff_fffe, "STEER with every bit but enable written");
+    reg_write(steer_address(), STEER_RESET);
+    reg_expect(steer_address(), STEER_RESET, "STEER written back");
+    for (int c = 0; c < CHAINS; c++) reg_expect(lost_address(c), 0, "LOST after reset");
+
     // reset values of the chain pages
     for (int c = 0; c < CHAINS; c++) begin
       reg_expect(ctrl_address(c), 0, "CTRL after reset");
@@ -1334,8 +1406,16 @@ module spc_tb;
         reg_write(reg_address(c, sram, 3, 0), 32'hdead_beef);
         reg_expect(reg_address(c, sram, 3, 0), 0, "unmapped SRAM code");
       end
-      reg_write(reg_address(c, SRAM_ID, 1, 0), 32'hdead_beef);
-      reg_expect(reg_address(c, SRAM_ID, 1, 0), 0, "unmapped word of page 5");
+      reg_write(reg_address(c, SRAM_ID, 3, 0), 32'hdead_beef);
+      reg_expect(reg_address(c, SRAM_ID, 3, 0), 0, "unmapped word of page 5");
+      for (int word = 1; word <= 2 && c > 0; word++) begin
+        for (int half = 0; half < 2; half++) begin
+          reg_write(reg_address(c, SRAM_ID, word, half), 32'hffff_ffff);
+          reg_expect(reg_address(c, SRAM_ID, word, half), 0, "steering address with a chain field other than 0");
+        end
+      end
+      reg_write(reg_address(c, SRAM_SCRATCH, 1, 1), 32'hdead_beef);
+      reg_expect(reg_address(c, SRAM_SCRATCH, 1, 1), 0, "unmapped half beside LOST");
       reg_write(reg_address(c, SRAM_SCRATCH, 0, 1), 32'hdead_beef);
       reg_expect(reg_address(c, SRAM_SCRATCH, 0, 1), 0, "unmapped half of page 6");
       reg_write(reg_address(c, SRAM_CONTROL, 2, 1), 32'hdead_beef);
@@ -1399,6 +1479,7 @@ module spc_tb;
       end
       reg_read(slips_address(c), value);
       if (value !== model_slips[c]) fail($sformatf("chain %0d: SLIPS %0d after lone samples, model %0d", c, value, model_slips[c]));
+      check_lost(c, "after lone samples");
     end
 
     // one word, then a receive reset empties the FIFO at a later point each time
@@ -1435,6 +1516,10 @@ module spc_tb;
     // spoiled frames between the words of a running stream: none gives a word, and the
     // words around them come out in order
     for (int c = 0; c < CHAINS; c++) begin
+      check_lost(c, "after receive resets and a burst");
+      clear_lost(c);
+      reg_write(slips_address(c), 0);
+      model_slips[c] = 0;
       reg_read(drops_address(c), value);
       drops_before[c] = int'(value[15:0]);
       last_tag[c] = sent_count[c] - 1;
@@ -1458,8 +1543,11 @@ module spc_tb;
     for (int c = 0; c < CHAINS; c++) begin
       check_drained(c);
       reg_read(drops_address(c), value);
-      $display("chain %0d: %0d spoiled frames, last sample out %0d of %0d sent, DROPS %0d to %0d", c, spoiled_count[c],
-               last_tag[c], sent_count[c] - 1, drops_before[c], value[15:0]);
+      $display("chain %0d: %0d spoiled frames, last sample out %0d of %0d sent, DROPS %0d to %0d, %0d lost words", c,
+               spoiled_count[c], last_tag[c], sent_count[c] - 1, drops_before[c], value[15:0], monitor[c].lost);
+      check_lost(c, "after spoiled frames");
+      reg_read(slips_address(c), value);
+      if (value !== model_slips[c]) fail($sformatf("chain %0d: SLIPS %0d after spoiled frames, model %0d", c, value, model_slips[c]));
     end
 
     // overflow on every chain: the forwarded clocks run at 1.5 ns for a while. Each chain is
@@ -1507,6 +1595,7 @@ module spc_tb;
       reg_read(slips_address(c), value);
       if (value !== model_slips[c]) fail($sformatf("chain %0d: SLIPS %0d after overflow, model %0d", c, value, model_slips[c]));
       if (model_slips[c] == 0) fail($sformatf("chain %0d: overflow gave no slip", c));
+      check_lost(c, "after overflow");
     end
     // DROPS saturates: the forwarded clocks run at 125 ps, far beyond the interface, only to
     // reach 65,535 drops within the run's time
@@ -1554,10 +1643,10 @@ module spc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "spur_100": test_spur(100.0, TAPS == 12 ? 41.4 : TAPS == 16 ? 45.6 : 44.8);
-      "spur_250": test_spur(250.0, TAPS == 12 ? 15.3 : TAPS == 16 ? 20.0 : 25.6);
-      "spur_267": test_spur(1000.0 / 3.75, TAPS == 12 ? 22.1 : TAPS == 16 ? 23.7 : 25.3);
-      "spur_400": test_spur(400.0, TAPS == 12 ? 26.7 : TAPS == 16 ? 35.1 : 35.6);
+      "spur_100": test_spur(100.0, model_cancellation(TAPS, 100.0));
+      "spur_250": test_spur(250.0, model_cancellation(TAPS, 250.0));
+      "spur_267": test_spur(1000.0 / 3.75, model_cancellation(TAPS, 1000.0 / 3.75));
+      "spur_400": test_spur(400.0, model_cancellation(TAPS, 400.0));
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "reset_random": test_reset_random();
@@ -1567,6 +1656,7 @@ module spc_tb;
       "reference": test_reference();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    for (int c = 0; c < CHAINS; c++) check_lost(c, "end of the run");
     finish_run();
   end
 

@@ -8,10 +8,11 @@ package spc_tb_pkg;
   localparam int CORE_RST_STAGES = 2; // the chains' reset synchronizer, which starts the slot grid
   localparam int TOP_RST_STAGES = 3;  // the top's blocks take a registered copy of the synchronized reset
   localparam int AGG_STAGES = 3;
-  // P counts a sample two edges after its instant and the staging samples it at A - 3 for q_0 and
-  // at A for L, so q_0 and L use the instants up to edges A - 6 and A - 3
-  localparam int Q0_EDGE = -6;
-  localparam int SLIP_EDGE = -3;
+  // P counts a sample two edges after its instant, and the staging reads it through a register
+  // of its own at A - 4 for q_0 and at A - 1 for L, so q_0 and L use the instants up to edges
+  // A - 7 and A - 4
+  localparam int Q0_EDGE = -7;
+  localparam int SLIP_EDGE = -4;
 
   // an acknowledge up to 20 ns after the core reset pin falls may still close a transfer completed
   // before it: two core edges to the core's reset, three cfg edges until the cfg side acts on it,
@@ -22,6 +23,17 @@ package spc_tb_pkg;
   localparam int HISTORY = 1 << 16;
 
   localparam logic [31:0] ID_VALUE = 32'h5350_4301;
+
+  // take monitor and rate loop
+  localparam int REGULAR_SPACE = 52;
+  localparam int SPACE_LIMIT = 63;
+  localparam int STOP_RUN = 16;
+  localparam int AVERAGE_TAKES = 3072;
+  localparam int FREQ_LIMIT = 16383;
+  localparam real FREQ_LSB_PPM = 1.0e6 / (768.0 * 65536.0);
+  localparam logic [31:0] STEER_RESET = 32'h0000_0b40;
+  localparam logic [31:0] STEER_MASK = 32'h0000_0ff1;
+  localparam real RX_NOMINAL_NS = 3125.0 / 1536.0;
 
   // register map
   localparam int SRAM_ID = 5;
@@ -62,6 +74,45 @@ package spc_tb_pkg;
     return {24'd0, mu[3:0], 1'b0, clear, adapt, enable};
   endfunction
 
+  function automatic logic [11:0] steer_address();
+    return reg_address(0, SRAM_ID, 1, 0);
+  endfunction
+
+  function automatic logic [11:0] freq_address();
+    return reg_address(0, SRAM_ID, 1, 1);
+  endfunction
+
+  function automatic logic [11:0] loop_address();
+    return reg_address(0, SRAM_ID, 2, 0);
+  endfunction
+
+  function automatic logic [11:0] lost_address(int chain);
+    return reg_address(chain, SRAM_SCRATCH, 1, 0);
+  endfunction
+
+  function automatic logic [31:0] steer_word(bit enable, int kp, int ki);
+    return {20'd0, ki[3:0], kp[3:0], 3'd0, enable};
+  endfunction
+
+  function automatic logic [31:0] loop_word(int source, bit active, bit averaging, bit lock);
+    return {27'd0, lock, averaging, active, source[1:0]};
+  endfunction
+
+  // cancellation of the reference model at each accepted TAPS (worst chain, 20,000 samples, mu = 6)
+  function automatic real model_cancellation(int taps, real mhz);
+    if (mhz < 175.0) return taps == 12 ? 41.4 : taps == 16 ? 45.6 : 44.8;
+    if (mhz < 260.0) return taps == 12 ? 15.3 : taps == 16 ? 20.0 : 25.6;
+    if (mhz < 300.0) return taps == 12 ? 22.1 : taps == 16 ? 23.7 : 25.3;
+    return taps == 12 ? 26.7 : taps == 16 ? 35.1 : 35.6;
+  endfunction
+
+  // cancellation left by a reference whose timing wanders by jitter_ps rms
+  function automatic real jitter_cancellation(real model_db, real mhz, real jitter_ps);
+    real phase;
+    phase = 2.0 * 3.14159265358979 * mhz * jitter_ps * 1.0e-6;
+    return -10.0 * $log10(10.0 ** (-model_db / 10.0) + phase * phase);
+  endfunction
+
   // saturation
   function automatic longint saturate(longint value, int bits);
     longint high;
@@ -78,6 +129,81 @@ package spc_tb_pkg;
     bits = value[11:0];
     return longint'($signed(bits));
   endfunction
+
+  // take monitor of one chain's staging, driven by the slots in order: a take per carried slot
+  // while enabled, an empty slot per slot of the grid without one. Lost words found while the
+  // outcome at the pins is open (doubt set) count in slack as well.
+  class take_monitor;
+
+    bit running;
+    int run;
+    int space;
+    int lost;
+    int slack;
+    int stops;
+    bit doubt;
+
+    function new();
+      reset();
+      clear_count();
+      stops = 0;
+      doubt = 0;
+    endfunction
+
+    function void reset();
+      running = 0;
+      run = 0;
+      space = SPACE_LIMIT;
+    endfunction
+
+    function void clear_count();
+      lost = 0;
+      slack = 0;
+    endfunction
+
+    function void take();
+      running = 1;
+      run = 0;
+      if (space < SPACE_LIMIT) space++;
+    endfunction
+
+    // returns 1 for a lost word; stopped tells that this slot stopped the chain
+    function bit empty(output bit stopped);
+      bit word_lost;
+      word_lost = 0;
+      stopped = 0;
+      if (!running) return 0;
+      if (run == 0 && space >= REGULAR_SPACE) begin
+        space = 0;
+      end else begin
+        word_lost = 1;
+        lost++;
+        if (doubt) slack++;
+        if (space < SPACE_LIMIT) space++;
+      end
+      run++;
+      if (run == STOP_RUN) begin
+        running = 0;
+        space = SPACE_LIMIT;
+        stops++;
+        stopped = 1;
+      end
+      return word_lost;
+    endfunction
+
+    // A claim that a receive reset cancels took its reference but gives no output, so its take
+    // is not seen. While the chain runs, up to two such takes move the count by at most three.
+    // On a stopped chain one such take restarts it, and it then counts up to 16 lost words.
+    function void receive_reset();
+      slack += running ? 3 : STOP_RUN;
+    endfunction
+
+    // LOST as the register shows it
+    function int expected();
+      return lost > 65535 ? 65535 : lost;
+    endfunction
+
+  endclass
 
   // reference generator, one call per clk_core edge with the reset as its logic sees it and the
   // level that the first synchronizer flop captures
