@@ -13,6 +13,7 @@ help:
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        chain and top through global placement"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff      views of both levels for chip integration, after make signoff"
 
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)

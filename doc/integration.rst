@@ -1,0 +1,515 @@
+Bampton-SPC integration notes
+=============================
+
+``spc_top`` is a hardened block of 390.096 x 138.51 um in ASAP7 that contains
+four copies of the hardened receive chain (``spc_chain``, instances
+``u_chain0`` to ``u_chain3``), 20 weight SRAMs and the delay-line SRAM. It
+routes on M1 to M7 and is supplied through M7 straps. These notes give what
+the chip needs to place, supply, clock, reset, test and time the block. The
+function and the registers are specified in the Bampton-SPC specification and
+the Bampton-SPC interface.
+
+The design is not signed off. Figures marked r17 come from the views and
+reports of run r17 (``runs/signoff.rst``, ``runs/handoff.rst``) and will be
+taken again on the final run. The open items are listed under `Open items`_.
+
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the databases
+and sign-off results that ``make signoff`` left in ``build/``, and rebuilds
+neither. A manifest (``build/handoff/manifest.txt``) holds one line a file
+with its path, level, corner or mode, commit and SHA-256. The GDS, the chain's
+LEF and the chain's Liberty must be the files that sign-off judged, and the
+manifest is not written otherwise.
+
+.. list-table:: ``build/handoff/spc_top``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``spc_top.gds``
+     - the finished layout with the four chains merged
+   * - ``spc_top.lef``
+     - abstract: pins, M7 supply straps, every layer from M1 to M7 blocked
+       over the whole outline
+   * - ``spc_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, functional mode
+   * - ``spc_top.v``
+     - the finished netlist without fill and tap cells, which instantiates
+       ``spc_chain``, ``fakeregfile_64x64`` and ``fakeram7_256x32``
+   * - ``spc_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - sign-off's parasitics of the top level
+   * - ``spc_top_func_slow.sdc`` and the five others
+     - the constraints of each mode and corner as sign-off read them back
+       after applying them
+
+.. list-table:: ``build/handoff/spc_chain``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``spc_chain.gds``, ``spc_chain.lef``
+     - layout and abstract of the chain, as merged into the top
+   * - ``spc_chain_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the chain's timing views, with which the top was built and signed off
+   * - ``spc_chain.v``
+     - the chain's finished netlist without fill and tap cells
+   * - ``spc_chain_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the chain's parasitics, read once for each copy
+       (``read_spef -path u_chain<c>``)
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
+the same parasitics. They are given once a corner to match the chip's file
+lists. The SDC files of one mode differ between corners only in the register
+clock pin that each port budget counts from (see `Port timing`_).
+
+The kit's SRAMs have no layout. ``fakeregfile_64x64`` and ``fakeram7_256x32``
+stand in the GDS as empty cells, so the chip's DRC and LVS see them as black
+boxes.
+
+
+Pins
+----
+
+All signal pins are on the north, south and west edges, on M5 (north and
+south) and M4 (west). Positions are the pin centres in um from the block's
+lower left corner, x along the north and south edges and y along the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - ports
+     - edge
+     - layer
+     - position (r17)
+   * - ``clk_core``, ``core_rst_n``
+     - north
+     - M5
+     - x 195.04 and 196.96, the centre of the edge
+   * - ``out_i<c>``, ``out_q<c>``, ``out_valid<c>``, ``agc_set<c>``
+     - north
+     - M5
+     - above chain c: x 30.1 to 40.5 (c = 0), 128.6 to 139.4, 227.2 to
+       238.3, 324.1 to 337.3
+   * - ``rx_data<c>``, ``rx_frame<c>``, ``rx_fclk<c>``, ``rx_rst_n<c>``
+     - south
+     - M5
+     - under chain c's receive pins: x 40.9 to 58.2 (c = 0), 139.8 to
+       157.1, 238.8 to 256.0, 337.7 to 355.0, with ``rx_fclk<c>`` among the
+       lanes
+   * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4
+     - y 65.5 to 73.2
+   * - ``agg_in``
+     - west
+     - M4
+     - y 104.6
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``, ``scan_en``, ``scan_mode``
+     - west
+     - M4
+     - y 60.8 to 131.7
+
+The receive ports of chain c stand directly under the chain, each with its
+port buffer in the band of rows below it, and the lanes and ``rx_fclk<c>``
+are matched from these pins (Bampton-SPC specification, Clocking). The
+receive window of 180 ps either side of each edge must hold at these pins, so
+the chip's wiring from the pads to them is part of the transceiver's share of
+the UI.
+
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on vertical M7 straps from
+y 1.071 to 137.439 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width
+     - pitch
+     - first strap (left edge)
+     - straps
+   * - ``VSS``
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - x 3.024 um
+     - 36
+   * - ``VDD``
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - x 3.664 um
+     - 36
+
+The chip's grid lands on these straps from M8, with V7 vias at every crossing
+of an M8 strap of the same net. Inside, the top's M7 straps feed its M6 and
+M5 straps, and the top's M6 straps land on each chain's M5 straps.
+
+The static drop is at most 2% per rail from the block's supply pins to any
+cell, shared between the levels because their drops add: the chain holds
+1.2% from its M5 straps and the top 0.8% from its M7 straps. Sign-off feeds
+the top's grid at every point of its M7 straps, so the top's share assumes
+``VDD`` and ``VSS`` at their nominal values along the whole length of every
+strap. The chip's own drop down to the M7 straps lies outside the block's 2%,
+and its M8 straps must stand close enough that the drop along an M7 strap
+between two of them stays inside the chip's share. In r17 the chain drops
+0.51% and the top 0.801%, which misses its share by 0.001% (`Open items`_).
+Sign-off put the power at the workload at 180.6 mW (r17).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 26 14 16
+
+   * - clock
+     - port, edge
+     - frequency
+     - source
+     - uncertainty setup / hold
+     - logic
+   * - ``clk_core``
+     - north, centre
+     - 1.000 GHz
+     - the chip's PLL
+     - 30 / 8 ps
+     - the top, the core side of every chain, 21 SRAMs
+   * - ``rx_fclk<c>``
+     - south, under chain c
+     - 491.52 MHz
+     - forwarded by the transceiver with the lanes of chain c
+     - 60 / 8 ps
+     - capture, deserializer and FIFO write side of chain c
+   * - ``cfg_clk``
+     - west
+     - 250 MHz
+     - the control subsystem
+     - 100 / 8 ps
+     - the cfg side of the register port
+
+The three families are asynchronous to each other inside the block, and every
+crossing is synchronized. In mode ``shift`` every clock runs at 10 ns.
+
+``clk_core`` reaches every flop and SRAM clock pin of the block within 595 ps
+of its pin at SS, with a skew of at most 100 ps across all of them, so that
+the channelizer and the AGC can be aligned to it. Measured flat in r17
+(``runs/handoff_clock.rst``) the insertion is 360.5 to 457.2 ps and the skew
+96.8 ps. The registers that launch ``out_*`` and take ``agc_set<c>`` see the
+clock 409 to 445 ps after the pin at SS, and sign-off put the mean arrival at
+the top's registers at 429 ps. The timing views give the insertion as the
+clock tree paths of ``clk_core``.
+
+.. list-table:: ``clk_core`` clock tree paths of the views, nominal (r17)
+   :header-rows: 1
+
+   * - corner
+     - least
+     - greatest
+   * - SS
+     - 307.0 ps
+     - 420.7 ps
+   * - TT
+     - 221.7 ps
+     - 293.2 ps
+   * - FF
+     - 168.7 ps
+     - 226.2 ps
+
+The views count these paths from the edge at the pin, and they grow with the
+clock's transition there. The flat figures above count from the input of the
+``BUFx4_ASAP7_75t_R`` that the constraints put on the pin, so they include
+that buffer.
+
+
+Forwarded clocks and rate steering
+----------------------------------
+
+Each chain takes one reference sample for every receive sample, while the
+reference is generated in ``clk_core`` time at the nominal ratio of 768
+samples in 3,125 cycles (245.76 Msps, which is ``rx_fclk<c>``/2). Rate
+steering moves the generator's rate to follow the takes of one chain, the
+source, so that the staging stops slipping (Bampton-SPC specification, Rate
+steering). It assumes the following of the chip's clocks:
+
+* The four forwarded clocks have one frequency, from the transceiver's
+  synthesizer, with phases that are unrelated. A chain whose clock differs
+  from the source's still slips and counts its slips.
+* The ratio of the receive sample rate (half that frequency) to
+  ``clk_core`` is within 100 ppm of the nominal 768/3,125 either way. The
+  steering range is 200 ppm either way, so it covers that offset with
+  margin.
+
+Steering is off after reset, and the generator then runs at the fixed nominal
+rate. Software enables it through the ``STEER`` register (Bampton-SPC
+interface, Register port), and the loop then takes its source among the
+chains that run. The views and reports of r17 are of the design before rate
+steering was added, in which every chain slips at the offset rate
+(Bampton-SPC specification, Slips).
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - clocks that must run
+     - clears
+   * - ``core_rst_n``
+     - ``clk_core``
+     - every ``clk_core`` register of the top and the chains, and through the
+       FIFO coupling the write side of every capture FIFO
+   * - ``rx_rst_n<c>``
+     - ``rx_fclk<c>``
+     - chain c's receive side and ``DROPS``, and through the coupling the read
+       side of its FIFO
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - the cfg side of the register port
+
+Every reset is active low and asynchronous at the pin, and is synchronized
+into each clock that uses it. Assertion and release both act through the
+synchronizer, so the clocks in the table must run while a reset is low. Each
+reset must be held low for at least 32 ns (Bampton-SPC specification,
+Minimum length). The resets may be released in any order. A capture FIFO
+restarts only when both its sides are out of reset, and the register port
+holds a transfer that meets a core reset and issues it again afterwards.
+
+The weights in the SRAMs are kept across every reset and are unknown after
+power-up. After power-up the resets are asserted with the clocks running,
+then released, and each chain's weights are cleared (``CTRL.clear``) or
+written before the chain is enabled.
+
+
+Test
+----
+
+Sign-off times two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
+0. In ``shift`` both are 1 and every clock runs at 10 ns (100 MHz). In shift
+the tester holds every input other than the clocks, the resets, ``scan_en``,
+``scan_mode`` and ``scan_in`` at a constant value. A capture cycle with
+``scan_mode`` at 1 and ``scan_en`` at 0 is not a mode of sign-off, so it is
+not timed.
+
+The block has 28 scan chains, each within one clock domain. All their ports
+are on the west edge (see `Pins`_).
+
+.. list-table:: Scan chains (r17)
+   :header-rows: 1
+   :widths: 22 20 14 12 32
+
+   * - ports
+     - clock
+     - flops
+     - inverted
+     - notes
+   * - ``scan_in/out[6c]``
+     - ``rx_fclk<c>``
+     - 317
+     - yes
+     - chain c's receive side, 7 falling-edge flops, the first of them at
+       ``scan_in``
+   * - ``scan_in/out[6c+1]`` to ``[6c+5]``
+     - ``clk_core``
+     - 522 each
+     - no
+     - chain c's core side
+   * - ``scan_in/out[24]`` to ``[26]``
+     - ``clk_core``
+     - 406 each
+     - no
+     - the top's core logic
+   * - ``scan_in/out[27]``
+     - ``cfg_clk``
+     - 89
+     - yes
+     - the cfg side of the register port
+
+The scan flops have an inverted output only, so a chain of odd length returns
+the complement of what was shifted in. The scan shift simulation checks every
+chain with data applied 2.5 ns into each cycle, every clock rising at 5 ns and
+``scan_out`` read at 9 ns. A chain of L flops then returns a bit L - 1 cycles
+after it went in, or L cycles when all its flops are falling-edge flops.
+
+
+Port timing
+-----------
+
+The port budgets of the constraints count from the clock's mean arrival at
+the block's registers (the constraints name one register clock pin near the
+mean at each corner), except for the receive lanes, which count from
+``rx_fclk<c>`` at its pin. Every input is driven by a ``BUFx4_ASAP7_75t_R``
+and every output loaded with 10 fF.
+
+.. list-table:: Budgets in mode ``func``
+   :header-rows: 1
+   :widths: 38 18 22 22
+
+   * - ports
+     - clock
+     - max
+     - min
+   * - ``rx_data<c>``, ``rx_frame<c>``
+     - ``rx_fclk<c>``, both edges
+     - 837 ps input delay
+     - 180 ps input delay
+   * - ``agc_set<c>``
+     - ``clk_core``
+     - 400 ps input delay
+     - 0
+   * - ``out_i<c>``, ``out_q<c>``, ``out_valid<c>``
+     - ``clk_core``
+     - 450 ps output delay
+     - 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 2.0 ns input delay
+     - 0
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 2.0 ns output delay
+     - 0
+   * - ``core_rst_n``, ``agg_in``, ``scan_en``, ``scan_mode``, the
+       ``clk_core`` chains' scan ports
+     - ``clk_core``
+     - 500 ps
+     - 0
+   * - ``rx_rst_n<c>``, ``scan_in/out[6c]``
+     - ``rx_fclk<c>``
+     - 500 ps
+     - 0
+   * - ``cfg_rst_n``, ``scan_in/out[27]``
+     - ``cfg_clk``
+     - 500 ps
+     - 0
+
+In mode ``shift`` every port has 2.0 ns and 0. The asynchronous inputs are
+bounded as well, from the pin and without the clock's latency:
+``core_rst_n`` and ``agg_in`` to 1.5 ns (a ``clk_core`` period and their port
+budget), ``rx_rst_n<c>`` to 2.0345 ns and ``cfg_rst_n`` to 4.0 ns. Their hold
+is not timed.
+
+The views limit the transition at every input to 302 to 320 ps and the load
+of every output to 92 fF or more. The lanes of the receive interface are
+valid from 180 ps before to 180 ps after each edge of ``rx_fclk<c>`` at the
+pins (Bampton-SPC interface, Receive interface).
+
+Liberty views
+~~~~~~~~~~~~~
+
+The views hold, for the functional mode, a setup arc of every input against
+its clock and a hold arc of every synchronous input, early and late
+clock-to-output arcs of every output, the clock tree paths and pulse widths of
+every clock, and the least period of ``clk_core`` and ``cfg_clk``. They are
+written from sign-off's constraints and parasitics, one corner a session,
+without the constraints' driving cells, which the timing model would add to
+every arc. ``scan_en`` and ``scan_mode`` have no arcs, since the mode holds
+them constant.
+
+The setup and hold arcs carry the 5% OCV derate of the constraints, because
+they are formed from the derated delays of the paths inside the block. The
+delays (clock-to-output and clock tree paths) are nominal. The chip's timing
+must therefore apply its OCV derate to the block's delays as to any cell,
+and leave the checks as they stand.
+
+The model drops timing exceptions that name ``-through`` or ``-to`` points.
+The top's exceptions of that kind bound its internal crossings between
+``cfg_clk`` and ``clk_core`` and reach no port.
+
+Each view is compared with flat timing of the finished layout at the same
+port paths, with the netlists and parasitics of both levels and the chain's
+parasitics read for every copy, at ideal port transitions and a 10 fF load.
+A view passes when every arc lies within the larger of 10 ps and 5% of the
+arc of the flat figure. The 10 ps applies to the checks, which are up to a
+few hundred picoseconds long and whose error comes straight off the chip's
+slack at the port. It equals the hold margin to which the top's flow repairs,
+so a port that the chip closes with the view and that margin also holds
+flat. The 5% applies to the delays, 200 ps to 1.2 ns long, whose error grows
+with their wires and loads. It is the OCV derate that the constraints apply
+to each side of a path, the accuracy to which the chip's timing takes any
+delay. Note that the relative part lets an error of 50 ps pass on the scan
+outputs of the eastern chains, whose clock-to-output exceeds 1 ns at SS.
+
+.. list-table:: Views against flat timing, largest difference by arc (r17)
+   :header-rows: 1
+
+   * - corner
+     - setup (306 arcs)
+     - hold (292)
+     - clock-to-output, early (386)
+     - clock-to-output, late (386)
+   * - SS
+     - +5.2 ps
+     - +7.8 ps
+     - -13.1 ps
+     - +14.3 ps (2.6%)
+   * - TT
+     - +3.3 ps
+     - +4.9 ps
+     - -9.0 ps
+     - -9.4 ps
+   * - FF
+     - +2.0 ps
+     - +3.5 ps
+     - -7.9 ps
+     - -8.3 ps
+
+The largest differences lie in the clock-to-output of the cleaned samples,
+which the views give up to 13 ps earlier than flat timing at SS, because the
+model counts the output wire inside the block apart from the external load.
+The chip should keep that margin on ``out_*``.
+
+
+SRAM views
+----------
+
+The kit's ``fakeregfile_64x64`` (weights) and ``fakeram7_256x32`` (delay line)
+have a typical view only, which every corner takes with a derate of 10% on
+each side. Every figure that rests on them is an estimate: the timing of the
+paths into and out of the SRAMs at SS and FF, the SRAM clock lead, the hold
+repair at their inputs, the power and the drop at the SRAM rows. Their clock
+pins are counted in the ``clk_core`` insertion above.
+
+
+Open items
+----------
+
+These misses of r17 stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - figure and cause
+   * - setup, ``func``, SS
+     - -105 ps at 13 endpoints on the staging path of chain 3, from the
+       sample count to the target, lengthened by the ECO round's reroute
+   * - hold, ``shift``, SS, TT, FF
+     - -40, -38 and -33 ps at the receive lanes, from the shift-mode input
+       delay of 0 at the pin against the chain view's 51 ps of capture hold
+   * - static drop, ``VDD``
+     - 0.801% against the top's 0.8%, at the clock buffers of chain 0's
+       weight SRAMs
+   * - lane skew, flat
+     - the rising-edge capture of every chain sees falling data up to 1.3 ps
+       after the clock at SS, against 0 ps, with the parasitics that the
+       project's measurement extracts. With sign-off's parasitics the same
+       lanes read -0.5 ps (``runs/handoff_lanes.rst``).
+   * - flat setup, ``func``, SS
+     - -92.7 ps on the same staging path and on the scan inputs of
+       ``u_chain2`` and ``u_chain3`` in functional mode
