@@ -12,10 +12,12 @@ export SDC_FILE      = flow/constraints/spc_chain.sdc
 
 # floorplan
 #
-# The core is sized from the synthesized netlist at floorplan time, so that it
-# follows the RTL:
+# The outline is fixed, so that a change of the RTL can't move the chain under
+# the top's SRAMs and receive ports. It was sized from the synthesized netlist
+# at TAPS = 20 (15,510 cells, 2,927 flops, 2,237.7 um2):
 #
 #   core area = (A_synth + A_scan + A_tap + A_repair) / 0.58
+#             = (2,237.7 + 213.4 + 21.1 + 179.0) / 0.58 = 4,571 um2
 #
 #   A_synth   cell area of synth.v
 #   A_scan    0.0729 um2 for each flop (SDFHx1 0.3645 against DFFHQNx1 0.2916)
@@ -24,21 +26,18 @@ export SDC_FILE      = flow/constraints/spc_chain.sdc
 #   A_repair  8% of A_synth for placement repair, the scan_en tree and hold
 #             buffers at the SRAM ports
 #
-# The first estimate (24,000 cells, 3,100 um2 of cells, 3,300 flops) gave
-# (3,100 + 240 + 35 + 250) / 0.58 = 6,250 um2 of core, 103.5 x 60.4 um at the
-# 96:56 aspect. The first synthesis (12,516 cells, 2,482 flops, 1,822 um2)
-# gives
-#
-#   (1,822.0 + 180.9 + 18.2 + 145.8) / 0.58 = 3,736 um2,
-#
-# a core of 80.35 x 46.71 um (width rounded up to 0.432 um, 173 rows) and a
-# die of 82.51 x 48.87 um with the 1.08 um margin. The chain is wide because
-# the top places four in a row, each under its own SRAMs and receive lanes.
+# At an aspect of 0.583 that gave a core of 88.56 x 51.84 um: the width a
+# whole number of 0.432 um (sites and M5 tracks), the height 192 rows. With
+# the margin of 1.08 um the die is 90.72 x 54.0 um, 4,898.9 um2 against the
+# limit of 4,900 um2. The floorplan stage fails when the netlist needs more
+# core than this by the same sum.
+export CORE_WIDTH        = 88.56
+export CORE_HEIGHT       = 51.84
+export CORE_MARGIN       = 1.08
+export DIE_AREA_MAX      = 4900
 export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 0.5833
 export SCAN_AREA_PER_FLOP = 0.0729
 export REPAIR_ALLOWANCE  = 0.08
-export CORE_MARGIN       = 1.08
 
 export PLACE_SITE        = asap7sc7p5t
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R
@@ -73,16 +72,27 @@ export MAX_ROUTING_LAYER  = M5
 # clock trees
 # clk_core is built from large buffers with its wires priced on M5, for an
 # insertion of about 250 ps inside the chain (the top's trunk has the rest of
-# the 595 ps) and a skew under 40 ps. The receive lanes are padded with
-# buffers until their data reaches the capture flops about 30 ps ahead of
-# rx_fclk at SS. One buffer is about 28 ps there, and the placement estimate
-# puts the data 12 ps further ahead than the routed layout does, so the
-# estimate aims at 42 ps.
+# the 595 ps) and a skew under 40 ps.
 export CORNERS          ?= slow fast
 export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# receive lanes
+# Each lane gets a skew gate, whose output rises about 8 ps later than it
+# falls at SS, and then buffers until its later data transition reaches the
+# capture flops LANE_AIM ps ahead of rx_fclk at SS. One buffer is about
+# 28 ps there, and the placement estimate puts the data about 13 ps further
+# ahead than the routed layout does.
+#
+# The aim lies between the chain alone and the chain in the top. The top's
+# lane path, a port buffer and a BUFx2 from its hold repair, delays data 16
+# to 34 ps more than rx_fclk at SS and 10 to 13 ps more at FF. The chain
+# alone then reads -49 to -38 ps at SS and the flat design -28 to -9 ps.
+# Without that BUFx2 the two agree within 9 ps, and the aim can come down.
+export LANE_SKEW_CELL   = AND3x1_ASAP7_75t_L
+export LANE_TIE_CELL    = TIEHIx1_ASAP7_75t_R
 export LANE_BUFFER      = BUFx2_ASAP7_75t_R
-export LANE_AIM         = 42
+export LANE_AIM         = 58
 export LANE_STEP        = 28
 export LANE_MAX_BUFFERS = 8
 

@@ -6,7 +6,29 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
-# outline
+# outline, fixed by the settings
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set row_height [dbu_to_um [[find_site $::env(PLACE_SITE)] getHeight]]
+if {$die_width * $die_height > $::env(DIE_AREA_MAX)} {
+  flow_fail [format "die %.3f x %.3f um is %.1f um2, over %s um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] $::env(DIE_AREA_MAX)]
+}
+
+# The width is a whole number of M5 pitches (0.048) and sites (0.054), so
+# that the receive pins land on the top's tracks wherever the top puts the
+# chain, and the height a whole number of rows.
+foreach {size unit what} [list $core_width 0.432 "0.432 um (sites and M5 tracks)" \
+    $core_height $row_height "rows of $row_height um"] {
+  if {abs($size / $unit - round($size / $unit)) > 1e-6} {
+    flow_fail "core size $size um is not a whole number of $what"
+  }
+}
+
+# cells before the taps
 set synth_area [std_cell_area]
 set flops 0
 foreach inst [$block getInsts] {
@@ -14,38 +36,6 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-set scan_area [expr {$flops * $::env(SCAN_AREA_PER_FLOP)}]
-set repair_area [expr {$synth_area * $::env(REPAIR_ALLOWANCE)}]
-
-# taps follow the outline, so two rounds settle the core; tapcell puts an
-# endcap at each row end and alternates the taps between rows, so that a row
-# holds one tap every two distances
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {[dbu_to_um [$tap_master getWidth]] * [dbu_to_um [$tap_master getHeight]]}]
-set site [find_site $::env(PLACE_SITE)]
-set row_height [dbu_to_um [$site getHeight]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set taps 0
-for {set round 0} {$round < 2} {incr round} {
-  set core_area [expr {($synth_area + $scan_area + $taps * $tap_area + $repair_area) / $utilization}]
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_width * $aspect}]
-  set rows [expr {int(ceil($core_height / $row_height))}]
-  set taps [expr {$rows * ($core_width / (2.0 * $::env(TAPCELL_DISTANCE)) + 2)}]
-}
-
-# the width is a whole number of M5 pitches (0.048) and sites (0.054), so the
-# receive pins land on the top's tracks wherever the top puts the chain
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {$rows * $row_height}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: %d flops, cells %.1f um2, scan %.1f, taps %.1f, repair %.1f" \
-  $flops $synth_area $scan_area [expr {$taps * $tap_area}] $repair_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -56,6 +46,21 @@ source $platform/openRoad/make_tracks.tcl
 tapcell -distance $::env(TAPCELL_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME)
+
+# fit: the sum that sized the outline, with the taps as placed
+set tap_area [expr {[std_cell_area] - $synth_area}]
+set scan_area [expr {$flops * $::env(SCAN_AREA_PER_FLOP)}]
+set repair_area [expr {$synth_area * $::env(REPAIR_ALLOWANCE)}]
+set needed [expr {($synth_area + $scan_area + $tap_area + $repair_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "outline: %d flops, cells %.1f um2, scan %.1f, taps %.1f, repair %.1f" \
+  $flops $synth_area $scan_area $tap_area $repair_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, %.0f um2 of core needed at %s%%" \
+  $core_width $core_height $die_width $die_height $needed $::env(CORE_UTILIZATION)]
+if {$needed > $core_area} {
+  flow_fail [format "the netlist needs %.0f um2 of core at %s%% utilization, the fixed core of %.2f x %.2f um has %.0f um2" \
+    $needed $::env(CORE_UTILIZATION) $core_width $core_height $core_area]
+}
 
 # pins
 source flow/scripts/pins_chain.tcl
@@ -78,8 +83,9 @@ set report [open $::env(STAGE_DIR)/outline.txt w]
 puts $report "flops $flops"
 puts $report [format "synth_area_um2 %.3f" $synth_area]
 puts $report [format "scan_area_um2 %.3f" $scan_area]
-puts $report [format "tap_area_um2 %.3f" [expr {$taps * $tap_area}]]
+puts $report [format "tap_area_um2 %.3f" $tap_area]
 puts $report [format "repair_area_um2 %.3f" $repair_area]
+puts $report [format "needed_core_um2 %.3f" $needed]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 close $report
