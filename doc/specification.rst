@@ -845,6 +845,11 @@ with a margin of 1.08 um the chain's outline is 90.72 x 54.0 um. The chain is
 wide and low because the top places four in a row, each under its own SRAMs
 and receive lanes.
 
+The outline was fixed at this size when the RTL was frozen, and the layout
+scripts give it as numbers. The floorplan stops when a netlist needs more core
+than 58% utilization allows, so that a later change cannot move the outline.
+The chain's die area is 4,899 um\ :sup:`2`, against a limit of 4,900.
+
 Die
 ~~~
 
@@ -861,6 +866,18 @@ one cut row (1.35), the chain (54.0), a gap for the buffers on the SRAM wires
 the north margins (3.24). Each step is rounded up to the 0.27 um row grid,
 which gives 138.5 um. The height is set by the two rows of SRAMs above the
 chains rather than by the chains.
+The die is fixed at 390.096 x 138.51 um (54,032 um\ :sup:`2`, against a limit
+of 54,050) in the layout scripts.
+
+Timing views
+~~~~~~~~~~~~
+
+The top's Liberty views are written from the finished layout, one corner to a
+session. At each corner every port arc of a view (input setup and hold,
+output delay and clock-to-output) must agree with flat timing of the same path
+through both levels within the larger of 10 ps and 5% of the arc. 10 ps is
+the top's hold-repair margin, and 5% is the derate that the constraints put on
+each side of a path.
 
 Loop stability and step size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

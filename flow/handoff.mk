@@ -87,7 +87,7 @@ handoff-manifest:
 # The top's Liberty of each corner against flat timing of the finished layout
 # at its ports, then once against a copy with one arc 50 ps off, which must
 # fail. An arc passes within the larger of HANDOFF_BOUND_PS and
-# HANDOFF_BOUND_SHARE of the arc (Bampton-SPC integration notes, Liberty
+# HANDOFF_BOUND_SHARE of the arc (Bampton-SPC specification, Timing
 # views). The delays of the view are nominal, so they are compared with the
 # OCV derate of the constraints applied, as the chip's timing applies it.
 HANDOFF_BOUND_PS ?= 10
