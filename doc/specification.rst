@@ -338,8 +338,10 @@ chains receive at the same rate and follow with it.
 At the edge T at which the staging registers a take of chain c, it also
 registers a snapshot of its own register stage (see Delay line and staging),
 the count ``snap_count`` and phase ``snap_phase`` of edge T - 4, with a valid
-flag for one edge. The loop keeps a 10-bit take count ``Tc`` of the source.
-For each take of the source, seen at T + 1::
+flag for one edge. The loop registers the snapshot and lost-word flag of the
+source at T + 1, because the selection, the subtraction and the error's adders
+do not fit one cycle at the slow corner. It keeps a 10-bit take count ``Tc`` of
+the source. For each take of the source, at T + 2::
 
    d  = signed10(snap_count - Tc)       (Tc taken as snap_count at the first take)
    e  = d * 3125 + snap_phase           (phase units, 17 bits)
@@ -398,16 +400,19 @@ towards minus infinity.
    * - T
      - take registered by the staging, snapshot registered
    * - T + 1
-     - ``d``, ``e`` and ``Tc`` registered, or IDLE for a take out of range
+     - the source's snapshot and lost-word flag registered in the loop, when
+       the state is not IDLE
    * - T + 2
+     - ``d``, ``e`` and ``Tc`` registered, or IDLE for a take out of range
+   * - T + 3
      - ``S`` in AVERAGE (``S0`` at the 3,072nd take), or ``eps`` and the block
        sum in RUN, with ``lock`` at the end of a block
-   * - T + 3
-     - ``I`` and ``corr`` registered in RUN
    * - T + 4
+     - ``I`` and ``corr`` registered in RUN
+   * - T + 5
      - ``corr`` in the step of ``acc``, ``F`` registered from the new ``I``,
        ``corr`` back to 0
-   * - T + 5
+   * - T + 6
      - the new ``F`` in the step of ``acc``
 
 The registers ``STEER`` (enable, ``kp``, ``ki``), ``FREQ`` (``F``), ``LOOP``
@@ -1011,8 +1016,8 @@ per take. The loop is therefore of second order with, per take::
      - 2.78 us
 
 The damping does not depend on the setting as long as ``ki - 2 * kp`` stays
-at 3. From the snapshot at T - 4 to the correction at T + 4 the loop is
-delayed by 8 edges, two takes, which is small against ``1 / wn`` (6,600 takes
+at 3. From the snapshot at T - 4 to the correction at T + 5 the loop is
+delayed by 9 edges, about two takes, which is small against ``1 / wn`` (6,600 takes
 at the default and 415 at the fast setting).
 
 Added jitter
@@ -1382,7 +1387,7 @@ Steering across resets and register writes
      - a source is chosen in IDLE, averaged for 12.5 us and steered
    * - ``STEER.kp`` or ``ki`` written
      - the new gain applies from the next update of ``I`` and ``corr``, at
-       T + 3 of the next take of the source
+       T + 4 of the next take of the source
    * - ``CTRL.enable`` of the source written 0
      - the source is no longer eligible, and the loop changes source as above
    * - ``CTRL.enable`` of another chain written 1

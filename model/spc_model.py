@@ -238,6 +238,8 @@ class SteeringBlock:
         self.lost_count = [0] * self.chains
 
         # rate loop
+        self.selected = None
+        self.selected_lost = 0
         self.state = IDLE
         self.source = 0
         self.lock = 0
@@ -292,6 +294,8 @@ class SteeringBlock:
         stopped = list(self.stopped)
         lost = list(self.lost)
 
+        selected = self.selected
+        selected_lost = self.selected_lost
         state = self.state
         source = self.source
         lock = self.lock
@@ -393,15 +397,22 @@ class SteeringBlock:
                             space[c] = SPACE_LIMIT
                             events["stop"].append((n, c))
 
-            # rate loop, from the registers before the edge
+            # rate loop, from the registers before the edge; the source's
+            # snapshot and lost word pass one register before the error
             old_state = state
+            if old_state != IDLE:
+                new_selected = old_snapshots[source]
+                new_selected_lost = old_lost[source]
+            else:
+                new_selected = None
+                new_selected_lost = 0
             new_freq = (integral + (1 << (INTEGRATOR_FRACTION - 1))) >> INTEGRATOR_FRACTION
             new_corr = 0
             new_error_valid = 0
             new_eps_valid = 0
             if old_state != IDLE:
                 leave = (not steer_enable or not (enabled >> source) & 1 or old_stopped[source])
-                snapshot = old_snapshots[source]
+                snapshot = selected
                 if not leave and snapshot is not None:
                     reference = snapshot[0] if first else take_count
                     d = to_signed(snapshot[0] - reference, COUNT_BITS)
@@ -412,7 +423,7 @@ class SteeringBlock:
                         new_error_valid = 1
                         take_count = (reference + 1) & ((1 << COUNT_BITS) - 1)
                         first = 0
-                elif not leave and old_lost[source]:
+                elif not leave and selected_lost:
                     take_count = (take_count + 1) & ((1 << COUNT_BITS) - 1)
                 if leave:
                     state = IDLE
@@ -456,6 +467,8 @@ class SteeringBlock:
                     first = 1
             error_valid = new_error_valid
             eps_valid = new_eps_valid
+            selected = new_selected
+            selected_lost = new_selected_lost
             freq = new_freq
             corr = new_corr
             if state != old_state:
@@ -493,6 +506,8 @@ class SteeringBlock:
         self.run_length = run_length
         self.stopped = stopped
         self.lost = lost
+        self.selected = selected
+        self.selected_lost = selected_lost
         self.state = state
         self.source = source
         self.lock = lock

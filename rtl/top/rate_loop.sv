@@ -77,10 +77,23 @@ module rate_loop (
     end
   end
 
-  assign take = take_valid[source];
-  assign lost = lost_word[source];
-  assign count_taken = take_count[source];
-  assign phase_taken = take_phase[source];
+  // the source's snapshot is registered before the error is formed, because
+  // the select, the take-count subtraction and the error's adders do not fit
+  // one cycle together
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take <= 1'b0;
+      lost <= 1'b0;
+    end else begin
+      take <= (state != IDLE) & take_valid[source];
+      lost <= (state != IDLE) & lost_word[source];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_taken <= take_count[source];
+    phase_taken <= take_phase[source];
+  end
 
   // error of a take against the take count, e = d * 3125 + phase
   assign take_expected = first ? count_taken : take_total;
