@@ -1041,65 +1041,65 @@ over 100,000 samples after the loop settled. The part faster than a
      - default, fast part rms
      - fast gains, rms
    * - 0 ppm
-     - 1.78
+     - 1.80
      - 7.7
-     - 1.52
-     - 29.5
+     - 1.54
+     - 29.7
    * - +10 ppm
      - 8.48
      - 33.8
-     - 1.51
-     - 33.5
-   * - -10 ppm
-     - 1.72
-     - 7.6
      - 1.54
-     - 26.9
+     - 33.7
+   * - -10 ppm
+     - 1.70
+     - 7.6
+     - 1.52
+     - 27.3
    * - +100 ppm
-     - 1.65
+     - 1.68
      - 6.9
-     - 1.53
-     - 26.8
+     - 1.55
+     - 26.7
    * - -100 ppm
-     - 1.66
+     - 1.65
      - 6.7
      - 1.53
-     - 26.5
+     - 26.1
    * - +200 ppm
-     - 1.82
+     - 1.85
      - 8.9
-     - 1.54
-     - 26.9
+     - 1.56
+     - 27.2
    * - -200 ppm
-     - 1.78
+     - 1.77
      - 8.6
      - 1.52
-     - 26.0
+     - 26.5
    * - +10.5 ppm
-     - 16.71
+     - 16.72
      - 64.4
-     - 1.52
-     - 33.0
+     - 1.53
+     - 32.9
    * - +11.5 ppm
-     - 18.96
+     - 18.95
      - 67.9
-     - 1.54
-     - 33.4
+     - 1.51
+     - 33.5
    * - -136 ppm
      - 7.21
      - 28.2
-     - 1.52
-     - 27.9
+     - 1.53
+     - 28.1
 
 The slower part is a wander of the reference that the takes alias from the
 sawtooth. Near an offset at which the take pattern has a short period (58
 takes at +11.0 ppm, 115 takes at -136 ppm) the alias falls inside the loop's
 bandwidth, and the reference follows it by up to 1/58 of a sample (70 ps)
 peak to peak. At the offset itself the alias is constant and the wander
-vanishes (1.66 ps rms at +11.0 ppm). The wander is slower than the loop's
-natural frequency, and the LMS loop follows it: at +11.5 ppm every tone is
-cancelled within 0.5 dB of its figure at 0 ppm (see Reference model and
-cancellation).
+vanishes (1.68 ps rms at +11.0 ppm). The wander is slower than the loop's
+natural frequency, and the LMS loop follows it: at +11.5 ppm the worst chain
+cancels every tone within 0.5 dB of its figure at 0 ppm (see Reference model
+and cancellation).
 
 Lock time
 ~~~~~~~~~
@@ -1149,18 +1149,18 @@ slipped while the loop acquired in any of the runs.
      - 25.0 us
      - 5,033.2
      - 5,033.3
-     - 4,124 to 6,563
+     - 4,122 to 6,568
    * - -100 ppm
      - fast
      - 25.0 us
      - -5,033.2
      - -5,032.9
-     - -5,909 to -3,562
+     - -5,913 to -3,559
 
 ``F`` was taken from 400 us after the start to the end of the run (about
 400 us). Its range is the sawtooth and the wander that the integrator passes,
-about +/-5 LSB at the default gains, up to +/-24 LSB near +11 ppm and several
-hundred LSB at the fast gains.
+about +/-5 LSB at the default gains, -18 to +29 LSB near +11 ppm and up to
+about 1,500 LSB at the fast gains.
 
 Slips and hold time
 ~~~~~~~~~~~~~~~~~~~
@@ -1194,8 +1194,8 @@ while chains 1 to 3 keep receiving:
    * - -100 ppm
      - -5,035
      - -5,033.2
-     - -0.037 ppm
-     - 191.0 ms
+     - -0.036 ppm
+     - 190.9 ms
    * - +10 ppm
      - 495
      - 503.3
@@ -1237,17 +1237,17 @@ chain 0 disabled after 60,000 samples, chain 1 took over 1 ns later and ran
      - 36.6 dB
      - +41.6 ps
    * - 400 MHz, -100 ppm
-     - 36.7 to 36.8 dB
+     - 36.7 dB
      - 37.1 to 37.2 dB
      - 37.0 dB
-     - +4.1 ps
+     - +4.2 ps
    * - 100 MHz, +10 ppm
-     - 45.2 to 45.5 dB
+     - 45.1 to 45.6 dB
      - 45.2 to 45.6 dB
-     - 45.8 to 46.2 dB
+     - 45.9 to 46.2 dB
      - -39.5 ps
    * - 100 MHz, -100 ppm
-     - 45.6 dB
+     - 45.6 to 45.7 dB
      - 45.5 to 45.7 dB
      - 45.8 to 46.1 dB
      - -1.4 ps
@@ -1523,7 +1523,7 @@ margins. Its cancellation run steers from edge 0, runs 60,000 samples per
 chain and measures the last 10,000, after the loop has locked. The receive
 clocks are x ppm fast against ``clk_core``'s fixed ratio, and the +11.5 ppm
 column shows the slow wander of the reference (see Added jitter). The run
-takes about 57 s, and all the figures of the loop about 160 s on three
+takes about 73 s, and all the figures of the loop about 229 s on three
 processes.
 
 .. list-table:: Cancellation with steering, worst chain (``mu`` = 6, ``TAPS = 20``)
@@ -1546,7 +1546,7 @@ processes.
    * - 250 MHz
      - 26.3 dB
      - 26.5 dB
-     - 27.0 dB
+     - 26.9 dB
      - 26.2 dB
      - 26.5 dB
      - 26.7 dB
@@ -1561,14 +1561,14 @@ processes.
      - 36.6 dB
      - 36.7 dB
      - 36.6 dB
-     - 36.6 dB
+     - 36.5 dB
      - 36.6 dB
      - 36.6 dB
 
 No chain slipped in these runs. They measure later than the fixed-rate table
 (samples 50,000 to 60,000 against 10,000 to 20,000), after the filter has
 converged further, so the worst chains of the two tables differ by up to
-1.4 dB.
+1.3 dB.
 
 The model's per-slot interface (``Chain.step``) takes the weight set, whether
 the slot carries a sample, the sample, the staging's reference sample and
