@@ -110,17 +110,21 @@ Top-level ports
      - in
      - 1
      -
-     - 0 in mode ``func``, 1 in mode ``shift``
+     - 0 in mode ``func``, 1 in mode ``shift``, west edge; while shifting,
+       every input other than the clocks, the resets, ``scan_en``,
+       ``scan_mode`` and ``scan_in`` is held constant
    * - ``scan_in``
      - in
      - 28
      -
-     - ``[6c+5:6c]`` to chain c, ``[27:24]`` to the top's own chains
+     - ``[6c+5:6c]`` to chain c, on the south edge under chain c, west of
+       its receive ports; ``[27:24]`` to the top's own chains, west edge
    * - ``scan_out``
      - out
      - 28
      -
-     - same split, stitched after placement (0 in RTL)
+     - same split and edges as ``scan_in``, each beside its ``scan_in``;
+       stitched after placement (0 in RTL)
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1

@@ -29,12 +29,18 @@ TOP_BACKEND_SCRIPTS := flow/scripts/corners_top.tcl flow/scripts/clock_top.tcl f
 
 backend-top: final-top
 
+# The constraints must be those that the floorplan was made with, since the
+# netlist and the placement follow them.
 define run_top_stage
+	@floorplan=$$(sed -n 's| *flow/constraints/spc_top.sdc$$||p' $(TOP_BUILD)/floorplan/inputs.txt 2>/dev/null); \
+	test "$$floorplan" = "$$(md5sum < flow/constraints/spc_top.sdc | cut -d' ' -f1)" || \
+		{ echo "FLOW-FAIL: flow/constraints/spc_top.sdc is not the one of $(TOP_BUILD)/floorplan; make floorplan-top again"; exit 1; }
 	$(MAKE) --no-print-directory DESIGN_NAME=spc_top STAGE=$(1) STAGE_DIR=$(TOP_BUILD)/$(1) \
 		PLACE_DIR=$(TOP_BUILD)/place INPUT_DEF=$(3) STAGE_SCRIPT=flow/scripts/$(2) \
 		EXTRA_LEFS=$(TOP_CHAIN_LEF) CHAIN_LIB_SLOW=$(TOP_CHAIN_SLOW) CHAIN_LIB_FAST=$(TOP_CHAIN_FAST) \
-		flow-stage
-	@grep -h "^clock:\|^route:\|^final:\|^eco:" $(TOP_BUILD)/$(1)/$(1).log || true
+		FLOW_THREADS=$(TOP_THREADS) flow-stage
+	$(call note_top_inputs,$(TOP_BUILD)/$(1),$(3) $(TOP_CHAIN_VIEWS) $(TOP_INPUTS))
+	@grep -h "^clock:\|^grid:\|^route:\|^final:\|^eco:" $(TOP_BUILD)/$(1)/$(1).log || true
 	@cat $(TOP_BUILD)/$(1)/$(1).time
 endef
 

@@ -43,14 +43,25 @@ $(CHAIN_DIR)/place/place.def: $(CHAIN_DIR)/floorplan/floorplan.def
 	$(call run_stage,spc_chain,abstract,$(CHAIN_DIR)/place,abstract.tcl)
 
 # top, with the placed chain's abstract and timing model
+# Every stage of the top runs on TOP_THREADS, whatever FLOW_THREADS says, and
+# notes the checksums of what it read, so that two builds can be compared.
+TOP_THREADS := 8
+TOP_INPUTS = flow/constraints/spc_top.sdc flow/spc_top.mk
+
+define note_top_inputs
+	@{ echo "threads $(TOP_THREADS)"; md5sum $(2); } > $(1)/inputs.txt
+endef
+
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.def
 $(TOP_DIR)/floorplan/floorplan.def: $(TOP_DIR)/synth/synth.v $(CHAIN_DIR)/place/place.def \
 		flow/constraints/spc_top.sdc flow/spc_top.mk $(FLOW_SCRIPTS)
-	$(call run_stage,spc_top,floorplan,$(TOP_DIR)/floorplan,floorplan_top.tcl)
+	$(call run_stage,spc_top,floorplan,$(TOP_DIR)/floorplan,floorplan_top.tcl) FLOW_THREADS=$(TOP_THREADS)
+	$(call note_top_inputs,$(TOP_DIR)/floorplan,$(TOP_DIR)/synth/synth.v $(CHAIN_DIR)/place/spc_chain.lef $(TOP_INPUTS))
 
 place-top: $(TOP_DIR)/place/place.def
 $(TOP_DIR)/place/place.def: $(TOP_DIR)/floorplan/floorplan.def
-	$(call run_stage,spc_top,place,$(TOP_DIR)/place,place.tcl)
+	$(call run_stage,spc_top,place,$(TOP_DIR)/place,place.tcl) FLOW_THREADS=$(TOP_THREADS)
+	$(call note_top_inputs,$(TOP_DIR)/place,$(TOP_DIR)/floorplan/floorplan.def $(CHAIN_DIR)/place/spc_chain.lib $(TOP_INPUTS))
 
 # pictures of both placed levels, in open OpenROAD (the router draws none)
 picture: $(CHAIN_DIR)/place/place.def $(TOP_DIR)/place/place.def

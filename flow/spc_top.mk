@@ -15,30 +15,30 @@ export EXTRA_LIBS    = $(BUILD)/spc_chain/place/spc_chain.lib
 
 # floorplan
 #
-# The die follows from the chain's outline (W x H, from its LEF) at run time.
-# Across, from west to east:
+# The outline is fixed at the sizes that the specification derives (Sizes and
+# margins), and the floorplan stage fails if the chain's view or the stack
+# below no longer fits it. Across, from west to east:
 #
-#   margin 1.296 + 4 W + 3 channels + margin 1.296
+#   margin 1.296 + 4 chains of 90.72 + 3 channels of 8.208 + margin 1.296
 #
-# where a chain pitch (W + channel) is rounded up to 0.432 um, so that every
-# chain sits on the row sites and on the M5 tracks. The channel is 8 um and
-# comes out between 8.0 and 8.43 um. Up, from south to north:
+# which puts the chains at a pitch of 98.928 um, a multiple of 0.432 um, so
+# that every chain sits on the row sites and the M5 tracks. Up, from south to
+# north, each step rounded up to the 0.27 um rows:
 #
 #   margin 1.08
 #   band of 4 rows (1.08) for the 36 receive port buffers, and one cut row
-#   chain H
+#   chain 54.0
 #   gap of 16 rows (4.32) for the buffers on the SRAM wires
 #   weight SRAMs, 28
 #   gap 4.32
 #   delay-line SRAM in the west, 42, with ref_gen, reg_port and the output
 #   stages beside it
 #   margin 2.16 + 1.08
-#
-# The first estimate of the chain (96 x 56 um) gives a die of 411 x 140 um.
-# The placed chain of the first synthesis (82.51 x 48.87 um) gives a pitch of
-# 90.72 um, channels of 8.21 um and a die of 357.26 x 133.38 um (2.7:1),
-# whose height is set by the two rows of SRAMs above the chains rather than
-# by the chains.
+export CHAIN_WIDTH     = 90.72
+export CHAIN_HEIGHT    = 54.0
+export DIE_WIDTH       = 390.096
+export DIE_HEIGHT      = 138.51
+export DIE_AREA_MAX    = 54050
 export CORE_MARGIN_X   = 1.296
 export CORE_MARGIN_Y   = 1.08
 export CHAIN_CHANNEL   = 8.0
@@ -49,16 +49,25 @@ export NORTH_MARGIN    = 2.16
 export SRAM_CHANNEL    = 10.0
 export SRAM_PIN_MARGIN = 2.0
 
+# pins
+# the scan ports of each chain on the south edge, west of its receive ports
+export SCAN_PIN_GAP    = 3.84
+export SCAN_PIN_PITCH  = 0.96
+
 export PLACE_SITE       = asap7sc7p5t
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE = 25
 export MACRO_HALO       = 2.0
-export WEST_MODULES     = u_ref_gen u_reg_port u_delay_line
+export WEST_MODULES     = u_ref_gen u_reg_port u_delay_line u_rate_loop
+# each chain's staging in its column, in a strip of this cell utilization
+export STAGE_UTILIZATION = 0.25
 
 # power grid
 # M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply stripes,
 # M6 and M7 straps over everything; the chains join at their M5 straps
 export PDN_TCL = flow/scripts/pdn_top.tcl
+# rows beside the SRAMs shorter than this get M5 straps of their own (um)
+export SHORT_ROW = 20.0
 
 # scan
 # the top's own chains are ports [27:24]; the chains' ports pass through
@@ -80,8 +89,9 @@ export MAX_ROUTING_LAYER = M7
 # node, and each branch is padded until it meets its target at the slow
 # corner:
 #
-#   top registers   chain pin + chain insertion
-#   SRAMs           chain pin + chain insertion - SRAM_CLOCK_LEAD
+#   top registers     mean of the chain pins + chain insertion
+#   chain c's SRAMs   chain c's pin + chain insertion - SRAM_CLOCK_LEAD
+#   delay-line SRAM   as the top registers, less SRAM_CLOCK_LEAD
 #
 # The chain insertion is the mean of the chain view's least and greatest
 # clock tree path, plus CHAIN_INSERTION_ADJUST: flat timing of the routed
@@ -90,10 +100,11 @@ export MAX_ROUTING_LAYER = M7
 # below stands in until the routed views exist. It comes from a trial tree
 # on the placed chain (186 to 238 ps).
 #
-# A pad buffer adds about 25 ps at the slow corner. Padding stops once a
-# branch is within half of CLOCK_PAD_STEP of its target, so a branch ends
-# at most 20 ps early rather than up to 12 ps late: the estimate at this
-# stage runs about 35 ps over the routed arrivals, evenly across branches.
+# A pad adds 20 to 34 ps at the slow corner, by its cell. Each branch takes
+# the slowest pads while it is more than a pad short of its target, and the
+# last two pads get the cells that come nearest. The placement's estimate runs
+# 25 to 35 ps over the routed arrivals, not evenly, so the route stage sizes
+# the pads again on the global routes.
 export CHAIN_CLOCK_INSERTION = 215
 export CHAIN_INSERTION_ADJUST = 20
 export SRAM_CLOCK_LEAD       = 60
@@ -101,8 +112,9 @@ export CLOCK_WIRE_LAYER      = M5
 export CLOCK_ROOT_CELL       = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_CELL      = BUFx12f_ASAP7_75t_R
 export CLOCK_TREE_CELLS      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-export CLOCK_PAD_CELL        = BUFx2_ASAP7_75t_R
-export CLOCK_PAD_STEP        = 40
+export CLOCK_PAD_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                               BUFx12f_ASAP7_75t_R
+export CLOCK_PAD_LATE        = 40
 export CLOCK_PAD_MAX         = 24
 export CLOCK_FLAT_INSERTION  = 595
 export CLOCK_FLAT_SKEW       = 100
@@ -110,7 +122,6 @@ export CLOCK_FLAT_SKEW       = 100
 # timing repair after the tree, at the slow and the fast corner
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
-export ECO_SLACK_MARGIN   = 40
 export PORT_BUFFER_CELL  = BUFx4_ASAP7_75t_R
 
 # routing

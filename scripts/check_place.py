@@ -385,6 +385,14 @@ def check_top_level(results, build, settings, chain_settings):
             return "west"
         return "east"
 
+    # each chain's scan ports under that chain, from SCAN_BLOCKS
+    chain_scan = {}
+    scan_count = len([p for p in lef["spc_chain"]["pins"] if p.startswith("scan_in[")])
+    for spec in settings["SCAN_BLOCKS"].split():
+        block, base = spec.split(":")
+        for bit in range(int(base), int(base) + scan_count):
+            chain_scan[bit] = block
+
     wrong = []
     for name, pin in pins.items():
         expected = None
@@ -403,6 +411,12 @@ def check_top_level(results, build, settings, chain_settings):
             x0 = [x for x, _, n in chains if n == f"u_chain{chain}"][0]
             if not x0 - 0.01 <= pin["x"] <= x0 + chain_width + 0.01:
                 wrong.append(f"{name} not above chain {chain}")
+        elif (scan := re.match(r"scan_(?:in|out)\[(\d+)\]$", name)) and int(scan.group(1)) in chain_scan:
+            expected = "south"
+            chain = chain_scan[int(scan.group(1))]
+            x0 = [x for x, _, n in chains if n == chain][0]
+            if not x0 - 0.01 <= pin["x"] <= x0 + chain_width + 0.01:
+                wrong.append(f"{name} not under {chain}")
         elif name in ("clk_core", "core_rst_n"):
             expected = "north"
             if name == "clk_core" and abs(pin["x"] - die_width / 2) > 5:

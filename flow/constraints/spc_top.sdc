@@ -76,6 +76,10 @@ for {set c 0} {$c < 4} {incr c} {
   if {$shift} {
     set_input_delay {*}[at_mean_arrival rx_fclk$c] -max 2000 $lanes
     set_input_delay {*}[at_mean_arrival rx_fclk$c] -min 0 $lanes
+    # The tester holds every lane constant while it shifts (here 0), so the
+    # lane capture flops only pass the scan chain on. The lanes stay matched
+    # to rx_fclk<c> for the functional mode, which times them.
+    set_case_analysis 0 $lanes
   } else {
     set_input_delay -clock rx_fclk$c -max 837 $lanes
     set_input_delay -clock rx_fclk$c -min 180 $lanes

@@ -44,6 +44,39 @@ proc chain_insertion {lib} {
   return $found
 }
 
+# the chain's insertion that the top's branches aim at: the mean of the
+# view's least and greatest clock tree path, or the estimate of the settings
+# for a view with ideal clocks, plus the adjustment for flat timing
+proc chain_insertion_taken {} {
+  lassign [chain_insertion $::env(CHAIN_LIB_SLOW)] insertion_min insertion_max
+  if {$insertion_max == 0} {
+    set insertion_min $::env(CHAIN_CLOCK_INSERTION)
+    set insertion_max $::env(CHAIN_CLOCK_INSERTION)
+  }
+  return [expr {($insertion_min + $insertion_max) / 2.0 + $::env(CHAIN_INSERTION_ADJUST)}]
+}
+
+# head, target and sinks of every padded branch of clk_core: the top's
+# registers at the chain pins' mean plus the chain's insertion, each chain's
+# weight SRAMs at its own pin plus the insertion less the lead, the
+# delay-line SRAM at the registers' target less the lead
+proc clock_targets {register_roots} {
+  set insertion [chain_insertion_taken]
+  set lead $::env(SRAM_CLOCK_LEAD)
+  set pins [get_pins u_chain*/clk_core]
+  set target [expr {[mean_arrival $pins] + $insertion}]
+  set targets {}
+  foreach root $register_roots {
+    lappend targets [list $root $target register_mean]
+  }
+  foreach pin $pins {
+    regexp {u_chain(\d+)/} [get_full_name $pin] -> chain
+    lappend targets [list clk_sram$chain [expr {[pin_arrival $pin] + $insertion - $lead}] [sram_clock_pins $chain]]
+  }
+  lappend targets [list clk_delay_sram [expr {$target - $lead}] [delay_sram_clock_pin]]
+  return $targets
+}
+
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -87,26 +120,170 @@ proc register_mean_arrival {clock} {
   return [mean_arrival [register_clock_pins $clock]]
 }
 
-# buffers in front of a branch's head until its sinks reach the target (ps)
-proc pad_branch {head target sinks} {
-  set step $::env(CLOCK_PAD_STEP)
-  set inst [[ord::get_db_block] findInst $head]
-  lassign [$inst getLocation] x y
-  for {set count 0} {$count < $::env(CLOCK_PAD_MAX)} {incr count} {
-    if {$sinks eq "register_mean"} {
-      set arrival [register_mean_arrival clk_core]
-    } else {
-      set arrival [mean_arrival $sinks]
-    }
-    if {$arrival > $target - $step / 2.0} {
-      break
-    }
-    set name clk_pad_${head}_$count
-    insert_buffer -load_pins [get_pins $head/A] -buffer_cell $::env(CLOCK_PAD_CELL) \
-      -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name $name -net_name ${name}_net
-    estimate_parasitics -placement
+proc branch_arrival {sinks} {
+  if {$sinks eq "register_mean"} {
+    return [register_mean_arrival clk_core]
   }
-  puts [format "clock: %s padded with %d buffers, %.1f ps for %.1f" $head $count $arrival $target]
+  return [mean_arrival $sinks]
+}
+
+# Buffers in front of a branch's head until its sinks reach the target (ps).
+# While the target lies further off than a pad, the slowest pad cell goes
+# in. The last step then takes the pad cells, of the new pad and of the one
+# before, or no new pad, that bring the sinks nearest to the target: pad
+# cells differ by 2 to 14 ps, which is finer than one pad.
+proc pad_branch {head target sinks} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $head]
+  lassign [$inst getLocation] x y
+  set pads {}
+  while {[llength $pads] < $::env(CLOCK_PAD_MAX)} {
+    set last [lindex $pads end]
+    set last_cells [list {}]
+    if {$last ne ""} {
+      set last_cells $::env(CLOCK_PAD_CELLS)
+      set last_cell [get_property $last ref_name]
+    }
+    set choices {}
+    foreach cell $last_cells {
+      if {$last ne ""} {
+        replace_cell $last $cell
+      }
+      lappend choices [list [branch_error $sinks $target] $cell {}]
+    }
+    if {$last ne ""} {
+      replace_cell $last $last_cell
+    }
+
+    set pad [insert_buffer -load_pins [get_pins $head/A] -buffer_cell [lindex $::env(CLOCK_PAD_CELLS) 0] \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name clk_pad_${head}_[llength $pads] \
+      -net_name clk_pad_${head}_[llength $pads]_net]
+    set slowest {}
+    foreach cell $::env(CLOCK_PAD_CELLS) {
+      replace_cell $pad $cell
+      set error [branch_error $sinks $target]
+      if {$slowest eq "" || $error > [lindex $slowest 0]} {
+        set slowest [list $error $cell]
+      }
+    }
+    if {[lindex $slowest 0] < 0} {
+      replace_cell $pad [lindex $slowest 1]
+      lappend pads $pad
+      continue
+    }
+
+    foreach cell $last_cells {
+      if {$last ne ""} {
+        replace_cell $last $cell
+      }
+      foreach new $::env(CLOCK_PAD_CELLS) {
+        replace_cell $pad $new
+        lappend choices [list [branch_error $sinks $target] $cell $new]
+      }
+    }
+    set ranked [lsort -real -index 0 [lmap choice $choices {
+      lreplace $choice 0 0 [expr {abs([lindex $choice 0])}]
+    }]]
+    lassign [lindex $ranked 0] error cell new
+    if {$last ne ""} {
+      replace_cell $last $cell
+    }
+    if {$new eq ""} {
+      remove_pad [$block findInst [get_full_name $pad]]
+    } else {
+      replace_cell $pad $new
+      lappend pads $pad
+    }
+    break
+  }
+  estimate_parasitics -placement
+  set names [lmap pad $pads {regsub {_ASAP7.*} [get_property $pad ref_name] {}}]
+  puts [format "clock: %s padded with %d buffers (%s), %.1f ps for %.1f" $head [llength $pads] \
+    [join $names " "] [branch_arrival $sinks] $target]
+}
+
+# the sinks' arrival less the target, after the parasitics are estimated anew
+proc branch_error {sinks target} {
+  estimate_parasitics -placement
+  return [expr {[branch_arrival $sinks] - $target}]
+}
+
+# pads in front of a head, the nearest first
+proc pads_of {head} {
+  set pads {}
+  set inst [[ord::get_db_block] findInst $head]
+  while 1 {
+    set driver {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} {
+      return $pads
+    }
+    lappend pads $driver
+    set inst $driver
+  }
+}
+
+# The pads of a branch, the nearest to the head first, each take the pad
+# cell that brings the sinks nearest to the target with the wires of the
+# global route, whose arrivals come within a few ps of the routed ones.
+proc trim_branch {head target sinks} {
+  set names {}
+  foreach pad [pads_of $head] {
+    set cell [get_cells [$pad getName]]
+    unset_dont_touch $cell
+    set best {}
+    foreach master $::env(CLOCK_PAD_CELLS) {
+      replace_cell $cell $master
+      estimate_parasitics -global_routing
+      set error [expr {abs([branch_arrival $sinks] - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $master]
+      }
+    }
+    replace_cell $cell [lindex $best 1]
+    set_dont_touch $cell
+    lappend names [regsub {_ASAP7.*} [lindex $best 1] {}]
+  }
+  estimate_parasitics -global_routing
+  puts [format "route: %s pads %s, %.1f ps for %.1f" $head [join $names " "] [branch_arrival $sinks] $target]
+}
+
+# the heads of the register tree: what the port net reaches through pads,
+# other than the trunk
+proc register_roots {} {
+  set roots {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] {
+    set inst [$iterm getInst]
+    while {[string match clk_pad_* [$inst getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set inst [$load getInst]
+        }
+      }
+    }
+    if {[$inst getName] ne "clk_trunk_root"} {
+      lappend roots [$inst getName]
+    }
+  }
+  return $roots
+}
+
+# a pad out of its branch, its loads back on its input net
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
 }
 
 proc arrival_range {pins} {
@@ -214,4 +391,23 @@ proc report_worst_paths {file} {
         -fields {fanout cap slew} >> $file
     }
   }
+}
+
+# worst setup slack and its total at the slow corner, worst hold slack at
+# both corners, over every clock, in ps
+proc timing_figures {} {
+  set figures [dict create setup 1e9 setup_total 0.0 hold_slow 1e9 hold_fast 1e9]
+  foreach path [find_timing_paths -corner slow -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    dict set figures setup [expr {min([dict get $figures setup], $slack)}]
+    if {$slack < 0} {
+      dict set figures setup_total [expr {[dict get $figures setup_total] + $slack}]
+    }
+  }
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      dict set figures hold_$corner [expr {min([dict get $figures hold_$corner], [get_property $path slack])}]
+    }
+  }
+  return $figures
 }

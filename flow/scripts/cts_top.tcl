@@ -50,16 +50,8 @@ pdngen
 check_macros
 detailed_placement
 
-# chain insertion from the timing view; a placed chain's view has ideal
-# clocks and gives 0, so the estimate from the settings stands in
-lassign [chain_insertion $::env(CHAIN_LIB_SLOW)] insertion_min insertion_max
-if {$insertion_max == 0} {
-  set insertion_min $::env(CHAIN_CLOCK_INSERTION)
-  set insertion_max $::env(CHAIN_CLOCK_INSERTION)
-  puts "clock: chain view has no insertion, estimate $insertion_max ps"
-}
-set chain_insertion [expr {($insertion_min + $insertion_max) / 2.0 + $::env(CHAIN_INSERTION_ADJUST)}]
-puts [format "clock: chain insertion %.1f to %.1f ps, taken as %.1f" $insertion_min $insertion_max $chain_insertion]
+set chain_insertion [chain_insertion_taken]
+puts [format "clock: chain insertion taken as %.1f ps" $chain_insertion]
 
 # geometry
 foreach inst [$block getInsts] {
@@ -162,25 +154,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Branches are padded with buffers at their head until each meets its
-# target at the slow corner: the top's registers at the chain pin plus the
-# chain's insertion, each weight SRAM and the delay-line SRAM that less the
-# lead that the SRAM inputs' hold asks for.
-set lead $::env(SRAM_CLOCK_LEAD)
-set chain_pin_arrival [pin_arrival u_chain0/clk_core]
+# target at the slow corner (clock_targets): the top's registers at the
+# chain pins plus the chain's insertion, each weight SRAM and the delay-line
+# SRAM that less the lead that the SRAM inputs' hold asks for. The trunk's
+# root is padded first if the registers would be late even without pads.
+set chain_pin_arrival [mean_arrival [get_pins u_chain*/clk_core]]
 set register_arrival [register_mean_arrival clk_core]
-puts [format "clock: chain pin %.1f ps, registers %.1f ps before padding" $chain_pin_arrival $register_arrival]
-if {$register_arrival > $chain_pin_arrival + $chain_insertion + $::env(CLOCK_PAD_STEP)} {
-  pad_branch clk_trunk_root [expr {$register_arrival - $chain_insertion}] {u_chain0/clk_core}
-  set chain_pin_arrival [pin_arrival u_chain0/clk_core]
+puts [format "clock: chain pins %.1f ps, registers %.1f ps before padding" $chain_pin_arrival $register_arrival]
+if {$register_arrival > $chain_pin_arrival + $chain_insertion + $::env(CLOCK_PAD_LATE)} {
+  pad_branch clk_trunk_root [expr {$register_arrival - $chain_insertion}] [get_pins u_chain*/clk_core]
 }
-set target [expr {$chain_pin_arrival + $chain_insertion}]
-foreach root $register_roots {
-  pad_branch $root $target register_mean
+foreach branch [clock_targets $register_roots] {
+  pad_branch {*}$branch
 }
-dict for {chain srams} $weight_srams {
-  pad_branch clk_sram$chain [expr {$target - $lead}] [sram_clock_pins $chain]
-}
-pad_branch clk_delay_sram [expr {$target - $lead}] [delay_sram_clock_pin]
 
 foreach inst [$block getInsts] {
   if {[regexp {^clk_(trunk|chain|sram|delay|pad)} [$inst getName]]} {

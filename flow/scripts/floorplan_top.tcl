@@ -27,9 +27,18 @@ if {[dict size $chains] != 4 || [dict size $weight_srams] != 4 || $delay_sram eq
 }
 
 # outline
+# the sizes are fixed by the settings; the views must fit them
+set chain_width $::env(CHAIN_WIDTH)
+set chain_height $::env(CHAIN_HEIGHT)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set chain_master [$db findMaster spc_chain]
-set chain_width [dbu_to_um [$chain_master getWidth]]
-set chain_height [dbu_to_um [$chain_master getHeight]]
+set view_width [dbu_to_um [$chain_master getWidth]]
+set view_height [dbu_to_um [$chain_master getHeight]]
+if {abs($view_width - $chain_width) > 0.001 || abs($view_height - $chain_height) > 0.001} {
+  flow_fail [format "the chain's view is %.3f x %.3f um, the outline has %.3f x %.3f" \
+    $view_width $view_height $chain_width $chain_height]
+}
 set sram_master [$db findMaster fakeregfile_64x64]
 set sram_width [dbu_to_um [$sram_master getWidth]]
 set sram_height [dbu_to_um [$sram_master getHeight]]
@@ -37,26 +46,57 @@ set delay_master [$db findMaster fakeram7_256x32]
 set delay_height [dbu_to_um [$delay_master getHeight]]
 set row_height 0.27
 
-set chain_pitch [expr {ceil(($chain_width + $::env(CHAIN_CHANNEL)) / 0.432) * 0.432}]
-set channel [expr {$chain_pitch - $chain_width}]
-if {$channel > $::env(CHAIN_CHANNEL_MAX)} {
-  flow_fail [format "channel between chains %.3f um, over %s" $channel $::env(CHAIN_CHANNEL_MAX)]
-}
+# across: four chains, three equal channels and the margins
 set core_x [expr {double($::env(CORE_MARGIN_X))}]
 set core_y [expr {double($::env(CORE_MARGIN_Y))}]
-# one row between band and chains is cut with the row halo below
+set core_width [expr {$die_width - 2 * $core_x}]
+set core_top [expr {$die_height - $core_y}]
+set core_height [expr {$core_top - $core_y}]
+set chain_pitch [expr {($core_width - $chain_width) / 3}]
+set channel [expr {$chain_pitch - $chain_width}]
+set faults {}
+if {abs($chain_pitch / 0.432 - round($chain_pitch / 0.432)) > 1e-6} {
+  lappend faults [format "chain pitch %.3f um is off the 0.432 um grid" $chain_pitch]
+}
+if {abs($core_width / 0.054 - round($core_width / 0.054)) > 1e-6} {
+  lappend faults [format "core width %.3f um is off the site grid" $core_width]
+}
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  lappend faults [format "core height %.3f um is not whole rows" $core_height]
+}
+if {$channel < $::env(CHAIN_CHANNEL) || $channel > $::env(CHAIN_CHANNEL_MAX)} {
+  lappend faults [format "channel between chains %.3f um, outside %s to %s" $channel \
+    $::env(CHAIN_CHANNEL) $::env(CHAIN_CHANNEL_MAX)]
+}
+
+# up: band, chains, weight SRAMs, delay-line SRAM; one row between band and
+# chains is cut with the row halo below
 set chain_y [expr {$core_y + ($::env(BAND_ROWS) + 1) * $row_height}]
 set sram_y [expr {ceil(($chain_y + $chain_height + $::env(SRAM_GAP)) / $row_height) * $row_height}]
 set delay_y [expr {ceil(($sram_y + $sram_height + $::env(SRAM_GAP)) / $row_height) * $row_height}]
-set core_width [expr {ceil((3 * $chain_pitch + $chain_width) / 0.054) * 0.054}]
-set core_top [expr {ceil(($delay_y + $delay_height + $::env(NORTH_MARGIN)) / $row_height) * $row_height}]
-set core_height [expr {$core_top - $core_y}]
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_top + $core_y}]
+set needed_top [expr {ceil(($delay_y + $delay_height + $::env(NORTH_MARGIN)) / $row_height) * $row_height}]
+if {$needed_top > $core_top + 0.001} {
+  lappend faults [format "the stack needs a core top of %.3f um, the outline gives %.3f" $needed_top $core_top]
+}
+dict for {chain srams} $weight_srams {
+  foreach sram [sram_row $chain_width [dict size $srams] $sram_width $::env(SRAM_CHANNEL) $::env(SRAM_PIN_MARGIN)] {
+    set x [dict get $sram x]
+    if {$x < 0 || $x + $sram_width > $chain_width} {
+      lappend faults [format "weight SRAM %d of chain %d lies outside its chain's column" [dict get $sram index] $chain]
+    }
+  }
+}
+set area [expr {$die_width * $die_height}]
+if {$area > $::env(DIE_AREA_MAX)} {
+  lappend faults [format "die area %.1f um2 over %s" $area $::env(DIE_AREA_MAX)]
+}
 puts [format "outline: chain %.3f x %.3f um, pitch %.3f, channel %.3f um" \
   $chain_width $chain_height $chain_pitch $channel]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2" \
+  $core_width $core_height $die_width $die_height $area]
+if {[llength $faults] > 0} {
+  flow_fail "the outline does not fit: [join $faults {; }]"
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

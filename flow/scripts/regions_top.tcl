@@ -67,12 +67,51 @@ dict for {chain inst} $chains {
   puts [format "regions: %d output stage flops of chain %d at %.1f to %.1f um" [llength $members] $chain $x0 $x1]
 }
 
-# The reference generator, the delay line's logic and the register port stay
-# in the west, beside the delay-line SRAM and under the north pins' stage,
-# over the two western chains' columns.
+# Each chain's staging (every cell of its gen_stage[c] scope, the stage
+# register of the sample count included) lies in a strip along the south of
+# the north area, in that chain's column, so that the long wires from the
+# reference generator end on registers beside the chain. The strip is sized
+# from the staging's cells at STAGE_UTILIZATION.
+set stages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]
+      && [regexp {^u_delay_line\.gen_stage\\?\[(\d+)\\?\]\.} [$inst getName] -> chain]} {
+    dict lappend stages $chain $inst
+  }
+}
+if {[lsort -integer [dict keys $stages]] ne [lsort -integer [dict keys $chains]]} {
+  flow_fail "staging found for chains [lsort [dict keys $stages]], expected one for each chain"
+}
+set stage_area 0.0
+dict for {chain members} $stages {
+  set area 0.0
+  foreach member $members {
+    set master [$member getMaster]
+    set area [expr {$area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+  }
+  set stage_area [expr {max($stage_area, $area)}]
+}
+set stage_rows [expr {int(ceil($stage_area / $::env(STAGE_UTILIZATION) / $chain_width / $row_height))}]
+set stage_top [expr {$north_y + $stage_rows * $row_height}]
+dict for {chain members} $stages {
+  set x0 [dict get $chain_x $chain]
+  set x0 [expr {max($x0, [dbu_to_um [$delay_box xMax]] + $halo)}]
+  set x1 [expr {[dict get $chain_x $chain] + $chain_width}]
+  set region [odb::dbRegion_create $block stage$chain]
+  odb::dbBox_create $region [um $x0] [um $north_y] [um $x1] [um $stage_top]
+  foreach member $members {
+    $region addInst $member
+  }
+  puts [format "regions: %d staging cells of chain %d at %.1f to %.1f um, %d rows" \
+    [llength $members] $chain $x0 $x1 $stage_rows]
+}
+
+# The reference generator, the delay line's shared logic and the register
+# port stay in the west, beside the delay-line SRAM, between the staging
+# strip and the north pins' stage, over the two western chains' columns.
 set members {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
     continue
   }
   foreach module $::env(WEST_MODULES) {
@@ -85,7 +124,7 @@ foreach inst [$block getInsts] {
 set x0 [expr {[dbu_to_um [$delay_box xMax]] + $halo}]
 set x1 [expr {[dict get $chain_x 1] + $chain_width}]
 set region [odb::dbRegion_create $block west]
-odb::dbBox_create $region [um $x0] [um $north_y] [um $x1] [um $middle_y]
+odb::dbBox_create $region [um $x0] [um $stage_top] [um $x1] [um $middle_y]
 foreach member $members {
   $region addInst $member
 }

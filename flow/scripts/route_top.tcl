@@ -23,11 +23,49 @@ puts "route: [exec grep -c . $::env(STAGE_DIR)/congestion.rpt] lines of congesti
 estimate_parasitics -global_routing
 report_corner_slack $::env(STAGE_DIR)/global_slack.txt
 
-# the same lift of the case as in the clock-tree stage, now with the wires of
-# the global route (scan_mode crosses the die to the four chains)
+# The placement's estimate of the clock runs 25 to 35 ps over the routed
+# arrivals, but not evenly: the trunk gains more than the register tree. The
+# pads of every branch are sized again on the global routes.
+foreach branch [clock_targets [register_roots]] {
+  trim_branch {*}$branch
+}
+
+# The same lift of the case as in the clock-tree stage, now with the wires of
+# the global route, on the nets of scan_en and scan_mode alone: scan_mode
+# crosses the die to the four chains. A repair of every net on global routes
+# buffered up to 9,800 nets that met their limits, and their congestion moved
+# the clock trunk's routes by up to 30 ps, so the other nets are held.
+set block [ord::get_db_block]
+set scan_nets {}
+set pending [lmap port {scan_en scan_mode} {[$block findBTerm $port] getNet}]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net in $scan_nets} {
+    continue
+  }
+  lappend scan_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && $net ni $scan_nets && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "route: design repair on [llength $scan_nets] nets of scan_en and scan_mode"
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
