@@ -14,9 +14,34 @@ four hardened chain partitions (``spc_chain``, instances ``u_chain0`` to
 families. The ports and registers are specified in the Bampton-SPC interface
 document.
 
-The RTL is frozen at commit 397429b, the sizing to ``TAPS = 20``. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded with it.
+The RTL was first frozen at commit 397429b, the sizing to ``TAPS = 20``. A
+later RTL change needs a reason from a report, a review or a failing test, and
+is recorded with it. The changes after that freeze, all in the top level, are:
+
+.. list-table:: RTL changes after the first freeze
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - rate steering of the reference generator from one source chain, with
+       the ``STEER``, ``FREQ`` and ``LOOP`` registers (commit 1937c8c)
+     - design review C2 and the review of the amended plan, R11 to R14: a
+       chain slips every ``10^6 / x`` samples at an offset of x ppm, and the
+       spur after a slip stays above its uncancelled level
+   * - a register stage of the sample count and phase by each chain's
+       staging (commit 1937c8c)
+     - sign-off of run r17, setup in mode ``func`` at SS: -105 ps from
+       ``u_ref_gen.sample_count`` to ``u_delay_line.gen_stage[3].target``
+   * - take monitors that count lost words in ``LOST`` and realign each
+       staging (commit 1937c8c)
+     - design review R12
+   * - the source's snapshot registered in the rate loop before the error is
+       formed (commit d2ff478)
+     - sign-off of the top on the RTL of 1937c8c, setup in mode ``func`` at SS:
+       -17 ps from ``u_rate_loop.source`` to ``u_rate_loop.error``
+
+The RTL is frozen again at commit d2ff478. The outline did not change.
 
 
 Function
@@ -716,10 +741,16 @@ SRAMs. Rows beside each pin edge stay free for repair buffers.
 
 The chain's other core-domain pins (clock, reset, reference, select, outputs,
 configuration, scan) lie on its north edge between the SRAM groups. The delay
-line, ``ref_gen`` and ``reg_port`` sit in the west of the top area next to their
-pins. The ``out_stage`` registers sit under the north pins of their chain's
-column. Outputs, ``agc_set`` and ``clk_core`` are on the north edge, the
-register port, ``agg_in`` and scan on the west edge.
+line's SRAM and logic, ``ref_gen``, ``rate_loop`` and ``reg_port`` sit in the
+west of the top area next to their pins. Each chain's staging, with its
+register stage of the count and phase, sits in a strip along the south of the
+north area in that chain's column, so that the long wires from ``ref_gen`` end
+on a register by the chain. The ``out_stage`` registers sit under the north
+pins of their chain's column. Outputs, ``agc_set`` and ``clk_core`` are on the
+north edge, the register port and ``agg_in`` on the west edge. The scan ports
+of each chain's scan chains sit on the south edge under that chain, west of its
+receive ports, and the top's own scan ports, ``scan_en`` and ``scan_mode`` on
+the west edge.
 
 Chains route signals on M1 to M5 and build their grid up to M5. The top routes
 on M1 to M7, with M6 and M7 straps over everything and M5 straps across the
