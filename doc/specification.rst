@@ -36,12 +36,13 @@ is recorded with it. The changes after that freeze, all in the top level, are:
    * - take monitors that count lost words in ``LOST`` and realign each
        staging (commit 1937c8c)
      - design review R12
-   * - the source's snapshot registered in the rate loop before the error is
-       formed (commit d2ff478)
+   * - the source's register stage captured by the rate loop at the take, in
+       place of a snapshot in every chain's staging, before the error is
+       formed (commits d2ff478 and the next RTL commit)
      - sign-off of the top on the RTL of 1937c8c, setup in mode ``func`` at SS:
-       -17 ps from ``u_rate_loop.source`` to ``u_rate_loop.error``
-
-The RTL is frozen again at commit d2ff478. The outline did not change.
+       -17 ps from ``u_rate_loop.source`` to ``u_rate_loop.error``; and the
+       placement check of the top's scan chains, 608 ``clk_core`` flops a
+       chain against the limit of 600 with a second register of the snapshot
 
 
 Function
@@ -360,13 +361,14 @@ samples for an offset of x ppm (see Slips). The rate loop (``rate_loop``)
 therefore steers the generator to the takes of one chain, the source. The other
 chains receive at the same rate and follow with it.
 
-At the edge T at which the staging registers a take of chain c, it also
-registers a snapshot of its own register stage (see Delay line and staging),
-the count ``snap_count`` and phase ``snap_phase`` of edge T - 4, with a valid
-flag for one edge. The loop registers the snapshot and lost-word flag of the
-source at T + 1, because the selection, the subtraction and the error's adders
-do not fit one cycle at the slow corner. It keeps a 10-bit take count ``Tc`` of
-the source. For each take of the source, at T + 2::
+At the edge T at which the staging registers a take of the source, the loop
+registers the source's register stage (see Delay line and staging), the count
+``snap_count`` and phase ``snap_phase`` of edge T - 4, with a valid flag, when
+its state is not IDLE. The selection and the wire from the chain's column take
+that cycle, and the subtraction and the error's adders the next, because the
+two do not fit one cycle together at the slow corner. The source's lost-word
+flag passes the same kind of register. The loop keeps a 10-bit take count
+``Tc`` of the source. For each take of the source, at T + 1::
 
    d  = signed10(snap_count - Tc)       (Tc taken as snap_count at the first take)
    e  = d * 3125 + snap_phase           (phase units, 17 bits)
@@ -423,21 +425,19 @@ towards minus infinity.
    * - edge
      - action
    * - T
-     - take registered by the staging, snapshot registered
+     - take registered by the staging, the source's register stage
+       registered in the loop when the state is not IDLE
    * - T + 1
-     - the source's snapshot and lost-word flag registered in the loop, when
-       the state is not IDLE
-   * - T + 2
      - ``d``, ``e`` and ``Tc`` registered, or IDLE for a take out of range
-   * - T + 3
+   * - T + 2
      - ``S`` in AVERAGE (``S0`` at the 3,072nd take), or ``eps`` and the block
        sum in RUN, with ``lock`` at the end of a block
-   * - T + 4
+   * - T + 3
      - ``I`` and ``corr`` registered in RUN
-   * - T + 5
+   * - T + 4
      - ``corr`` in the step of ``acc``, ``F`` registered from the new ``I``,
        ``corr`` back to 0
-   * - T + 6
+   * - T + 5
      - the new ``F`` in the step of ``acc``
 
 The registers ``STEER`` (enable, ``kp``, ``ki``), ``FREQ`` (``F``), ``LOOP``
@@ -1047,8 +1047,8 @@ per take. The loop is therefore of second order with, per take::
      - 2.78 us
 
 The damping does not depend on the setting as long as ``ki - 2 * kp`` stays
-at 3. From the snapshot at T - 4 to the correction at T + 5 the loop is
-delayed by 9 edges, about two takes, which is small against ``1 / wn`` (6,600 takes
+at 3. From the stage register's edge T - 4 to the correction at T + 4 the
+loop is delayed by 8 edges, two takes, which is small against ``1 / wn`` (6,600 takes
 at the default and 415 at the fast setting).
 
 Added jitter
@@ -1418,7 +1418,7 @@ Steering across resets and register writes
      - a source is chosen in IDLE, averaged for 12.5 us and steered
    * - ``STEER.kp`` or ``ki`` written
      - the new gain applies from the next update of ``I`` and ``corr``, at
-       T + 4 of the next take of the source
+       T + 3 of the next take of the source
    * - ``CTRL.enable`` of the source written 0
      - the source is no longer eligible, and the loop changes source as above
    * - ``CTRL.enable`` of another chain written 1
@@ -1661,7 +1661,7 @@ record per line with fields separated by spaces:
        words and stopped flags, then ``STEER``'s fields. The outputs are
        after the edge: ``F``, ``corr``, the state (0 IDLE, 1 AVERAGE, 2
        RUN), the source, ``lock``, ``ph``, ``P`` and the registered sample
-       (``-`` when none). The snapshot of a take is formed from ``P`` and
+       (``-`` when none). The register stage that a take captures is formed from ``P`` and
        ``ph_d2`` as the staging forms it.
 
 The chain vectors cover empty slots, two set changes, a cancelled slot,

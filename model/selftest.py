@@ -238,8 +238,8 @@ registered = [s for s in trace["sample"] if s is not None]
 check("samples of the steered run", registered,
       spc.interpolate_at([], result["instant_edges"], result["remainders"]).tolist()[:len(registered)])
 
-# the loop's edges: a take at T gives the selected snapshot at T + 1, e at T + 2, eps at T + 3,
-# corr and I at T + 4, F at T + 5
+# the loop's edges: the source's stage register captured at its take T, e at T + 1, eps at T + 2,
+# corr and I at T + 3, F at T + 4
 block = spc.SteeringBlock(1)
 block.steer = spc.steer_word(1, 0, 0)
 block.state = spc.RUN
@@ -252,8 +252,8 @@ block.last_take = [-4]
 _, result = block_run(8, [np.array([0])], block=block, trace=True)
 trace = result["trace"]
 eps = 3072 * 600
-check("corr only at T + 4", trace["corr"], [0, 0, 0, 0, eps >> 4, 0, 0, 0])
-check("F from T + 5", trace["freq"], [0, 0, 0, 0, 0] + [(eps + 2048) >> 12] * 3)
+check("corr only at T + 3", trace["corr"], [0, 0, 0, eps >> 4, 0, 0, 0, 0])
+check("F from T + 4", trace["freq"], [0, 0, 0, 0] + [(eps + 2048) >> 12] * 4)
 
 # take monitor: a stream that stops gives 15 lost words and a stop
 takes = np.arange(4, 44, 4)
@@ -312,9 +312,9 @@ def loop_at(take_count, snap_count, phase=0, takes=0, total=0, set_point=0, inte
 
 check("ph after edge 0", block_run(1, [np.array([], dtype=np.int64)], trace=True)[1]["trace"]["ph"], [768])
 check("take 7 samples ahead in range", loop_at(100, 107).state, spc.RUN)
-check("take 8 samples ahead out of range", loop_at(100, 108).moves[:2], [(2, spc.IDLE, 0), (3, spc.AVERAGE, 0)])
+check("take 8 samples ahead out of range", loop_at(100, 108).moves[:2], [(1, spc.IDLE, 0), (2, spc.AVERAGE, 0)])
 check("take 8 samples behind in range", loop_at(100, 92).state, spc.RUN)
-check("take 9 samples behind out of range", loop_at(100, 91).moves[:1], [(2, spc.IDLE, 0)])
+check("take 9 samples behind out of range", loop_at(100, 91).moves[:1], [(1, spc.IDLE, 0)])
 check("take count wraps at 1024", loop_at(1020, 2).state, spc.RUN)
 check("lock at 599999", loop_at(0, 0, 0, 3071, 599999).lock, 1)
 check("no lock at 600000", loop_at(0, 0, 0, 3071, 600000).lock, 0)

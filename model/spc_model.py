@@ -361,7 +361,6 @@ class SteeringBlock:
             counts[i] = count
 
             # staging: snapshots and take monitors, outputs as registered before the edge
-            old_snapshots = snapshots
             old_lost = lost
             old_stopped = stopped
             snapshots = [None] * chains
@@ -397,11 +396,11 @@ class SteeringBlock:
                             space[c] = SPACE_LIMIT
                             events["stop"].append((n, c))
 
-            # rate loop, from the registers before the edge; the source's
-            # snapshot and lost word pass one register before the error
+            # rate loop, from the registers before the edge; the loop captures
+            # the source's stage register at its take and registers its lost word
             old_state = state
             if old_state != IDLE:
-                new_selected = old_snapshots[source]
+                new_selected = snapshots[source]
                 new_selected_lost = old_lost[source]
             else:
                 new_selected = None

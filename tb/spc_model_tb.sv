@@ -119,7 +119,7 @@ module spc_model_tb;
   endtask
 
   // steered generator and rate loop, driven edge by edge from the vectors; the
-  // staging registers and the take snapshots are formed here as the delay line forms them
+  // staging register is formed here as the delay line forms it
   logic               clk = 0;
   logic               rst = 1;
   logic               agg_in = 0;
@@ -151,19 +151,17 @@ module spc_model_tb;
     if (rst) begin
       stage_count <= '0;
       stage_phase <= '0;
-      take_valid  <= '0;
-      take_count  <= '0;
-      take_phase  <= '0;
     end else begin
       stage_count <= sample_count;
       stage_phase <= sample_phase;
-      take_valid  <= ref_take;
-      for (int c = 0; c < 4; c++) begin
-        if (ref_take[c]) begin
-          take_count[c] <= stage_count;
-          take_phase[c] <= stage_phase;
-        end
-      end
+    end
+  end
+
+  always_comb begin
+    take_valid = ref_take;
+    for (int c = 0; c < 4; c++) begin
+      take_count[c] = stage_count;
+      take_phase[c] = stage_phase;
     end
   end
 

@@ -167,9 +167,6 @@ module delay_line (
     logic             regular;
     logic             lost;
     logic [15:0]      lost_total;
-    logic             snapshot_valid;
-    logic [9:0]       snapshot_count;
-    logic [11:0]      snapshot_phase;
     logic [7:0]       head;
     logic             head_neg;
     logic [7:0]       shown_sample;
@@ -333,27 +330,11 @@ module delay_line (
       end
     end
 
-    // take snapshot for the rate loop
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        snapshot_valid <= 1'b0;
-      end else begin
-        snapshot_valid <= ref_take[c];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (ref_take[c]) begin
-        snapshot_count <= stage_count;
-        snapshot_phase <= stage_phase;
-      end
-    end
-
     assign chain_enabled[c] = enabled;
     assign chain_running[c] = running;
-    assign take_valid[c] = snapshot_valid;
-    assign take_count[c] = snapshot_count;
-    assign take_phase[c] = snapshot_phase;
+    assign take_valid[c] = ref_take[c];
+    assign take_count[c] = stage_count;
+    assign take_phase[c] = stage_phase;
     assign lost_word[c] = lost;
     assign lost_count[c] = lost_total;
 

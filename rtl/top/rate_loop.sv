@@ -77,9 +77,9 @@ module rate_loop (
     end
   end
 
-  // the source's snapshot is registered before the error is formed, because
-  // the select, the take-count subtraction and the error's adders do not fit
-  // one cycle together
+  // the source's stage register is captured here at its take, so that the
+  // select and the wire from the chain's column take one cycle and the
+  // take-count subtraction and the error's adders the next
   always_ff @(posedge clk) begin
     if (rst) begin
       take <= 1'b0;
