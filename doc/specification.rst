@@ -38,11 +38,13 @@ is recorded with it. The changes after that freeze, all in the top level, are:
      - design review R12
    * - the source's register stage captured by the rate loop at the take, in
        place of a snapshot in every chain's staging, before the error is
-       formed (commits d2ff478 and the next RTL commit)
+       formed (commits d2ff478 and d7806d9)
      - sign-off of the top on the RTL of 1937c8c, setup in mode ``func`` at SS:
        -17 ps from ``u_rate_loop.source`` to ``u_rate_loop.error``; and the
        placement check of the top's scan chains, 608 ``clk_core`` flops a
        chain against the limit of 600 with a second register of the snapshot
+
+The RTL is frozen again at commit d7806d9. The outline did not change.
 
 
 Function
