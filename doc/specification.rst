@@ -865,6 +865,11 @@ nearest the plan and is the one built. A chain has 15,510 cells (2,927 flops,
 2,237.7 um\ :sup:`2`) and the top 4,039 cells (1,307 flops). The planned
 sizes are corrected from these counts, and nothing is added to reach a size.
 
+The rate steering, the staging's register stage and the take monitors (RTL
+frozen again at d7806d9) brought the top to 6,935 cells with 1,820 flops,
+besides its 21 SRAMs and four chains; the chain is unchanged (run r20,
+synthesis).
+
 Chain outline
 ~~~~~~~~~~~~~
 
@@ -1074,62 +1079,62 @@ over 100,000 samples after the loop settled. The part faster than a
      - default, fast part rms
      - fast gains, rms
    * - 0 ppm
-     - 1.80
+     - 1.78
      - 7.7
-     - 1.54
-     - 29.7
+     - 1.52
+     - 29.5
    * - +10 ppm
      - 8.48
      - 33.8
-     - 1.54
-     - 33.7
-   * - -10 ppm
-     - 1.70
-     - 7.6
-     - 1.52
-     - 27.3
-   * - +100 ppm
-     - 1.68
-     - 6.9
-     - 1.55
-     - 26.7
-   * - -100 ppm
-     - 1.65
-     - 6.7
-     - 1.53
-     - 26.1
-   * - +200 ppm
-     - 1.85
-     - 8.9
-     - 1.56
-     - 27.2
-   * - -200 ppm
-     - 1.77
-     - 8.6
-     - 1.52
-     - 26.5
-   * - +10.5 ppm
-     - 16.72
-     - 64.4
-     - 1.53
-     - 32.9
-   * - +11.5 ppm
-     - 18.95
-     - 67.9
      - 1.51
      - 33.5
+   * - -10 ppm
+     - 1.72
+     - 7.6
+     - 1.54
+     - 26.9
+   * - +100 ppm
+     - 1.65
+     - 6.9
+     - 1.53
+     - 26.8
+   * - -100 ppm
+     - 1.66
+     - 6.7
+     - 1.53
+     - 26.5
+   * - +200 ppm
+     - 1.82
+     - 8.9
+     - 1.54
+     - 26.9
+   * - -200 ppm
+     - 1.78
+     - 8.6
+     - 1.52
+     - 26.0
+   * - +10.5 ppm
+     - 16.71
+     - 64.4
+     - 1.52
+     - 33.0
+   * - +11.5 ppm
+     - 18.96
+     - 67.9
+     - 1.54
+     - 33.4
    * - -136 ppm
      - 7.21
      - 28.2
-     - 1.53
-     - 28.1
+     - 1.52
+     - 27.9
 
 The slower part is a wander of the reference that the takes alias from the
 sawtooth. Near an offset at which the take pattern has a short period (58
 takes at +11.0 ppm, 115 takes at -136 ppm) the alias falls inside the loop's
 bandwidth, and the reference follows it by up to 1/58 of a sample (70 ps)
 peak to peak. At the offset itself the alias is constant and the wander
-vanishes (1.68 ps rms at +11.0 ppm). The wander is slower than the loop's
+vanishes (1.66 ps rms at +11.0 ppm). The wander is slower than the loop's
 natural frequency, and the LMS loop follows it: at +11.5 ppm the worst chain
 cancels every tone within 0.5 dB of its figure at 0 ppm (see Reference model
 and cancellation).
@@ -1182,13 +1187,13 @@ slipped while the loop acquired in any of the runs.
      - 25.0 us
      - 5,033.2
      - 5,033.3
-     - 4,122 to 6,568
+     - 4,124 to 6,563
    * - -100 ppm
      - fast
      - 25.0 us
      - -5,033.2
      - -5,032.9
-     - -5,913 to -3,559
+     - -5,909 to -3,562
 
 ``F`` was taken from 400 us after the start to the end of the run (about
 400 us). Its range is the sawtooth and the wander that the integrator passes,
@@ -1228,7 +1233,7 @@ while chains 1 to 3 keep receiving:
      - -5,035
      - -5,033.2
      - -0.036 ppm
-     - 190.9 ms
+     - 191.0 ms
    * - +10 ppm
      - 495
      - 503.3
@@ -1270,17 +1275,17 @@ chain 0 disabled after 60,000 samples, chain 1 took over 1 ns later and ran
      - 36.6 dB
      - +41.6 ps
    * - 400 MHz, -100 ppm
-     - 36.7 dB
+     - 36.7 to 36.8 dB
      - 37.1 to 37.2 dB
      - 37.0 dB
-     - +4.2 ps
+     - +4.1 ps
    * - 100 MHz, +10 ppm
-     - 45.1 to 45.6 dB
+     - 45.2 to 45.5 dB
      - 45.2 to 45.6 dB
      - 45.9 to 46.2 dB
      - -39.5 ps
    * - 100 MHz, -100 ppm
-     - 45.6 to 45.7 dB
+     - 45.6 dB
      - 45.5 to 45.7 dB
      - 45.8 to 46.1 dB
      - -1.4 ps
@@ -1555,9 +1560,10 @@ default gains and measures the figures of the loop given under Sizes and
 margins. Its cancellation run steers from edge 0, runs 60,000 samples per
 chain and measures the last 10,000, after the loop has locked. The receive
 clocks are x ppm fast against ``clk_core``'s fixed ratio, and the +11.5 ppm
-column shows the slow wander of the reference (see Added jitter). The run
-takes about 73 s, and all the figures of the loop about 229 s on three
-processes.
+column shows the slow wander of the reference (see Added jitter). The
+cancellation part took 172 s and all the figures of the loop 445 s on three
+processes, on a machine that a sign-off run shared (run record Cancellation
+runs, Rate steering).
 
 .. list-table:: Cancellation with steering, worst chain (``mu`` = 6, ``TAPS = 20``)
    :header-rows: 1
@@ -1579,7 +1585,7 @@ processes.
    * - 250 MHz
      - 26.3 dB
      - 26.5 dB
-     - 26.9 dB
+     - 27.0 dB
      - 26.2 dB
      - 26.5 dB
      - 26.7 dB
@@ -1594,14 +1600,14 @@ processes.
      - 36.6 dB
      - 36.7 dB
      - 36.6 dB
-     - 36.5 dB
+     - 36.6 dB
      - 36.6 dB
      - 36.6 dB
 
 No chain slipped in these runs. They measure later than the fixed-rate table
 (samples 50,000 to 60,000 against 10,000 to 20,000), after the filter has
 converged further, so the worst chains of the two tables differ by up to
-1.3 dB.
+1.4 dB.
 
 The model's per-slot interface (``Chain.step``) takes the weight set, whether
 the slot carries a sample, the sample, the staging's reference sample and

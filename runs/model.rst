@@ -94,7 +94,9 @@ the slip as before::
    run time 30.9 s
 
 The steering figures come from one command, seed 1, three processes, the
-receive clocks x ppm fast against ``clk_core``::
+receive clocks x ppm fast against ``clk_core``, run at commit 4b135f8, whose
+model is that of the RTL freeze at d7806d9; a second run gave the same output
+line for line::
 
    python3 model/steering.py
 
@@ -106,37 +108,38 @@ receive clocks x ppm fast against ``clk_core``::
      - run time
    * - cancellation, four tones at 0, +10, -10, +100, -100 and +11.5 ppm
      - 60,000 samples per chain, the last 10,000 measured
-     - 73.4 s
+     - 171.6 s
    * - slips, +10 and -10 ppm, steering on and off
      - 10^6 samples per chain, staging only
-     - 32.3 s
+     - 58.0 s
    * - lock time and ``F`` after lock
      - ``STEER.enable`` at edge 2,000, 200,000 samples
-     - 14.9 s
+     - 35.1 s
    * - jitter at the default and fast gains
      - 200,000 samples, instants after edge 400,000
-     - 66.8 s
+     - 125.2 s
    * - change of source
      - chain 0 disabled after 60,000 of 80,000 samples
-     - 18.3 s
+     - 28.0 s
    * - hold after the source stops
      - 600 us steered, then the held rate to the first slip
      - 3.2 s
    * - take monitor on clean and lossy streams
      - 100,000 samples per chain, one word in 500 dropped
-     - 7.2 s
+     - 8.5 s
    * - lost words of the source
      - 15 words dropped 20,000 samples apart
-     - 12.6 s
+     - 15.3 s
 
-The whole run takes 229 s. Excerpts::
+The whole run took 445 s on this machine, with a sign-off run sharing its
+cores. Excerpts::
 
    cancellation with steering, default gains, TAPS = 20, mu = 6, 60000 samples per chain, last 10000 measured
     tone MHz     ppm  chain 0  chain 1  chain 2  chain 3    worst  slips  lock us
        400.0    +0.0     36.6     36.6     36.7     36.7     36.6      0     25.6
-       400.0  +100.0     36.6     36.6     36.5     36.6     36.5      0    100.6
+       400.0  +100.0     36.6     36.6     36.6     36.6     36.6      0    100.6
        400.0  -100.0     36.6     36.6     36.6     36.6     36.6      0    100.6
-       400.0   +11.5     36.6     36.6     36.6     36.6     36.6      0     25.6
+       400.0   +11.5     36.7     36.6     36.6     36.7     36.6      0     25.6
 
    staging slips over 1000000 samples per chain, D = 64
       ppm  steering  chain    takes  slips  after lock  lost/stop first slips
@@ -149,21 +152,21 @@ The whole run takes 229 s. Excerpts::
        ppm  kp  ki  lock us   F ideal    F mean   F min   F max  slips
     +100.0   4  11    112.5    5033.2    5032.1    5028    5039      0
     -100.0   4  11    100.0   -5033.2   -5034.1   -5038   -5028      0
-    +100.0   0   3     25.0    5033.2    5033.3    4122    6568      0
+    +100.0   0   3     25.0    5033.2    5033.3    4124    6563      0
 
    reference instants after edge 400000 against their straight line, ps; fast: less a 256-sample moving average; r: as the interpolator sees them
        ppm  kp  ki  instants     rms     p-p    fast       r
-     +10.0   4  11    101857    8.48    33.8    1.54    8.49
-    +100.0   4  11    101849    1.68     6.9    1.55    1.72
-     +11.0   4  11    101858    1.68     6.7    1.54    1.75
-     +11.5   4  11    101857   18.95    67.9    1.51   18.97
-    -136.0   4  11    101872    7.21    28.2    1.53    7.22
-    +100.0   0   3    101849   26.70   101.6   24.87   26.77
+     +10.0   4  11    101857    8.48    33.8    1.51    8.49
+    +100.0   4  11    101849    1.65     6.9    1.53    1.71
+     +11.0   4  11    101858    1.66     6.7    1.51    1.75
+     +11.5   4  11    101857   18.96    67.9    1.54   18.96
+    -136.0   4  11    101872    7.21    28.2    1.52    7.22
+    +100.0   0   3    101849   26.81   101.4   24.98   26.79
 
-   400.0 MHz +10.0 ppm: idle source 0 at 0.000 us, average source 1 at 0.001 us, run source 1 at 12.501 us; reference offset moved +41.62 ps
+   400.0 MHz +10.0 ppm: idle source 0 at 0.000 us, average source 1 at 0.001 us, run source 1 at 12.500 us; reference offset moved +41.62 ps
       chain 1: cancellation 36.6 dB in the 1000 samples before, 36.5 dB in the 1000 after, 36.6 dB in the next 1000; slips 0
 
-   +100.0 ppm: F held 5030, ideal 5033.16, I/4096 5030.28, rate error -0.0629 ppm
+   +100.0 ppm: F held 5030, ideal 5033.16, I/4096 5030.42, rate error -0.0629 ppm
       chain 1: first slip 96.6 ms after the stop (L = -3)
 
    take monitor: four clean streams of 100000 samples, then one word in 500 dropped
@@ -185,7 +188,7 @@ The whole run takes 229 s. Excerpts::
      - none
    * - 400 MHz cancellation at +/-100 ppm
      - slips every 10,000 samples
-     - 36.5 and 36.6 dB
+     - 36.6 dB
    * - lock time from +/-100 ppm
      - none
      - 100.0 and 112.5 us
@@ -199,7 +202,7 @@ The whole run takes 229 s. Excerpts::
 Findings. The estimate of 1.6 ps of added jitter from the 59-slot sawtooth
 holds for the fast part only. Measured as the deviation from a straight line, the
 reference wanders slowly near offsets where the take pattern has a short
-period, up to 18.95 ps rms (67.9 ps peak to peak) at +11.5 ppm and 7.2 ps at
+period, up to 18.96 ps rms (67.9 ps peak to peak) at +11.5 ppm and 7.2 ps at
 -136 ppm, because the takes alias the sawtooth into the loop's bandwidth. The
 chains follow this wander: the worst chain's cancellation at +11.5 ppm
 matches 0 ppm within 0.5 dB at every tone. ``r`` exceeds 768 when ``corr``
