@@ -238,8 +238,10 @@ module rate_loop (
   assign active = (state != IDLE);
   assign averaging = (state == AVERAGE);
 
+  // not judged while the reset is unknown, as in a four-state simulation
+  // before the reset synchronizer has seen two edges
   frequency_in_range: assert property (
-    @(posedge clk) disable iff (rst) frequency != 15'sh4000
+    @(posedge clk) disable iff (rst !== 1'b0) frequency != 15'sh4000
   );
 
   correction_only_in_run: assert property (

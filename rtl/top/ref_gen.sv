@@ -159,9 +159,10 @@ module ref_gen (
   end
 
   // P and its phase, read as one number of samples, never step back but at
-  // the wrap of P
+  // the wrap of P; not judged while the reset is unknown, before the reset
+  // synchronizer has seen two edges in a four-state simulation
   formed_count_forward: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     ((sample_count == $past(sample_count)) & (sample_phase >= $past(sample_phase)))
     | (sample_count == $past(sample_count) + 10'd1)
   );
