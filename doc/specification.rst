@@ -43,8 +43,16 @@ is recorded with it. The changes after that freeze, all in the top level, are:
        -17 ps from ``u_rate_loop.source`` to ``u_rate_loop.error``; and the
        placement check of the top's scan chains, 608 ``clk_core`` flops a
        chain against the limit of 600 with a second register of the snapshot
+   * - the assertions ``formed_count_forward`` (``ref_gen``) and
+       ``frequency_in_range`` (``rate_loop``) judged only while the reset is
+       known (commit eeb7398); no logic changed, and the synthesized netlists of
+       both levels are equal to those of d7806d9
+     - the register runs at ``TAPS`` 12, 16 and 20 in the four-state
+       simulator (run r20): both assertions fired at the first two
+       ``clk_core`` edges, while the reset synchronizer's output was still
+       unknown
 
-The RTL is frozen again at commit d7806d9. The outline did not change.
+The RTL is frozen again at commit eeb7398. The outline did not change.
 
 
 Function
