@@ -9,9 +9,11 @@ the chip needs to place, supply, clock, reset, test and time the block. The
 function and the registers are specified in the Bampton-SPC specification and
 the Bampton-SPC interface.
 
-The design is not signed off. Figures marked r17 come from the views and
-reports of run r17 (``runs/signoff.rst``, ``runs/handoff.rst``) and will be
-taken again on the final run. The open items are listed under `Open items`_.
+These notes describe release 1.0, signed off at both levels in run r21
+(commit e34396d). Figures marked r21 come from that run's sign-off, views and
+hand-over reports (``runs/signoff.rst``, ``runs/handoff.rst``,
+``runs/handoff_lanes.rst``, ``runs/handoff_clock.rst``). Nothing is left
+open; the limits of what was checked are listed under `Known limits`_.
 
 
 Views
@@ -77,7 +79,8 @@ Pins
 
 All signal pins are on the north, south and west edges, on M5 (north and
 south) and M4 (west). Positions are the pin centres in um from the block's
-lower left corner, x along the north and south edges and y along the west edge.
+lower left corner, x along the north and south edges and y along the west
+edge, as placed in r21.
 
 .. list-table::
    :header-rows: 1
@@ -86,48 +89,64 @@ lower left corner, x along the north and south edges and y along the west edge.
    * - ports
      - edge
      - layer
-     - position (r17)
+     - position (r21)
    * - ``clk_core``, ``core_rst_n``
      - north
      - M5
-     - x 195.04 and 196.96, the centre of the edge
+     - x 195.036 and 196.956, the centre of the edge
    * - ``out_i<c>``, ``out_q<c>``, ``out_valid<c>``, ``agc_set<c>``
      - north
      - M5
-     - above chain c: x 30.1 to 40.5 (c = 0), 128.6 to 139.4, 227.2 to
-       238.3, 324.1 to 337.3
+     - above chain c: x 29.7 to 40.3 (c = 0), 128.7 to 139.4, 227.5 to
+       238.4, 324.2 to 337.3
    * - ``rx_data<c>``, ``rx_frame<c>``, ``rx_fclk<c>``, ``rx_rst_n<c>``
      - south
      - M5
      - under chain c's receive pins: x 40.9 to 58.2 (c = 0), 139.8 to
        157.1, 238.8 to 256.0, 337.7 to 355.0, with ``rx_fclk<c>`` among the
        lanes
+   * - ``scan_in[6c+5:6c]``, ``scan_out[6c+5:6c]``
+     - south
+     - M5
+     - under chain c, west of its receive ports, each ``scan_out`` beside its
+       ``scan_in``: x 26.5 to 37.1 (c = 0), 125.4 to 136.0, 224.4 to 234.9,
+       323.3 to 333.9
    * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - west
      - M4
-     - y 65.5 to 73.2
+     - y 60.8 to 68.5
+   * - ``scan_in[27:24]``, ``scan_out[27:24]``, ``scan_mode``
+     - west
+     - M4
+     - y 68.6 to 71.3
+   * - ``scan_en``
+     - west
+     - M4
+     - y 100.6
    * - ``agg_in``
      - west
      - M4
-     - y 104.6
-   * - ``scan_in[27:0]``, ``scan_out[27:0]``, ``scan_en``, ``scan_mode``
-     - west
-     - M4
-     - y 60.8 to 131.7
+     - y 105.1
 
 The receive ports of chain c stand directly under the chain, each with its
 port buffer in the band of rows below it, and the lanes and ``rx_fclk<c>``
 are matched from these pins (Bampton-SPC specification, Clocking). The
 receive window of 180 ps either side of each edge must hold at these pins, so
 the chip's wiring from the pads to them is part of the transceiver's share of
-the UI.
+the UI. Measured flat in r21 with sign-off's parasitics
+(``runs/handoff_lanes.rst``), the data of every lane of every chain copy
+reach its capture flops 10.0 to 30.1 ps ahead of the forwarded clock at SS
+and FF (limit 0 to 60 ps ahead), with a spread of 1.1 ps at most within a
+chain and a forwarded-clock insertion of 154.4 ps at SS (limit 200 ps).
 
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, on vertical M7 straps from
-y 1.071 to 137.439 um.
+y 1.071 to 137.439 um: 36 straps of each net at a pitch of 10.8 um, and 17
+more of each over the SRAMs that no strap of the pitch crosses, 53 of each in
+all.
 
 .. list-table::
    :header-rows: 1
@@ -142,14 +161,14 @@ y 1.071 to 137.439 um.
      - M7
      - 0.544 um
      - 10.8 um
-     - x 3.024 um
-     - 36
+     - x 3.296 um
+     - 36 and 17
    * - ``VDD``
      - M7
      - 0.544 um
      - 10.8 um
-     - x 3.664 um
-     - 36
+     - x 3.936 um
+     - 36 and 17
 
 The chip's grid lands on these straps from M8, with V7 vias at every crossing
 of an M8 strap of the same net. Inside, the top's M7 straps feed its M6 and
@@ -162,9 +181,11 @@ the top's grid at every point of its M7 straps, so the top's share assumes
 ``VDD`` and ``VSS`` at their nominal values along the whole length of every
 strap. The chip's own drop down to the M7 straps lies outside the block's 2%,
 and its M8 straps must stand close enough that the drop along an M7 strap
-between two of them stays inside the chip's share. In r17 the chain drops
-0.51% and the top 0.801%, which misses its share by 0.001% (`Open items`_).
-Sign-off put the power at the workload at 180.6 mW (r17).
+between two of them stays inside the chip's share. In r21 the chain drops
+0.51% and the top 0.42% (``VSS``; 0.42% on ``VDD``), at the SRAM rows of
+chain 0. Sign-off put the power at the workload at 181.8 mW (r21), of which
+176.2 mW are the SRAMs' estimate (1.5 mW a weight SRAM, 1.0 mW the delay
+line, with the chains at 8.0 mW each counted as theirs).
 
 
 Clocks
@@ -204,28 +225,29 @@ crossing is synchronized. In mode ``shift`` every clock runs at 10 ns.
 
 ``clk_core`` reaches every flop and SRAM clock pin of the block within 595 ps
 of its pin at SS, with a skew of at most 100 ps across all of them, so that
-the channelizer and the AGC can be aligned to it. Measured flat in r17
-(``runs/handoff_clock.rst``) the insertion is 360.5 to 457.2 ps and the skew
-96.8 ps. The registers that launch ``out_*`` and take ``agc_set<c>`` see the
-clock 409 to 445 ps after the pin at SS, and sign-off put the mean arrival at
-the top's registers at 429 ps. The timing views give the insertion as the
-clock tree paths of ``clk_core``.
+the channelizer and the AGC can be aligned to it. Measured flat in r21
+(``runs/handoff_clock.rst``) the insertion is 364.2 to 443.5 ps and the skew
+79.3 ps. The top's flops see the clock 411.4 to 443.5 ps after the pin at SS,
+and sign-off put the mean arrival at the top's port registers, which launch
+``out_*`` and take ``agc_set<c>``, at 421 ps, within 18 ps of each of them.
+The timing views give the insertion as the clock tree paths of
+``clk_core``.
 
-.. list-table:: ``clk_core`` clock tree paths of the views, nominal (r17)
+.. list-table:: ``clk_core`` clock tree paths of the views, nominal (r21)
    :header-rows: 1
 
    * - corner
      - least
      - greatest
    * - SS
-     - 307.0 ps
-     - 420.7 ps
+     - 297.2 ps
+     - 426.4 ps
    * - TT
-     - 221.7 ps
-     - 293.2 ps
+     - 215.6 ps
+     - 304.2 ps
    * - FF
-     - 168.7 ps
-     - 226.2 ps
+     - 165.1 ps
+     - 235.4 ps
 
 The views count these paths from the edge at the pin, and they grow with the
 clock's transition there. The flat figures above count from the input of the
@@ -254,8 +276,13 @@ steering). It assumes the following of the chip's clocks:
 Steering is off after reset, and the generator then runs at the fixed nominal
 rate. Software enables it through the ``STEER`` register (Bampton-SPC
 interface, Register port), and the loop then takes its source among the
-chains that run. The views and reports of r17 are of the design before rate
-steering was added, in which every chain slips at the offset rate
+chains that run. With steering on, the reference model saw no slip in 10^6
+samples of each chain at +/-10 ppm and locked within 112.5 us from +/-100 ppm
+at the default gains; the steering testbench locked within 25.4 us at the
+fast gains from +200 and -100 ppm and held cancellation within the model's
+bound (Bampton-SPC specification, Sizes and margins). With steering off, or
+with a chain's clock off the source's, a chain slips one reference sample
+every ``10^6 / x`` samples at an offset of x ppm and counts its slips
 (Bampton-SPC specification, Slips).
 
 
@@ -305,10 +332,11 @@ the tester holds every input other than the clocks, the resets, ``scan_en``,
 ``scan_mode`` at 1 and ``scan_en`` at 0 is not a mode of sign-off, so it is
 not timed.
 
-The block has 28 scan chains, each within one clock domain. All their ports
-are on the west edge (see `Pins`_).
+The block has 28 scan chains, each within one clock domain. The six of
+chain c have their ports on the south edge under it, the top's four on the
+west edge (see `Pins`_).
 
-.. list-table:: Scan chains (r17)
+.. list-table:: Scan chains (r21)
    :header-rows: 1
    :widths: 22 20 14 12 32
 
@@ -330,8 +358,8 @@ are on the west edge (see `Pins`_).
      - chain c's core side
    * - ``scan_in/out[24]`` to ``[26]``
      - ``clk_core``
-     - 406 each
-     - no
+     - 577 each
+     - yes
      - the top's core logic
    * - ``scan_in/out[27]``
      - ``cfg_clk``
@@ -403,8 +431,8 @@ bounded as well, from the pin and without the clock's latency:
 budget), ``rx_rst_n<c>`` to 2.0345 ns and ``cfg_rst_n`` to 4.0 ns. Their hold
 is not timed.
 
-The views limit the transition at every input to 302 to 320 ps and the load
-of every output to 92 fF or more. The lanes of the receive interface are
+The views limit the transition at every input to 306 to 320 ps and the load
+of every output to 92 fF or more (r21). The lanes of the receive interface are
 valid from 180 ps before to 180 ps after each edge of ``rx_fclk<c>`` at the
 pins (Bampton-SPC interface, Receive interface).
 
@@ -441,10 +469,11 @@ so a port that the chip closes with the view and that margin also holds
 flat. The 5% applies to the delays, 200 ps to 1.2 ns long, whose error grows
 with their wires and loads. It is the OCV derate that the constraints apply
 to each side of a path, the accuracy to which the chip's timing takes any
-delay. Note that the relative part lets an error of 50 ps pass on the scan
-outputs of the eastern chains, whose clock-to-output exceeds 1 ns at SS.
+delay. Note that the relative part lets an error of up to about 50 ps pass
+on the scan outputs, whose clock-to-output in the functional mode exceeds
+1 ns at SS.
 
-.. list-table:: Views against flat timing, largest difference by arc (r17)
+.. list-table:: Views against flat timing, largest difference by arc (r21)
    :header-rows: 1
 
    * - corner
@@ -453,25 +482,28 @@ outputs of the eastern chains, whose clock-to-output exceeds 1 ns at SS.
      - clock-to-output, early (386)
      - clock-to-output, late (386)
    * - SS
-     - +5.2 ps
-     - +7.8 ps
-     - -13.1 ps
-     - +14.3 ps (2.6%)
+     - +2.5 ps
+     - +7.9 ps
+     - +15.9 ps
+     - +19.2 ps
    * - TT
-     - +3.3 ps
-     - +4.9 ps
-     - -9.0 ps
-     - -9.4 ps
+     - +1.7 ps
+     - +5.2 ps
+     - +9.1 ps
+     - +10.9 ps
    * - FF
-     - +2.0 ps
-     - +3.5 ps
-     - -7.9 ps
-     - -8.3 ps
+     - +1.1 ps
+     - +3.7 ps
+     - -8.0 ps
+     - -8.5 ps
 
-The largest differences lie in the clock-to-output of the cleaned samples,
-which the views give up to 13 ps earlier than flat timing at SS, because the
-model counts the output wire inside the block apart from the external load.
-The chip should keep that margin on ``out_*``.
+The largest differences in the clock-to-output lie on the scan outputs at SS
+and TT (``scan_out[0]`` and ``scan_out[18]`` against the falling edge of the
+forwarded clock, within 5% of arcs over 300 ps long), and at FF on the cleaned
+samples (``out_i0[13]``), which the view gives 8 ps earlier than flat timing
+because the model counts the output wire inside the block apart from the
+external load. The chip should keep that margin on ``out_*``. The setup and
+hold arcs, which come straight off the chip's slack, lie within 8 ps.
 
 
 SRAM views
@@ -485,31 +517,21 @@ repair at their inputs, the power and the drop at the SRAM rows. Their clock
 pins are counted in the ``clk_core`` insertion above.
 
 
-Open items
-----------
+Known limits
+------------
 
-These misses of r17 stand in ``signoff/pending``.
+Nothing is open: both levels are signed off in r21 and ``signoff/pending`` is
+empty. What the checks leave out:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - item
-     - figure and cause
-   * - setup, ``func``, SS
-     - -105 ps at 13 endpoints on the staging path of chain 3, from the
-       sample count to the target, lengthened by the ECO round's reroute
-   * - hold, ``shift``, SS, TT, FF
-     - -40, -38 and -33 ps at the receive lanes, from the shift-mode input
-       delay of 0 at the pin against the chain view's 51 ps of capture hold
-   * - static drop, ``VDD``
-     - 0.801% against the top's 0.8%, at the clock buffers of chain 0's
-       weight SRAMs
-   * - lane skew, flat
-     - the rising-edge capture of every chain sees falling data up to 1.3 ps
-       after the clock at SS, against 0 ps, with the parasitics that the
-       project's measurement extracts. With sign-off's parasitics the same
-       lanes read -0.5 ps (``runs/handoff_lanes.rst``).
-   * - flat setup, ``func``, SS
-     - -92.7 ps on the same staging path and on the scan inputs of
-       ``u_chain2`` and ``u_chain3`` in functional mode
+- The SRAM views are typical only (see `SRAM views`_).
+- ASAP7 has no antenna rules, so no antenna check ran. Sign-off's DRC ran on
+  a drawn share of the top's windows (112 of 560), and its LVS traced the
+  GDS's metal to the cells' pins without extracting devices; the SRAMs are
+  black boxes.
+- The views hold the functional mode only; shift timing rests on sign-off
+  of the flat layout. They were compared with flat timing at one point of
+  each table (ideal transitions, 10 fF).
+- The chain's hold in mode ``shift`` at FF has 6.1 ps of margin alone and
+  10.6 ps flat in the top.
+- The abstract was not checked against the GDS, and no chip-level DRC or LVS
+  was run with the views.

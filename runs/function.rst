@@ -137,6 +137,23 @@ The remaining survivors can't be reached by a test of this design:
   frame rule. The frame cases of ``fifo_edge`` catch it since commit
   fb24883.
 
+Survivors at the release (r21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL frozen at e34396d sign-off drew again at the top, since the rate
+steering added modules, and caught 28 of 30 (20 of 20 in control logic, two
+others proved equivalent, two set aside). The chain's draw and survivors
+(9 and 107) are those above. The top's survivors:
+
+- 23, the packing clock gate of the delay line enabled by the inverted
+  sample strobe (``delay_line.sv:52``), the former survivor 22 above.
+- 22, chain 3's slip rule between strobes with bit 4 of the lag stuck at 0
+  (``delay_line.sv:239``, ``lag > 2``). It changes the staging only at a
+  take with a lag of 16 to 18 samples. ``DELAY`` can't be written while a
+  chain is enabled, and each lost word realigns the staging, so no run of
+  either bench brings the lag near 16. Whether another input sequence can is
+  not settled, and no test catches this mutant.
+
 Gate-level simulation
 ---------------------
 

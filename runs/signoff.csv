@@ -2,32 +2,32 @@ name,figure,value
 spc_chain,bench_cancellation_db,39.8
 spc_chain,bench_msps_min,245.733
 spc_chain,bench_spur_db,-61.6
-spc_chain,cell_area_um2,2660.62
+spc_chain,cell_area_um2,2663.5
 spc_chain,core_area_um2,4590.95
 spc_chain,die_area_um2,4898.88
 spc_chain,excepted_endpoints,216
 spc_chain,exceptions,16
-spc_chain,hold_slack_ns,0.009579
+spc_chain,hold_slack_ns,0.006062
 spc_chain,max_delays_ns,13.8345
 spc_chain,period_ns,1
-spc_chain,power_mw,7.99562
-spc_chain,setup_slack_ns,0.020777
+spc_chain,power_mw,7.98409
+spc_chain,setup_slack_ns,0.013662
 spc_chain,synth_cells,15510
 spc_chain,timed_endpoints,12712
-spc_chain,wire_length_um,85271.4
+spc_chain,wire_length_um,85489
 spc_top,bench_cancellation_db,39.8
 spc_top,bench_msps_min,245.733
 spc_top,bench_spur_db,-61.6
-spc_top,cell_area_um2,1509.57
+spc_top,cell_area_um2,1939.78
 spc_top,core_area_um2,52836.2
 spc_top,die_area_um2,54032.2
 spc_top,excepted_endpoints,368
-spc_top,exceptions,16
-spc_top,hold_slack_ns,-0.040309
+spc_top,exceptions,17
+spc_top,hold_slack_ns,0.009751
 spc_top,max_delays_ns,30.5345
 spc_top,period_ns,1
-spc_top,power_mw,180.647
-spc_top,setup_slack_ns,-0.104914
-spc_top,synth_cells,4014
-spc_top,timed_endpoints,14550
-spc_top,wire_length_um,222838
+spc_top,power_mw,181.811
+spc_top,setup_slack_ns,0.030586
+spc_top,synth_cells,6935
+spc_top,timed_endpoints,16574
+spc_top,wire_length_um,226292
