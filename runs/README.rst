@@ -43,9 +43,17 @@ r15    top    sign-off, 6 fail       -0.015      -0.015      +0.011    0        
 r16    top    sign-off, slack open   -0.045      -0.074      +0.011    0         0    26,295 um2, 50%
 r17    chain  sign-off, PASS         +0.011      0           +0.013    0         0    2,661 um2, 58%
 r17    top    sign-off, 2 fail       -0.107      -0.604      +0.012    0         0    26,328 um2, 50%
+r19    chain  sign-off, PASS         \-          \-          \-        \-        \-   \-
+r19    top    sign-off, stale rows   \-          \-          \-        \-        \-   \-
+r20    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r20    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r21    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r21    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
-WNS, TNS and hold are the worst over all clocks of the level. The figures of
+WNS, TNS and hold are the worst over all clocks of the level. The build of
+r19 was not kept, so its flow figures are not given; its sign-off figures
+equal those of r20 and r21 (``signoff.rst``). The figures of
 each clock of the current run (r09) are in `Current placement`_.
 
 From r10 the chain is routed, and its rows give the flow's own figures of the
@@ -80,6 +88,11 @@ r14  top clock tree on every sink group, placed chain's view          `top_backe
 r15  top trunk, SRAMs on the M4 tracks, routed with the chain's GDS   `top_backend.rst`_
 r16  top clock plan from flat arrivals, ECO round, M6 straps          `top_backend.rst`_
 r17  both levels rebuilt from a clean checkout by make signoff        `signoff.rst`_
+r18  top: staging by each chain, straps over every SRAM row, pads,    `top_closure.rst`_
+     scan ports under each chain, lanes held in shift, pinned threads
+r19  clean rebuild of 69859cd (rate steering, RTL frozen at d7806d9)  `signoff.rst`_
+r20  clean rebuild of 4b135f8, pending list emptied                   `signoff.rst`_
+r21  clean rebuild of e34396d, the release: PASS at both levels       `signoff.rst`_
 ===  ===============================================================  =====================
 
 Current placement
@@ -138,3 +151,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _chain_backend.rst: chain_backend.rst
 .. _top_backend.rst: top_backend.rst
 .. _signoff.rst: signoff.rst
+.. _top_closure.rst: top_closure.rst

@@ -6,7 +6,7 @@ checkout of commit e34396d (synthesis, placement, the chain's back end and
 views, then the top's back end with those views), ran the whole sign-off of
 the chain and then of the top, and then the project's own measurements, the
 scan shift simulation, the four-state simulation and the register runs at
-TAPS 12, 16 and 20. The whole target took __TIME__ on the machine of 15
+TAPS 12, 16 and 20. The whole target took 54 minutes on the machine of 15
 cores. ``runs/signoff.csv`` holds the figures that this run recorded.
 
 Verdicts
@@ -14,9 +14,13 @@ Verdicts
 
 ::
 
-__VERDICTS__
+  SIGNOFF PASS spc_chain: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS spc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both levels are signed off, and ``signoff/pending`` is empty.
+Both levels are signed off, and ``signoff/pending`` is empty. The lock check passed at
+both levels. ``record``
+does not apply to a run that records; the release runs (``runs/release.rst``)
+compare their figures with the ones recorded here.
 
 Figures
 -------

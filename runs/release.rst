@@ -1,0 +1,54 @@
+Release 1.0
+===========
+
+Release 1.0 is the design of commit e34396d, signed off in run r21
+(``runs/signoff.rst``). Its release runs of sign-off read the build of r21
+from a checkout of commit c5935c4, which adds only records and documents to
+e34396d, each level in a run and a folder of its own::
+
+  signoff run signoff/spc_chain.toml --release --out build/release/spc_chain
+  signoff run signoff/spc_top.toml --release --out build/release/spc_top
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS spc_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The chain's run took 9 min 21 s and the top's 16 min 39 s. Both compared
+their figures with ``runs/signoff.csv`` (``record``, 18 of 18 items each) and
+the project's copies of the locked limits (``lock``), and nothing was open.
+
+What the release bars change
+----------------------------
+
+At a release only the design's own testbench counts for coverage and
+mutants; the steering bench (``tb/spc_steer_tb.sv``) does not. The top's own
+bench never enables steering, so the rate loop's logic is reached less:
+
+===========================  ======================  ======================  =====
+top, own bench only          r21 (both benches)      release                 bar
+===========================  ======================  ======================  =====
+lines                        99.7%                   95.6% (822 of 860)      90%
+branches                     99.4%                   93.5% (329 of 352)      90%
+mutants, all                 28 of 30                27 of 30                26
+mutants, control             20 of 20                18 of 20                14
+===========================  ======================  ======================  =====
+
+The survivors at the release are those of r21 (22 and 23 at the top,
+``runs/function.rst``) and three in the steering logic that only the
+steering bench catches: 11, bit 14 of ``F`` stuck at 0 in the generator's
+step; 94, the loop's take condition inverted; 98, the loop's IDLE test
+inverted in the choice of the source. The chain's figures are those of r21
+(100% and 99.4%, 29 of 30 and 19 of 20).
+
+Rebuilding
+----------
+
+``make signoff`` followed by ``make handoff HANDOFF_COMMIT=e34396d`` from a
+clean checkout of the release rebuilds the layouts, sign-off, measurements,
+views and checks. r19, r20 and r21, three clean rebuilds of the same RTL and
+scripts, gave the same sign-off figures, and the views of r20 and r21 were
+equal in size and in their comparison with flat timing.
