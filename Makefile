@@ -19,6 +19,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
 include $(wildcard scripts/*.mk)
+include $(wildcard eco/*.mk)
 
 .PHONY: ci
 ci:
