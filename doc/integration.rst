@@ -183,9 +183,42 @@ strap. The chip's own drop down to the M7 straps lies outside the block's 2%,
 and its M8 straps must stand close enough that the drop along an M7 strap
 between two of them stays inside the chip's share. In r21 the chain drops
 0.51% and the top 0.42% (``VSS``; 0.42% on ``VDD``), at the SRAM rows of
-chain 0. Sign-off put the power at the workload at 181.8 mW (r21), of which
-176.2 mW are the SRAMs' estimate (1.5 mW a weight SRAM, 1.0 mW the delay
-line, with the chains at 8.0 mW each counted as theirs).
+chain 0.
+
+Sign-off put the power at the workload (TT, activity of the workload run) at
+181.8 mW in r21. Its report counts each SRAM twice over: once with the
+internal power that the SRAMs' Liberty views state, and once more with the
+allowance of the specification's limits (1.5 mW a weight SRAM, 1.0 mW the
+delay line), which sign-off adds on top of the views. The groups below are
+summed from the instance table of that run's power check.
+
+.. list-table:: Power at the workload, r21
+   :header-rows: 1
+
+   * - group
+     - power
+   * - top logic, clock tree and fill (cells of ``spc_top``)
+     - 5.6 mW
+   * - four chains, each at its own run's 7.98 mW
+     - 31.9 mW
+   * - 20 weight SRAMs, Liberty views (5.5 mW each, 107.6 mW of it internal)
+     - 110.4 mW
+   * - delay-line SRAM, Liberty view
+     - 2.8 mW
+   * - SRAM allowance of the specification's limits (20 x 1.5 + 1.0)
+     - 31.0 mW
+   * - total
+     - 181.8 mW
+
+The 176.2 mW that the report gives as macro power is the chains, the SRAM
+views and the allowance together (31.9 + 113.3 + 31.0 mW). The SRAM views are
+typical-only stand-ins, so both SRAM figures are estimates, and they differ by
+a factor of 3.6. With one SRAM figure the block draws 68.5 mW (allowance) or
+150.8 mW (views). The chip should budget 182 mW for the block until
+characterized SRAM views replace the stand-ins, because that is the largest
+reading and the static drop above was signed off at that total. The drop
+figures therefore rest on the larger total and are conservative by the same
+margin.
 
 
 Clocks
