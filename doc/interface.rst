@@ -389,8 +389,8 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
    * - 5
      - 1
      - 0
-     - ``STEER``: [0] enable, [7:4] kp, [11:8] ki of the rate loop (chain
-       field 0 only)
+     - ``STEER``: [0] enable, [7:4] kp, [11:8] ki of the rate loop, and from
+       release 1.1 [12] hold_fast (chain field 0 only)
      - RW
      - ``32'h0000_0B40`` (kp 4, ki 11)
    * - 5
@@ -405,6 +405,13 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
      - 0
      - ``LOOP``: [1:0] source, [2] active, [3] averaging, [4] lock (chain
        field 0 only)
+     - RO
+     - 0
+   * - 5
+     - 2
+     - 1
+     - ``HOLD`` (release 1.1): [15:0] the held ``F``, signed 15 bits
+       sign-extended to 16, [16] valid (chain field 0 only)
      - RO
      - 0
    * - 6
@@ -480,8 +487,18 @@ Rules of the registers:
   3,072 takes has kept its mean within 1/16 sample of the set point.
   ``LOOP.source`` keeps the last source while the loop is idle.
 * ``FREQ`` is in units of 2^-16 phase unit per cycle, 0.0199 ppm of the
-  reference rate, and lies within -16,383 to 16,383 (about +/-325 ppm). It
-  holds its value whenever the loop is idle.
+  reference rate, and lies within -16,383 to 16,383 (about +/-325 ppm). In
+  release 1.0 it holds its value whenever the loop is idle.
+* From release 1.1, ``HOLD`` gives the mean of ``F + corr`` over the last
+  window of ``2^21`` locked ``clk_core`` edges (``2^13`` with
+  ``STEER.hold_fast`` = 1), rounded to the nearest ``F``, once the loop has
+  been in lock for two windows. The first window after lock is discarded. While
+  ``HOLD.valid`` is 1 and the loop is not steering (idle, or averaging a new
+  source), ``FREQ`` takes the value of ``HOLD`` two edges after the edge at
+  which the loop leaves RUN. With ``HOLD.valid`` at 0, ``FREQ`` holds as in release 1.0.
+  ``HOLD`` is cleared only by the core reset, and writes to it are ignored.
+  ``STEER.hold_fast`` should be changed only while ``STEER.enable`` is 0
+  (Bampton-SPC specification, Held frequency).
 * ``LOST`` counts the empty slots of chain c that its take monitor finds to be
   lost words. A stream that stops leaves 15 or 16 of them before the chain
   stops.
@@ -551,12 +568,14 @@ Requests that meet
        an enable.
    * - ``STEER.enable`` written 0 while the loop runs
      - idle at the next edge. ``FREQ`` holds, so the reference keeps the rate
-       it had, and ``LOOP.lock`` falls.
+       it had, and ``LOOP.lock`` falls. From release 1.1, ``FREQ`` takes
+       ``HOLD`` instead while ``HOLD.valid`` is 1.
    * - ``STEER.kp`` or ``ki`` changed while the loop runs
      - the new gain applies from the next take of the source (its update,
        three edges after the take is registered)
    * - source chain disabled or stopped while the loop runs
-     - idle at the next edge with ``FREQ`` held. One edge later the loop
+     - idle at the next edge with ``FREQ`` held (``HOLD`` from release 1.1,
+       while ``HOLD.valid`` is 1). One edge later the loop
        chooses the lowest-numbered chain that is enabled and running, and
        averages it again before it steers.
    * - slip
