@@ -107,7 +107,7 @@
       "+test=spur_400",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=reset_random",
+      "+test=reset_random +steer",
       "+test=sets",
       "+test=access",
       "+test=fifo_edge",

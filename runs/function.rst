@@ -198,3 +198,80 @@ Open points
 
 - The netlists were taken while the layouts were still being worked on, so
   gate-level simulation must be repeated on the final layouts.
+
+Steering in the top's testbench
+-------------------------------
+
+The top's own testbench never enabled steering, so at the release bars three
+mutants of the rate loop and the reference generator survived (11, 94 and 98)
+and branch coverage stood at 93.5 %. The testbench now has a steering phase
+at the fast gains (``STEER`` kp 0, ki 3). Chain 0 receives 150 ppm fast and
+chain 1 120 ppm slow, both with zero weights, so that every output is its own
+sample. The phase checks these points against the specification:
+
+- ``STEER``, ``FREQ`` and ``LOOP`` at their reset values, and ``FREQ`` at 0
+  while steering is off.
+- Lock on chain 0 after averaging was seen and not before two blocks of takes,
+  and ``FREQ`` within 2,000 LSB of the ideal on every read and within 300 LSB
+  on the mean of 32 reads.
+- Writes to ``FREQ`` and ``LOOP`` ignored.
+- After chain 0's stream stops, chain 1 averaging with ``F`` held, then lock
+  with the negative ``F`` of -120 ppm.
+- Chain 0 back while chain 1 is the source, with the source kept.
+- ``STEER.enable`` written 0 holds ``F`` and clears active and lock. Written
+  1 again, it chooses chain 0, the lowest eligible chain.
+- A core reset returns ``STEER``, ``FREQ`` and ``LOOP`` to reset.
+
+Sign-off allows twelve runs at most, and ``design.json`` already had twelve.
+The phase therefore runs after ``reset_random`` in the same run (option
+``+steer``), and starts with a core, cfg and receive reset of its own. It can
+also run alone as ``+test=steer``, which ``make bench`` runs besides
+``reset_random``. The run takes 1.7 s, with locks 25.2 us and 24.1 us after the
+source was chosen::
+
+   chain 0 as source: FREQ mean 7639.1, reads 6874 to 9182, ideal 7549.7 at 150.0 ppm
+   chain 1 as source: FREQ mean -5964.6, reads -6917 to -4706, ideal -6039.8 at -120.0 ppm
+
+``--release`` refuses ``--only``, and without it the steering bench would count
+as well. The figures after the change were therefore taken with a copy of
+``signoff/spc_top.toml`` that lacks the ``[[extra_bench]]`` entry, so that
+only the top's own testbench counts, as at a release::
+
+   signoff run <copy of spc_top.toml without extra_bench> -j 4 --only design,bench,coverage,mutants --out build/signoff/review_release
+
+The figures before are those of the release run r21.
+
+================== ====================== ========================
+Figure             Release r21            With the steering phase
+================== ====================== ========================
+lines              95.6 % (822 of 860)    99.7 % (857 of 860)
+branches           93.5 % (329 of 352)    99.4 % (350 of 352)
+mutants, all       27 of 30               28 of 30
+mutants, control   18 of 20               20 of 20
+survivors          11, 22, 23, 94, 98     22, 23
+simulation time    16.5 s                 12.4 s
+================== ====================== ========================
+
+Mutants 11, 94 and 98 are caught by ``test=reset_random,steer``. The points
+still not covered are the two described under Coverage above.
+
+Mutant 22
+~~~~~~~~~
+
+Mutant 22 sets bit 4 of chain 3's lag to 0 in the slip rule between strobes
+(``delay_line.sv:239``, ``lag > 10'd2``). It changes the staging only at a
+take with a lag of 16 to 18 samples. Whether such a lag can occur is still
+not settled. No run reaches it, and no proof was made.
+
+A change of ``D`` cannot make the jump, because a ``DELAY`` write while the
+chain is enabled is refused. The lag can grow between two takes of a running chain only while the
+reference runs ahead of the chain's slots. Each empty slot but the first
+regular one moves the index on by one sample, and a chain stops after 16
+empty slots. One skip per take then holds the lag near 2 as long as the
+reference gives at most about 1.06 samples a slot. A sustained rate that high
+is not possible, because the source takes at most one word a slot and the loop
+returns to IDLE once the take count is 8 or more samples out. A transient of
+the loop before it leaves, added over several long gaps of one chain, has not
+been bounded, so this argument is not a proof. A formal proof needs
+assumptions on the take grid and on ``P`` that must themselves be proved at
+the top.

@@ -1625,6 +1625,202 @@ module spc_tb;
     reg_expect(drops_address(1), 0, "DROPS after the receive reset");
   endtask
 
+  // rate steering
+  localparam real STEER_NS = 90_000.0;
+  localparam real LOCK_LIMIT_NS = 45_000.0;
+  localparam real AVERAGE_NS = AVERAGE_TAKES * 3125.0 / 768.0;
+  localparam int FAST_KP = 0;
+  localparam int FAST_KI = 3;
+  localparam int FREQ_READS = 32;
+  localparam real FREQ_READ_TOLERANCE = 2000.0;
+  localparam real FREQ_MEAN_TOLERANCE = 300.0;
+
+  bit steer_after = $test$plusargs("steer");
+
+  function automatic real steer_ui(real ppm);
+    return RX_NOMINAL_NS / 2.0 / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  task automatic read_loop(output logic [31:0] value);
+    reg_read(loop_address(), value);
+    if (value[31:5] !== '0) fail($sformatf("LOOP %h sets a bit that is not a field", value));
+  endtask
+
+  task automatic read_freq(output int f);
+    logic [31:0] value;
+    reg_read(freq_address(), value);
+    f = int'($signed(value));
+    if (value[31:14] != '0 && value[31:14] != '1) fail($sformatf("FREQ %h is no sign-extended 15-bit value", value));
+    if (f > FREQ_LIMIT || f < -FREQ_LIMIT) fail($sformatf("FREQ %0d beyond its range", f));
+  endtask
+
+  // LOOP every 250 ns until lock. The source must stay active throughout, averaging must be
+  // seen, and lock may not come before a whole block of averaging and one block of RUN.
+  task automatic wait_lock(int source, output real lock_ns);
+    logic [31:0] value;
+    realtime start;
+    bit averaged;
+    start = $realtime;
+    averaged = 0;
+    lock_ns = -1.0;
+    while ($realtime - start < LOCK_LIMIT_NS && lock_ns < 0.0) begin
+      read_loop(value);
+      if (value[1:0] != 2'(source) || value[2] !== 1'b1) begin
+        fail($sformatf("LOOP %h while locking, expected source %0d active", value, source));
+        return;
+      end
+      if (value[3] && value[4]) fail($sformatf("LOOP %h: lock while averaging", value));
+      if (value[3]) averaged = 1;
+      if (value[4]) lock_ns = $realtime - start;
+      wait_core(250);
+    end
+    if (lock_ns < 0.0) begin
+      fail($sformatf("chain %0d: no lock within %0.0f ns", source, LOCK_LIMIT_NS));
+    end else begin
+      $display("chain %0d: lock %0.1f us after the source was chosen", source, lock_ns / 1000.0);
+      if (!averaged) fail($sformatf("chain %0d: locked with no averaging seen", source));
+      if (lock_ns < 2.0 * AVERAGE_NS - 1000.0) fail($sformatf("chain %0d: lock after %0.1f us, before two blocks of takes", source, lock_ns / 1000.0));
+    end
+  endtask
+
+  task automatic judge_freq(real ppm, string what);
+    real ideal;
+    real mean;
+    int low;
+    int high;
+    int f;
+    ideal = ppm / FREQ_LSB_PPM;
+    mean = 0.0;
+    low = 1 << 20;
+    high = -(1 << 20);
+    for (int i = 0; i < FREQ_READS; i++) begin
+      read_freq(f);
+      mean += f;
+      if (f < low) low = f;
+      if (f > high) high = f;
+      wait_core(100);
+    end
+    mean /= FREQ_READS;
+    $display("%s: FREQ mean %0.1f, reads %0d to %0d, ideal %0.1f at %0.1f ppm", what, mean, low, high, ideal, ppm);
+    if (low < ideal - FREQ_READ_TOLERANCE || high > ideal + FREQ_READ_TOLERANCE) begin
+      fail($sformatf("%s: FREQ read %0d to %0d, ideal %0.1f +/- %0.0f", what, low, high, ideal, FREQ_READ_TOLERANCE));
+    end
+    if (mean < ideal - FREQ_MEAN_TOLERANCE || mean > ideal + FREQ_MEAN_TOLERANCE) begin
+      fail($sformatf("%s: FREQ mean %0.1f, ideal %0.1f +/- %0.0f", what, mean, ideal, FREQ_MEAN_TOLERANCE));
+    end
+  endtask
+
+  task automatic expect_freq_held(int held, int reads, string what);
+    int f;
+    for (int i = 0; i < reads; i++) begin
+      read_freq(f);
+      if (f != held) fail($sformatf("FREQ %0d %s, held %0d", f, what, held));
+      wait_core(100);
+    end
+  endtask
+
+  // A core reset like that of reset_random, with every register and the loop back at reset.
+  task automatic steer_reset();
+    realtime start;
+    #(0.3 * core_period);
+    start = $realtime;
+    core_reset_begin();
+    cfg_rst_n = 0;
+    rx_rst_n = '0;
+    for (int c = 0; c < CHAINS; c++) stream_on[c] = 0;
+    #((TOP_RST_STAGES + 1) * core_period);
+    for (int c = 0; c < CHAINS; c++) mode[c] = MODE_OFF;
+    #(RESET_NS - ($realtime - start));
+    core_reset_end();
+    cfg_rst_n = 1;
+    rx_rst_n = '1;
+    wait_core(200);
+    regrid();
+  endtask
+
+  // Chain 0 receives 150 ppm fast and chain 1 120 ppm slow, with zero weights so that every
+  // output is its own sample. The loop locks on chain 0, whose stream then stops, so that the
+  // loop falls back to IDLE and locks again on chain 1 with the opposite sign of F.
+  task automatic test_steer();
+    real offset [2] = '{150.0, -120.0};
+    real lock_ns;
+    logic [31:0] value;
+    int held;
+    int f;
+
+    // registers at reset
+    if (test_name == "steer") initial_resets();
+    else steer_reset();
+    reg_expect(steer_address(), STEER_RESET, "STEER after reset");
+    reg_expect(freq_address(), 0, "FREQ after reset");
+    reg_expect(loop_address(), 0, "LOOP after reset");
+
+    // streams at both offsets
+    for (int c = 0; c < 2; c++) begin
+      rx_ui[c] = steer_ui(offset[c]);
+      clear_weights(c);
+      set_control(c, 1, 0, 0);
+      start_tag(c);
+    end
+    wait_outputs(0, 40);
+    wait_outputs(1, 40);
+    expect_freq_held(0, 2, "with steering off");
+    reg_expect(loop_address(), 0, "LOOP with steering off");
+
+    // lock on chain 0
+    reg_write(steer_address(), steer_word(1, FAST_KP, FAST_KI));
+    reg_expect(steer_address(), steer_word(1, FAST_KP, FAST_KI), "STEER at the fast gains");
+    wait_lock(0, lock_ns);
+    judge_freq(offset[0], "chain 0 as source");
+
+    // FREQ and LOOP are read-only
+    reg_write(freq_address(), 32'd12288);
+    reg_write(loop_address(), 32'h0000_001d);
+    read_loop(value);
+    if (value !== loop_word(0, 1, 0, 1)) fail($sformatf("LOOP %h after writes to FREQ and LOOP, expected %h", value, loop_word(0, 1, 0, 1)));
+    reg_expect(steer_address(), steer_word(1, FAST_KP, FAST_KI), "STEER after writes to FREQ and LOOP");
+
+    // the source's stream stops: IDLE for one edge, then chain 1 with F held
+    stream_on[0] = 0;
+    wait_core(SLOT * STOP_RUN + 100);
+    read_freq(held);
+    read_loop(value);
+    if (value[1:0] != 2'd1 || value[2] !== 1'b1 || value[3] !== 1'b1 || value[4] !== 1'b0) begin
+      fail($sformatf("LOOP %h after the source stopped, expected chain 1 averaging", value));
+    end
+    if (held < offset[0] / FREQ_LSB_PPM - FREQ_READ_TOLERANCE) fail($sformatf("FREQ %0d after the source stopped", held));
+    expect_freq_held(held, 8, "while averaging chain 1");
+    wait_lock(1, lock_ns);
+    judge_freq(offset[1], "chain 1 as source");
+
+    // chain 0 back: the loop keeps chain 1
+    stream_on[0] = 1;
+    wait_outputs(0, outputs[0] + 200);
+    read_loop(value);
+    if (value[1:0] != 2'd1 || value[2] !== 1'b1) fail($sformatf("LOOP %h after chain 0 came back, source 1 expected", value));
+
+    // steering off holds F; on again picks chain 0, the lowest that is eligible
+    reg_write(steer_address(), steer_word(0, FAST_KP, FAST_KI));
+    read_loop(value);
+    if (value[4:2] !== 3'b000) fail($sformatf("LOOP %h with steering off", value));
+    read_freq(held);
+    if (held > 0) fail($sformatf("FREQ %0d held after locking at %0.0f ppm", held, offset[1]));
+    expect_freq_held(held, 8, "with steering off");
+    reg_write(steer_address(), steer_word(1, FAST_KP, FAST_KI));
+    read_loop(value);
+    if (value !== loop_word(0, 1, 1, 0)) fail($sformatf("LOOP %h with steering on again, expected %h", value, loop_word(0, 1, 1, 0)));
+    expect_freq_held(held, 4, "while averaging chain 0");
+
+    // a core reset clears the loop and STEER
+    stop_streams();
+    for (int c = 0; c < 2; c++) check_drained(c);
+    steer_reset();
+    reg_expect(steer_address(), STEER_RESET, "STEER after a core reset");
+    reg_expect(freq_address(), 0, "FREQ after a core reset");
+    reg_expect(loop_address(), 0, "LOOP after a core reset");
+    for (int c = 0; c < 2; c++) rx_ui[c] = RX_UI_NS;
+  endtask
+
   // test selection and watchdog
   // the design's own assertions judge nothing before reset has acted, since a
   // random start leaves their history in any state
@@ -1654,8 +1850,10 @@ module spc_tb;
       "access": test_access();
       "fifo_edge": test_fifo_edge();
       "reference": test_reference();
+      "steer": test_steer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (steer_after && test_name != "steer") test_steer();
     for (int c = 0; c < CHAINS; c++) check_lost(c, "end of the run");
     finish_run();
   end
@@ -1670,8 +1868,10 @@ module spc_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, WATCHDOG_NS));
+    real limit_ns;
+    limit_ns = WATCHDOG_NS + (steer_after || $test$plusargs("test=steer") ? STEER_NS : 0.0);
+    #(limit_ns);
+    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, limit_ns));
     finish_run();
   end
 
