@@ -243,3 +243,47 @@ layout, R11 to R14 the findings of that review.
        100 ppm comes after about 97 ms.
      - model figures of ``F`` after lock at +/-10 and +/-100 ppm and of the
        hold; steering bench ``hold``
+
+Later reviews
+-------------
+
+A review of release 1.0 found three faults. Each row gives the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The top's own testbench never enabled steering, so at the release bars
+       three mutants of the rate loop and the generator (11, 94, 98) survived
+       and branch coverage was 93.5%.
+     - medium
+     - A steering phase at the fast gains runs after ``reset_random`` in the
+       top's testbench: offsets of both signs, a change of source on a stop,
+       ``STEER.enable`` written 0 and 1, and a core reset. Closed.
+     - own-bench coverage and mutants (Function record, Steering in the top's
+       testbench): lines 99.7%, branches 99.4%, mutants 28 of 30 and 20 of
+       20, with 11, 94 and 98 caught
+   * - L2
+     - Mutant 22 (chain 3's lag bit 4 at 0 between strobes) has no catching
+       test, and whether a lag of 16 to 18 samples can occur is not settled.
+     - low
+     - Open. No run reaches such a lag and no proof was made. The argument
+       that bounds the lag near 2 leaves a transient of the loop unbounded.
+     - none (Function record, Mutant 22)
+   * - L3
+     - The integration notes explained the power as the SRAMs' allowance,
+       whose figures add to 62.9 mW, not to the 176.2 mW of macro power that
+       sign-off reports.
+     - low
+     - The notes give the breakdown from sign-off's instance table: sign-off
+       adds the allowance on top of the SRAM views' own power. They state the
+       budget for the chip and that the drop rests on the larger total.
+       Closed.
+     - power check of run r21 (Bampton-SPC integration notes, Power)
