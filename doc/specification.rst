@@ -54,6 +54,23 @@ is recorded with it. The changes after that freeze, all in the top level, are:
 
 The RTL is frozen again at commit eeb7398. The outline did not change.
 
+Release 1.0 is the design of commit e34396d. Later changes are made as ECOs
+on its routed top: the RTL change is a patch that the build applies to a copy
+of the released sources, and the released RTL stays as it is.
+
+.. list-table:: Changes after release 1.0
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - release 1.1: the held ``F`` is the mean of ``F + corr`` over a window
+       of locked edges, with ``STEER.hold_fast`` and the ``HOLD`` register
+       (see Held frequency)
+     - the hold after a stopped source ended in a slip 50 to 260 ms later,
+       because the held value carried the loop's lock dither (Slips and hold
+       time)
+
 
 Function
 --------
@@ -1250,6 +1267,79 @@ while chains 1 to 3 keep receiving:
 
 A change of source holds ``F`` for the 12.5 us of averaging only, in which
 the reference moves by at most about 2 ps at these errors.
+
+Held frequency
+~~~~~~~~~~~~~~
+
+From release 1.1 the loop holds a mean rate instead of the last ``F``. The
+generator's rate offset at an edge is ``F + corr``, and only the sum of the two
+follows the receive rate. The mean of ``F`` alone sits about one LSB below the
+ideal ratio once the loop has settled, at every offset: the integrator's shift
+rounds towards minus infinity, so ``I`` settles where ``eps`` is positive on
+average, and the proportional path then carries about +1 LSB a cycle in
+``corr``. The reference model, run at the default gains from lock with the
+mean taken over windows of ``2^N`` edges, gave these errors of the mean of
+``F + corr`` against the ideal ``F`` (run record Held frequency: window of the
+mean, one start per offset):
+
+.. list-table:: Error of the mean of ``F + corr``, LSB
+   :header-rows: 1
+
+   * - window
+     - later windows, worst over 0, +/-10, +/-100 ppm
+     - first window after lock
+   * - ``2^20`` edges (1.05 ms)
+     - 1.06 (at +10 ppm)
+     - up to 7.0
+   * - ``2^21`` edges (2.10 ms)
+     - 0.48 (at +10 ppm)
+     - up to 3.5
+   * - ``2^22`` edges (4.19 ms)
+     - 0.09
+     - up to 1.7
+
+The loop still rings when ``lock`` first rises, so the first window after lock
+is discarded. Near +11.5 ppm the slow wander of the error (Added jitter)
+reaches the mean of a short window. A window of ``2^21`` edges keeps the mean
+within half an LSB there, so the rounded value stays within one LSB of the
+ideal ratio, and the first held value comes 4.2 ms after lock. Over eight
+random starts at each of 0, +/-10 and +/-100 ppm the held ``F`` was within
+0.68 LSB of the ideal value, and the first slip came 557 ms or more after the
+stop (run record Held frequency). ``2^22`` edges would give more margin at
++10 ppm for twice the wait.
+
+The averager works on every ``clk_core`` edge:
+
+* ``rate = F + corr`` is registered (27 bits, since ``|F| <= 16383`` and
+  ``corr`` has 26 bits).
+* An edge counts while the loop is in RUN with ``lock`` at 1 and does not
+  leave RUN at that edge. Any other edge clears the window count, the sum and
+  the flag ``settled``.
+* A window is ``2^21`` counted edges in a row (``2^13`` with
+  ``STEER.hold_fast``). The sum of ``rate`` over a window needs 48 bits
+  (``2^21 * 2^26``). At the last edge of a window the count and the sum start
+  again, and ``settled`` is set. A window that ends with ``settled`` already
+  set gives its total ``T``. The first window after the loop has been out of
+  lock is discarded.
+* The held value is ``H = clamp((T >>> 21) + T[20], -16383, 16383)``, the mean
+  rounded half upwards (``T >>> 13`` and ``T[12]`` with ``STEER.hold_fast``),
+  registered two edges after the window's last edge, when ``HOLD.valid`` is
+  set.
+* While the loop is not in RUN and ``HOLD.valid`` is 1, ``I`` takes ``H *
+  4096`` at every edge, so ``F`` equals ``H`` one edge later. This covers IDLE
+  (no eligible source, ``STEER.enable`` at 0, a take out of range) and AVERAGE
+  (while a new source's error is averaged). In RUN the integrator starts from
+  that value.
+
+``H`` and ``HOLD.valid`` are cleared only by the core reset. A loop that was
+never locked, or that has not completed a window after the discarded one,
+leaves ``HOLD.valid`` at 0, and ``F`` then holds its last value exactly as in
+release 1.0. A loop that stops after a short lock keeps the held value of an
+earlier lock, which measured the same receive rate. ``STEER.hold_fast``
+selects ``2^13`` edges (8.2 us), which serves testbenches as the fast gains
+do. It should be changed only with steering off, because the window end and
+the rounding read it at different edges. ``HOLD`` reads ``H`` and
+``HOLD.valid`` (Bampton-SPC interface, Register port).
 
 Set point and change of source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
