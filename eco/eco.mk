@@ -22,3 +22,38 @@ eco-src:
 	@cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
 	@rm -f $(ECO_DIR)/design.json.new
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# checks of the ECO'd top beside its sign-off
+# The scan shift simulation reads a level's chains from the placed tree, so it
+# runs on a tree of its own: the ECO's netlist with the released chain report,
+# in which the chain that took the new flops has its new length.
+ECO_SCAN_TREE := $(ECO_DIR)/scan_tree
+
+.PHONY: eco-signoff eco-measure eco-scan-shift eco-four-state eco-checks
+eco-signoff:
+	$(SIGNOFF) run signoff/spc_top_eco.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top_eco
+
+eco-measure:
+	$(MAKE) --no-print-directory measure MEASURE_TOP_DEF=$(ECO_TOP)/final/final.def \
+		MEASURE_TOP_NETLIST=$(ECO_TOP)/final/final.v MEASURE_OUT=$(BUILD)/measure/eco
+
+eco-scan-shift:
+	@rm -rf $(ECO_SCAN_TREE) && mkdir -p $(ECO_SCAN_TREE)/spc_top/place
+	@ln -s $(abspath $(BUILD)/spc_chain) $(ECO_SCAN_TREE)/spc_chain
+	@cp $(ECO_TOP)/final/final.v $(ECO_SCAN_TREE)/spc_top/place/netlist.v
+	@set -- $$(head -1 $(ECO_TOP)/edit/scan_chain.txt | tr -d ':'); \
+	test "$$1" = chain || { echo "eco-scan-shift: no chain line in $(ECO_TOP)/edit/scan_chain.txt"; exit 1; }; \
+	awk -v chain=$$2 -v flops=$$4 '$$1 == "chain" && $$2 == chain { $$4 = flops } { print }' \
+		$(TOP_BUILD)/place/scan_chains.txt > $(ECO_SCAN_TREE)/spc_top/place/scan_chains.txt; \
+	echo "eco-scan-shift: chain $$2 of $$4 flops"
+	$(MAKE) --no-print-directory scan-shift-top BUILD=$(ECO_SCAN_TREE)
+
+eco-four-state: eco-src
+	$(MAKE) -C $(ECO_SRC) --no-print-directory four-state BUILD=$(abspath $(ECO_BUILD))
+
+# every check of the ECO'd top, each run even when one before failed
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) -k --no-print-directory eco-measure eco-scan-shift eco-four-state || status=1; \
+	exit $$status
