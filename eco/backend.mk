@@ -16,11 +16,18 @@
 #           with the released ones locked, scan and clock joined, timing of
 #           the new cells repaired, changed nets routed globally (edit.odb)
 #   route   eco/scripts/eco_route.tcl: detailed routing, fill (route.odb)
-#   repair  eco/scripts/eco_repair.tcl: a round of repair of the new cells on
-#           the extracted wires, routed again; taken back if it made timing
-#           worse (repair.odb)
+#   repair  eco/scripts/eco_repair.tcl: up to ECO_REPAIR_ROUNDS rounds of
+#           repair of the new cells on the extracted wires, each routed again
+#           and taken back if it made timing worse or gained nothing
+#           (repair.odb)
 #   final   flow/scripts/finish_top.tcl, as in the release, then the GDS
 #           with the chains merged by flow/scripts/gds_top.py
+#
+# The released cells that the patch removes are listed in
+# $(ECO_TOP)/edit/removed.txt; signoff/spc_top_eco.toml names them under
+# [frozen] except, and eco/scripts/frozen_except.py renews that list if the
+# patch changes. Every stage is deterministic: the same inputs give the same
+# layout. ECO_TOP=FOLDER runs the stages elsewhere, for trials of settings.
 # (eco.mk, which names the copy's folders, is read after this file)
 ECO_TOP ?= $(BUILD)/eco/spc_top
 ECO_SYNTH := $(BUILD)/eco/build/spc_top/synth/synth.v
@@ -43,11 +50,8 @@ ECO_LEAF_REACH ?= 40
 ECO_LEAF_BRANCH ?= 0
 # target density of the incremental global placement of the new cells
 ECO_PLACE_DENSITY ?= 0.75
-# percent of the new cells' area that 1 % of the period is worth in repair
-# (laypnr's set_opt_config -area_per_period; its default is 1.2), in the
-# edit stage and on the routed ECO
-ECO_AREA_PER_PERIOD ?= 30
-ECO_ROUTED_AREA_PER_PERIOD ?= 30
+# ECO_AREA_PER_PERIOD and ECO_ROUTED_AREA_PER_PERIOD, the price of the
+# period in the repair of the new cells, are the router's own (tools/eco.mk)
 # most rounds of repair on the routed ECO
 ECO_REPAIR_ROUNDS ?= 4
 

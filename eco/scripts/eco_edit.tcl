@@ -8,6 +8,7 @@
 # off and the changed nets are routed globally; detailed routing follows in
 # the next stage (eco_route.tcl), which starts from this stage's database.
 source flow/scripts/util.tcl
+source $::env(ECO_TOOL_HOOKS)
 source flow/scripts/corners_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_top.tcl
@@ -90,7 +91,7 @@ eco_report_failing $stage/patched_failing.txt
 # The new cells' area counts for little against the period here, so the
 # repair may spend it (the tool's default trades 1.2 % of area for 1 % of
 # the period); the released cells are locked as well as held.
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort high
+eco_repair_price $::env(ECO_AREA_PER_PERIOD)
 set kept [eco_lock [eco_new_insts $names_before]]
 repair_design
 repair_timing -setup -skip_cell_moves -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -5,6 +5,7 @@
 # is taken back if it made timing worse, left router markers or gained
 # nothing, and the rounds end there.
 source flow/scripts/util.tcl
+source $::env(ECO_TOOL_HOOKS)
 source flow/scripts/corners_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_top.tcl
@@ -47,7 +48,7 @@ report_corner_slack $stage/before_slack.txt
 set before [timing_figures]
 eco_report_failing $stage/before_failing.txt
 
-# rounds of repair, each taken back (end_trial -undo) if it made timing
+# rounds of repair, each taken back if it made timing
 # worse, left router markers or gained nothing; the rounds end there
 proc eco_worse {before after} {
   set worse {}
@@ -63,7 +64,7 @@ proc eco_worse {before after} {
 
 set rounds_kept 0
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
-  begin_trial
+  eco_trial_begin
   remove_fillers
   global_route -start_incremental
   set pins_before [eco_net_pins]
@@ -94,7 +95,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
       lappend held $net
     }
   }
-  set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort high
+  eco_repair_price $::env(ECO_AREA_PER_PERIOD)
   set kept [eco_lock $new_cells]
   repair_design
   repair_timing -setup -skip_cell_moves -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -128,10 +129,10 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   if {[llength $worse] > 0 || $gain < 0.5} {
     puts [format "eco: repair round %d taken back: %s" $round \
       [expr {[llength $worse] > 0 ? [join $worse {, }] : [format "gain %.1f ps" $gain]}]]
-    end_trial -undo
+    eco_trial_end 0
     break
   }
-  end_trial -keep
+  eco_trial_end 1
   incr rounds_kept
   puts [format "eco: repair round %d kept, %d nets with changed pins, setup %.1f to %.1f ps (total %.1f to %.1f), hold %.1f to %.1f ps" \
     $round [llength $touched] [dict get $before setup] [dict get $after setup] \
