@@ -25,8 +25,9 @@ include $(wildcard eco/*.mk)
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-# every level from the synthesized netlists to GDS, ECOs included, then the
-# whole sign-off of the chain and of the top, then the project's own checks.
+# every level from the synthesized netlists to GDS, ECOs included, and the
+# release 1.1 ECO on the routed top, then the whole sign-off of the chain, the
+# top and the ECO'd top, then the project's own checks of both tops.
 # The top's back end runs in a make call of its own, which finds the chain's
 # routed views that the first one wrote. Every check runs, and the target
 # fails at the end if any failed. SIGNOFF_ARGS=--record renews
@@ -37,8 +38,10 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth place backend-chain
 	$(MAKE) --no-print-directory backend-top
+	$(MAKE) --no-print-directory eco-top
 	@status=0; \
 	$(SIGNOFF) run signoff/spc_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain || status=1; \
 	$(SIGNOFF) run signoff/spc_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top || status=1; \
 	$(MAKE) -k --no-print-directory measure scan-shift four-state bench-taps || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
