@@ -49,6 +49,7 @@ r20    chain  sign-off, PASS         +0.004      0           +0.013    0        
 r20    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 r21    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
 r21    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+e1     top    ECO sign-off, 2 fail   -0.011      -0.057      +0.010    0         0    26,942 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -93,6 +94,7 @@ r18  top: staging by each chain, straps over every SRAM row, pads,    `top_closu
 r19  clean rebuild of 69859cd (rate steering, RTL frozen at d7806d9)  `signoff.rst`_
 r20  clean rebuild of 4b135f8, pending list emptied                   `signoff.rst`_
 r21  clean rebuild of e34396d, the release: PASS at both levels       `signoff.rst`_
+e1   release 1.1 ECO on the r21 build (14d72c5): 2 checks fail       `eco.rst`_
 ===  ===============================================================  =====================
 
 Current placement
@@ -152,3 +154,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _top_backend.rst: top_backend.rst
 .. _signoff.rst: signoff.rst
 .. _top_closure.rst: top_closure.rst
+.. _eco.rst: eco.rst
