@@ -125,3 +125,6 @@ Open
   after e1 and have not been run since. The steering bench's two new runs
   (``unlocked``, ``settling``) pass in ``make eco-bench-steer`` but are not
   yet in the ECO's sign-off configuration.
+
+.. image:: spc_top_eco_final.png
+   :alt: the ECO'd top of run e1, drawn from its final DEF by make picture-stage
