@@ -95,7 +95,12 @@ own registers rose from 33.0 to 49.1 ps and their latency from 421 to 427 ps.
 The project's flat measurement of ``clk_core`` (``make eco-measure``) gave
 insertion 357.5 to 456.6 ps and skew 99.1 ps, against 355.9 to 438.4 ps and
 82.6 ps in r21 and the limit of 100 ps. The new sinks sit on late leaves, so
-the margin on skew is now 0.9 ps.
+the margin on skew is now 0.9 ps. All six measurements pass on the ECO'd
+layout (lanes, ``clk_core``, flat timing, Gray skew, SLVT, floorplan). Flat
+timing across the top and the four chains: func setup +5.9 ps at SS and
++103.3 ps at FF, hold +13.8 ps at SS and +8.2 ps at FF; shift setup +632.5 ps
+at SS (1.0: +16.8, +103.3, +31.3, +10.6 and +632.5). The top's SLVT share is
+10.4% (8.6% in 1.0).
 
 Steps that failed on the way
 ----------------------------
