@@ -153,13 +153,17 @@ from = ["u_reg_port.hold_*", "u_reg_port.read_data*"]
 reason = "held write, address and data registers, and the read data, stable while the request or acknowledge is up and taken only after that level has crossed"
 
 # rate steering, with the receive clocks offset from nominal: the patched
-# bench of the copy, whose hold run also checks the held F and its read-back
+# bench of the copy, which checks HOLD and the held F through the registers.
+# Its bit-exact reference of the averager (tb/spc_held_check.sv) reads the
+# rate loop by hierarchical name and is left out, because the mutant harness
+# flattens the design; make eco-bench-steer runs the bench with it.
 [[extra_bench]]
 top = "spc_steer_tb"
 files = ["build/eco/src/tb/spc_tb_pkg.sv", "build/eco/src/tb/spc_reg_master.sv", "build/eco/src/tb/spc_steer_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lock +ppm=200", "+test=lock +ppm=-100", "+test=past +ppm=800", "+test=source +ppm=100",
-            "+test=lost +ppm=-150", "+test=hold +ppm=100", "+test=registers +ppm=50"]
+            "+test=lost +ppm=-150", "+test=hold +ppm=100", "+test=unlocked +ppm=150", "+test=settling +ppm=-200",
+            "+test=registers +ppm=50"]
 
 # the ECO's own figures (from the frozen check): no released cell moves;
 # cells added and nets rerouted are reported with no bound
