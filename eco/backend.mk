@@ -54,6 +54,14 @@ ECO_PLACE_DENSITY ?= 0.75
 # period in the repair of the new cells, are the router's own (tools/eco.mk)
 # most rounds of repair on the routed ECO
 ECO_REPAIR_ROUNDS ?= 4
+# spare cell groups on a grid of this pitch (um), none within the margin of
+# a macro, nor where cells cover more than the density of a square of side
+# window (um) about the point
+ECO_SPARE_PITCH_X ?= 32
+ECO_SPARE_PITCH_Y ?= 16
+ECO_SPARE_MARGIN ?= 3
+ECO_SPARE_WINDOW ?= 12
+ECO_SPARE_DENSITY ?= 0.6
 
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_LEFS := $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -106,6 +114,8 @@ $(ECO_TOP)/edit/edit.odb: $(ECO_TOP)/cones/patch.txt $(ECO_RELEASE)/final.def $(
 		ECO_PATCH=$(ECO_TOP)/cones/patch.txt ECO_SCAN_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
 		ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_SE_FANOUT=$(ECO_SE_FANOUT) \
 		ECO_LEAF_TOLERANCE=$(ECO_LEAF_TOLERANCE) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_LEAF_BRANCH=$(ECO_LEAF_BRANCH) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) \
+		ECO_SPARE_PITCH_X=$(ECO_SPARE_PITCH_X) ECO_SPARE_PITCH_Y=$(ECO_SPARE_PITCH_Y) ECO_SPARE_MARGIN=$(ECO_SPARE_MARGIN) \
+		ECO_SPARE_WINDOW=$(ECO_SPARE_WINDOW) ECO_SPARE_DENSITY=$(ECO_SPARE_DENSITY) \
 		ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD))
 
 $(ECO_TOP)/route/route.def: $(ECO_TOP)/edit/edit.odb eco/scripts/eco_route.tcl

@@ -28,12 +28,15 @@ gds = "build/eco/spc_top/final/final.gds"
 [frozen]
 start = "build/spc_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of release 1.1 on the routed 1.0 top: new cells in free rows only, every released cell locked; the exceptions are the new registers on clk_core leaves and the released gates swept as dead logic"
+reason = "functional ECO of release 1.1 on the routed 1.0 top: new cells and spare cells in free rows only, every released cell locked; the exceptions are the new registers on clk_core leaves, the spare flops with tied clocks, and the released gates swept as dead logic"
 except = [
   # clock_tree: the 188 registers that 1.1 adds (rate_loop's held-frequency
   # averager and reg_port's STEER.hold_fast), new sinks on clk_core leaves
   "u_rate_loop.rate*", "u_rate_loop.window_*", "u_rate_loop.settled*", "u_rate_loop.total_valid*",
   "u_rate_loop.rounded*", "u_rate_loop.held*", "u_reg_port.steer_hold_fast*",
+  # clock_tree: the spare flops, whose clock pins sit on their group's
+  # tie-low cell (eco/scripts/eco_lib.tcl, eco_place_spares)
+  "spare_*_flop",
   # placement: released gates removed as dead logic, which drove only the
   # replaced cones of u_rate_loop.integral and u_reg_port.read_data (written
   # by eco/scripts/frozen_except.py from build/eco/spc_top/edit/removed.txt)

@@ -109,6 +109,13 @@ eco_report_failing $stage/repaired_failing.txt
 
 eco_rename_reused $names_before [lmap item $removed {lindex $item 0}]
 
+# spare cells in the free rows, after the logic has taken its places
+set spares [eco_place_spares $::env(ECO_SPARE_PITCH_X) $::env(ECO_SPARE_PITCH_Y) $::env(ECO_SPARE_MARGIN) \
+  $::env(ECO_SPARE_WINDOW) $::env(ECO_SPARE_DENSITY)]
+global_connect
+eco_place_new $spares spares
+eco_report_spares $spares $stage/spares.txt
+
 # wires of every net whose pins changed, then the global routes of the changed nets
 set touched [eco_changed_nets $pins_before]
 set out [open $stage/touched.txt w]
@@ -132,8 +139,8 @@ foreach name $touched {
 }
 
 set cells_after [eco_count_cells]
-puts [format "eco: cells %d to %d: %d new (%d from the patch, %d from repair), %d removed" $cells_before $cells_after \
-  [llength $made_all] [llength $made] [expr {[llength $made_all] - [llength $made]}] [llength $removed]]
+puts [format "eco: cells %d to %d: %d new (%d from the patch, %d from repair, %d spares), %d removed" $cells_before $cells_after \
+  [expr {[llength $made_all] + [llength $spares]}] [llength $made] [expr {[llength $made_all] - [llength $made]}] [llength $spares] [llength $removed]]
 puts "eco: [llength $touched] nets with changed pins, $destroyed of them had wires, $guided have global routes"
 foreach {label figures} [list released $before patched $patched repaired $repaired] {
   puts [format "eco: timing %-8s setup %.1f ps (total %.1f), hold slow %.1f ps, hold fast %.1f ps" $label \

@@ -821,3 +821,139 @@ proc eco_rename_reused {released removed_names} {
     puts "eco: $renamed new cells renamed off the names of removed released cells"
   }
 }
+
+# the share of a square of side window (um) about x y (dbu) that cells cover
+proc eco_cell_density {x y window} {
+  set block [ord::get_db_block]
+  set half [expr {round($window * [$block getDefUnits] / 2.0)}]
+  set x0 [expr {$x - $half}]
+  set y0 [expr {$y - $half}]
+  set x1 [expr {$x + $half}]
+  set y1 [expr {$y + $half}]
+  set covered 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [regexp {^FILLER} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set covered [expr {$covered + double($width) * $height}]
+    }
+  }
+  return [expr {$covered / (4.0 * $half * $half)}]
+}
+
+# Spare cells for later metal-only changes: one group at each point of a grid
+# over the core, where no macro (with a margin) lies and the cells around
+# cover at most the given share of the area, so that they stay out of the
+# logic's way. Each group has a scan
+# flop, two each of NAND2, NOR2 and inverters, and an AO22 for a mux (the kit
+# has no mux cell), with every input on the group's own tie-low cell. The
+# flop's clock is tied too, so it holds no state and takes no clock.
+proc eco_place_spares {pitch_x pitch_y margin window density} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set kinds {
+    flop SDFHx1_ASAP7_75t_R
+    nand2_0 NAND2xp5_ASAP7_75t_R
+    nand2_1 NAND2xp5_ASAP7_75t_R
+    nor2_0 NOR2xp33_ASAP7_75t_R
+    nor2_1 NOR2xp33_ASAP7_75t_R
+    inv_0 INVx2_ASAP7_75t_R
+    inv_1 INVx2_ASAP7_75t_R
+    mux AO22x1_ASAP7_75t_R
+  }
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+  if {$tie_master eq "NULL"} {
+    flow_fail "eco: spares: no tie cell"
+  }
+
+  # macro boxes with the margin
+  set keep_out {}
+  set margin_dbu [expr {round($margin * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $margin_dbu}] [expr {[$box yMin] - $margin_dbu}] \
+        [expr {[$box xMax] + $margin_dbu}] [expr {[$box yMax] + $margin_dbu}]]
+    }
+  }
+
+  set step_x [expr {round($pitch_x * $dbu)}]
+  set step_y [expr {round($pitch_y * $dbu)}]
+  set spares {}
+  set group 0
+  set crowded 0
+  for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax] - $margin_dbu} {incr y $step_y} {
+    for {set x [expr {[$core xMin] + $step_x / 2}]} {$x < [$core xMax] - $margin_dbu} {incr x $step_x} {
+      set free 1
+      foreach box $keep_out {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      if {[eco_cell_density $x $y $window] > $density} {
+        incr crowded
+        continue
+      }
+
+      set prefix "spare_$group"
+      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+      set net [odb::dbNet_create $block ${prefix}_low]
+      [$tie findITerm L] connect $net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend spares $tie
+      set offset [$tie_master getWidth]
+      foreach {kind master_name} $kinds {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+          flow_fail "eco: spares: no master $master_name"
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            $iterm connect $net
+          }
+        }
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus PLACED
+        incr offset [$master getWidth]
+        lappend spares $inst
+      }
+      incr group
+    }
+  }
+  puts "eco: spares: $group groups, $crowded free points left out as crowded"
+  return $spares
+}
+
+# the spare cells' places, kinds and counts, into a file
+proc eco_report_spares {spares file} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set counts [dict create]
+  set out [open $file w]
+  puts $out "# instance master x_um y_um"
+  foreach inst $spares {
+    set master [[$inst getMaster] getName]
+    dict incr counts $master
+    lassign [$inst getLocation] x y
+    puts $out [format "%s %s %.3f %.3f" [$inst getName] $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  close $out
+  set kinds {}
+  dict for {master count} $counts {
+    lappend kinds "$count $master"
+  }
+  puts "eco: spares: [llength $spares] cells: [join $kinds {, }]"
+}
