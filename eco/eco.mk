@@ -57,3 +57,24 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) -k --no-print-directory eco-measure eco-scan-shift eco-four-state || status=1; \
 	exit $$status
+
+# Hand-off views of release 1.1 by the release's own targets, on a tree in
+# which the top is the ECO'd one: its final folder and its sign-off folder
+# stand where the release's targets read the top's, and the chain's are the
+# release's. The views land in $(ECO_HANDOFF_TREE)/handoff.
+ECO_HANDOFF_TREE := $(ECO_DIR)/handoff_tree
+
+.PHONY: eco-handoff
+eco-handoff:
+	@rm -rf $(ECO_HANDOFF_TREE) && mkdir -p $(ECO_HANDOFF_TREE)/spc_top $(ECO_HANDOFF_TREE)/signoff
+	@ln -s $(abspath $(BUILD))/spc_chain $(ECO_HANDOFF_TREE)/spc_chain
+	@ln -s $(abspath $(ECO_TOP))/final $(ECO_HANDOFF_TREE)/spc_top/final
+	@ln -s $(abspath $(BUILD))/signoff/spc_chain $(ECO_HANDOFF_TREE)/signoff/spc_chain
+	@ln -s $(abspath $(BUILD))/signoff/spc_top_eco $(ECO_HANDOFF_TREE)/signoff/spc_top
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_HANDOFF_TREE)
+	@cp $(ECO_TOP)/edit/spares.txt $(ECO_HANDOFF_TREE)/handoff/spc_top/spc_top_spares.txt
+	@rm -rf $(ECO_HANDOFF_TREE)/handoff/source && mkdir -p $(ECO_HANDOFF_TREE)/handoff/source
+	@git archive $(HANDOFF_COMMIT) flow/constraints scripts/measure | tar -x -C $(ECO_HANDOFF_TREE)/handoff/source
+	python3 eco/scripts/handoff_manifest.py --handoff $(ECO_HANDOFF_TREE)/handoff --build $(ECO_HANDOFF_TREE) \
+		--commit $(handoff_hash) --sources $(ECO_HANDOFF_TREE)/handoff/source --out $(ECO_HANDOFF_TREE)/handoff/manifest.txt
+	$(MAKE) --no-print-directory handoff-check BUILD=$(ECO_HANDOFF_TREE)
