@@ -274,8 +274,11 @@ covers it.
      - Mutant 22 (chain 3's lag bit 4 at 0 between strobes) has no catching
        test, and whether a lag of 16 to 18 samples can occur is not settled.
      - low
-     - Open. No run reaches such a lag and no proof was made. The argument
-       that bounds the lag near 2 leaves a transient of the loop unbounded.
+     - Open. The argument that bounded the lag near 2 was found wrong: a
+       chain that stops and restarts every 17 slots moves its index one
+       sample a slot, and a unit-level run of the loop's transient reached a
+       lag of 12. An estimate puts the bound at 13 to 14 samples, but no
+       proof finished and no run reaches 16.
      - none (Function record, Mutant 22)
    * - L3
      - The integration notes explained the power as the SRAMs' allowance,

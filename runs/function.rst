@@ -264,14 +264,29 @@ take with a lag of 16 to 18 samples. Whether such a lag can occur is still
 not settled. No run reaches it, and no proof was made.
 
 A change of ``D`` cannot make the jump, because a ``DELAY`` write while the
-chain is enabled is refused. The lag can grow between two takes of a running chain only while the
-reference runs ahead of the chain's slots. Each empty slot but the first
-regular one moves the index on by one sample, and a chain stops after 16
-empty slots. One skip per take then holds the lag near 2 as long as the
-reference gives at most about 1.06 samples a slot. A sustained rate that high
-is not possible, because the source takes at most one word a slot and the loop
-returns to IDLE once the take count is 8 or more samples out. A transient of
-the loop before it leaves, added over several long gaps of one chain, has not
-been bounded, so this argument is not a proof. A formal proof needs
-assumptions on the take grid and on ``P`` that must themselves be proved at
-the top.
+chain is enabled is refused. The lag grows between two takes of a running
+chain only while the reference runs ahead of the chain's slots. The earlier
+argument held that one skip per take keeps the lag near 2 as long as the
+reference gives at most about 1.06 samples a slot. That argument is wrong.
+After the 16th empty slot stops a chain, a take four edges later still starts
+from the old index and decides its skip on the old lag, and the stop has set
+the count of slots since the last regular one to its top, so the next empty
+slot is regular again. A cycle of one take, one regular slot, 15 lost slots
+and such a take moves the index exactly one sample a slot even with a skip at
+every take. The lag then grows whenever the reference gives more than 1.00
+samples a slot, and the rate loop's correction at ``kp`` 0 gives up to about
+1.03 while its error climbs from -8 samples.
+
+A unit-level simulation (``ref_gen``, ``rate_loop``, ``delay_line`` and the
+delay RAM's model, with scripted takes, outside the project's benches) drove
+this case: the error raised during averaging, then RUN at ``kp`` 15 until the
+error was -24,836 phase units, then ``kp`` and ``ki`` 0, with chain 3 in the
+17-slot stop and restart cycle throughout. Chain 3's lag reached 12 samples
+and the mutant's branch was never taken. Cycles of 16 or 18 slots peaked at
+3. An estimate from the error's travel (-8 samples up to about 2.3) and the
+three samples that a chain holds before the transient puts the bound at
+about 13 to 14 samples, so a lag of 16 to 18 looks out of reach, but no
+proof finished: the inductive bound that was worked out gave 15.9 samples,
+which does not close once the staged count, the pending regular slot and the
+two-slot delay of the correction are counted. Mutant 22 stays a survivor
+and the question stays open.
