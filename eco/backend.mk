@@ -14,7 +14,8 @@
 #           changed ones proved against the layout, the patch (patch.txt)
 #   edit    eco/scripts/eco_edit.tcl: the patch applied, new cells placed
 #           with the released ones locked, scan and clock joined, timing of
-#           the new cells repaired, changed nets routed globally (edit.odb)
+#           the new cells repaired, spare cells placed (spares.txt),
+#           changed nets routed globally (edit.odb)
 #   route   eco/scripts/eco_route.tcl: detailed routing, fill (route.odb)
 #   repair  eco/scripts/eco_repair.tcl: up to ECO_REPAIR_ROUNDS rounds of
 #           repair of the new cells on the extracted wires, each routed again

@@ -27,8 +27,9 @@ step() {
 step function-top signoff run signoff/spc_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top"
 step function-chain signoff run signoff/spc_chain.toml --only lock,design,bench --out "$build/ci/function-chain"
 step eco-src make --no-print-directory eco-src
-step function-top-eco signoff run signoff/spc_top_eco.toml --only lock,design,bench --out "$build/ci/function-top-eco"
+step function-top-eco signoff run signoff/spc_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top-eco"
 step eco-bench-model make --no-print-directory eco-bench-model
+step eco-bench-steer make --no-print-directory eco-bench-steer
 step synth make --no-print-directory synth
 step place make --no-print-directory place
 step check-place make --no-print-directory check-place
