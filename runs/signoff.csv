@@ -34,16 +34,16 @@ spc_top,wire_length_um,226292
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6
-spc_top_eco,cell_area_um2,2124.58
+spc_top_eco,cell_area_um2,2151.37
 spc_top_eco,core_area_um2,52836.2
 spc_top_eco,die_area_um2,54032.2
 spc_top_eco,excepted_endpoints,368
 spc_top_eco,exceptions,17
-spc_top_eco,hold_slack_ns,0.009422
+spc_top_eco,hold_slack_ns,0.008526
 spc_top_eco,max_delays_ns,30.5345
 spc_top_eco,period_ns,1
-spc_top_eco,power_mw,150.217
-spc_top_eco,setup_slack_ns,0.00219
+spc_top_eco,power_mw,182.155
+spc_top_eco,setup_slack_ns,0.000488
 spc_top_eco,synth_cells,7874
 spc_top_eco,timed_endpoints,17326
-spc_top_eco,wire_length_um,239979
+spc_top_eco,wire_length_um,240254
