@@ -393,7 +393,8 @@ west edge (see `Pins`_).
      - ``clk_core``
      - 577 each
      - yes
-     - the top's core logic
+     - the top's core logic; in release 1.1 chain 25 holds 765 flops, with
+       the 188 new flops of the held frequency ahead of its last flop
    * - ``scan_in/out[27]``
      - ``cfg_clk``
      - 89
@@ -549,6 +550,29 @@ paths into and out of the SRAMs at SS and FF, the SRAM clock lead, the hold
 repair at their inputs, the power and the drop at the SRAM rows. Their clock
 pins are counted in the ``clk_core`` insertion above.
 
+
+Spare cells (release 1.1)
+-------------------------
+
+The ECO of release 1.1 leaves 30 groups of spare cells in the top's free
+rows for later metal-only changes. A group holds one scan flop
+(``SDFHx1``), two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx2`` and one
+``AO22x1``, all RVT, and one ``TIELOx1`` that drives every input of the
+group. ASAP7 has no 2:1 mux cell, so the ``AO22x1`` with one of the
+inverters on the select serves as a mux. The flop's clock, data, scan input
+and scan enable are tied low as well, so it holds no state and is no sink of
+a clock tree. A change connects a spare by taking its input off the tie net
+and its output to the new load.
+
+The groups lie on a grid of 32 by 16 um over the core, at points with no
+macro within 3 um, and were then legalized among the placed cells.
+Fourteen groups lie in two rows near y = 105 and y = 114 um east of
+x = 190 um. The other sixteen lie in the channels between the weight SRAMs
+and in the logic west of x = 150 um, where legalization moved some of them
+up to 13 um from their grid points. Each cell is named ``spare_<group>_<kind>`` (``kind`` is ``flop``,
+``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``,
+``mux`` or ``tie``), and ``spc_top_spares.txt`` in the hand-off lists every
+cell with its master and place.
 
 Known limits
 ------------

@@ -70,6 +70,17 @@ of the released sources, and the released RTL stays as it is.
      - the hold after a stopped source ended in a slip 50 to 260 ms later,
        because the held value carried the loop's lock dither (Slips and hold
        time)
+   * - release 1.1: 30 groups of spare cells in the top's free rows, each a
+       scan flop, two NAND2, two NOR2, two inverters and an AO22 with all
+       inputs tied low (Bampton-SPC integration notes, Spare cells)
+     - the ECO changes the base layers anyway, and spares allow later fixes in
+       metal only
+   * - release 1.1: the top's scan chain 25 (``scan_in/out[25]``) holds
+       765 flops, over the flow's chain length limit of 600
+     - the 188 new flops are scan flops in ``clk_core``, and the three
+       ``clk_core`` chains of the top held 577 each, so they cannot fit under
+       600 without a new chain and new scan ports, which the frozen ports
+       exclude. The limit stays, and the miss is listed as open.
 
 
 Function

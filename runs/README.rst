@@ -50,6 +50,10 @@ r20    top    sign-off, PASS         +0.020      0           +0.010    0        
 r21    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
 r21    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 e1     top    ECO sign-off, 2 fail   -0.011      -0.057      +0.010    0         0    26,942 um2, 51%
+e2     top    ECO sign-off, 2 fail   -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r22    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r22    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r22    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -90,11 +94,13 @@ r15  top trunk, SRAMs on the M4 tracks, routed with the chain's GDS   `top_backe
 r16  top clock plan from flat arrivals, ECO round, M6 straps          `top_backend.rst`_
 r17  both levels rebuilt from a clean checkout by make signoff        `signoff.rst`_
 r18  top: staging by each chain, straps over every SRAM row, pads,    `top_closure.rst`_
-     scan ports under each chain, lanes held in shift, pinned threads
+     scan ports below each chain, shift lanes held, pinned threads
 r19  clean rebuild of 69859cd (rate steering, RTL frozen at d7806d9)  `signoff.rst`_
 r20  clean rebuild of 4b135f8, pending list emptied                   `signoff.rst`_
 r21  clean rebuild of e34396d, the release: PASS at both levels       `signoff.rst`_
-e1   release 1.1 ECO on the r21 build (14d72c5): 2 checks fail       `eco.rst`_
+e1   release 1.1 ECO on the r21 build (14d72c5): 2 checks fail        `eco.rst`_
+e2   e1 with spare cells and the port-only steering bench             `eco.rst`_
+r22  clean rebuild of b1fd3aa, 1.0 and 1.1: PASS at all three         `eco.rst`_
 ===  ===============================================================  =====================
 
 Current placement
