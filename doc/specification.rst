@@ -1503,6 +1503,80 @@ The upper bound keeps the oldest word that the staging can still read (the
 word behind ``q_k``, with a lag of up to 3 samples) clear of the word that is
 being overwritten, with about a word to spare in 1,024 samples.
 
+Staging lag
+~~~~~~~~~~~
+
+The slip rule acts only at takes, while ``P`` and the lost words move the lag
+``L`` between them. The largest lag that can decide a take is 14 samples, at
+every chain and for any streams, register writes and state of the loop. The
+bound follows from the rules of the staging, the take monitor and the loop
+alone, so it holds at any offset between the receive clocks and in release
+1.1, whose held ``F`` keeps the range of ``F``.
+
+Let take k of a chain come at edge A_k, n_k slots after take k - 1, with
+``L_k`` the lag that decides it and ``s_k`` its step. A regular empty slot can
+only be the first empty slot after a take, and every other empty slot moves
+the index on by one sample before the next take. While the chain stays
+enabled, with gaps of at most 17 slots, the lag of the next take is::
+
+   L_(k+1) = L_k + dP_k - n_k - s_k + r_(k+1)
+
+where ``dP_k`` counts the instants between edges A_k - 3 and A_(k+1) - 3 and
+``r_(k+1)`` is 1 when the gap held a regular slot. A gap of 17 slots (the
+16th empty slot stops the chain and a take follows four edges later) keeps the
+old index and obeys the same rule. A longer gap or a new enable restarts the
+staging from ``P - D``, with a lag of 0 or -1, which is no skip.
+
+For a take b, let a be the last take of the same run of the staging whose
+step is not a skip. Then ``L_a - s_a`` is at most 2, every take between them
+skips, and each gap holds at most one regular slot, so the sum of the rule
+over the N slots from a to b gives::
+
+   L_b <= 3 + (dP - N)
+
+with ``dP`` the instants over the same 4N edges.
+
+The generator adds ``768 * 2^16 + F + corr`` per edge against a wrap of
+``M = 3125 * 2^16``, so ``dP - N < 1 + Z(t2) - Z(t1)``, where ``Z`` is the sum
+over the edges of ``(768 * 2^16 + F + corr) / M - 1/4``, in samples. Since
+``|F| <= 16,383``, every edge lowers ``Z`` by 0.00416 to 0.00432 apart from
+its correction. A correction is 0 outside RUN, comes at most once in four
+edges (at T + 4 of a take of the source), and lies within +/-0.0469 sample.
+For a positive ``eps`` it is at most ``eps / 16``.
+
+The take count ties ``Z`` to the error. Between two takes of the source,
+``Tc`` grows by the slots between them less the regular slot among them. For
+takes i and j of one averaging and RUN, with ``e`` in samples,
+``Z(T_j - 4) - Z(T_i - 4) = e_j - e_i - R`` to within 0.001 sample, where
+``R`` (at least 0) counts the regular slots of the source between them. ``e``
+lies within -8 to +8 samples, and ``S0 / 3072`` below 8.
+
+Let ``Z`` reach its largest value over the edges from t1 to t2 at t*. Unless
+t* lies within four edges of t1, ``Z`` rose over the four edges up to t*, so
+t* carries a correction of at least ``4 * 0.00416 = 0.01664`` sample. That
+needs ``eps`` of at least 54.5 M, and so an error of at most 7,250 phase units
+(2.32 samples) at its take j. The eight edges from ``T_j - 4`` to t* add at
+most 0.06 sample (two corrections). With i the last take of the source whose
+edge ``T_i - 4`` is at or before t1, the edges from there to t1 (at most 63,
+with two corrections) lower ``Z`` by at most 0.37, and ``e_i`` is at least -8
+samples::
+
+   Z(t*) - Z(t1) <= 0.06 + (2.32 + 8) + 0.37 < 10.75
+
+When t1 lies before the averaging that led to t*, the 3,072 takes of that
+averaging lower ``Z`` by more than 51 samples, more than any RUN raises it.
+``dP - N`` is an integer, so it is at most 11, and ``L_b`` is at most 14. The
+same sums taken the other way round keep ``L`` above -25, so the 10-bit lag
+never wraps. That bound uses the repeats, gaps of at most 17 slots and at
+most one regular slot of the source in 53.
+
+A lag far above 3 needs a chain that stops after 16 empty slots and takes
+again four edges later, over and over. Such a chain moves its index exactly
+one sample a slot even with a skip at every take, so its lag rises while the
+correction makes the reference faster than one sample a slot. That needs an
+error more than 5.6 samples below the set point at ``kp`` 0, and the error's
+range leaves room for about 10 samples of such a rise.
+
 Steering across resets and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
