@@ -274,12 +274,16 @@ covers it.
      - Mutant 22 (chain 3's lag bit 4 at 0 between strobes) has no catching
        test, and whether a lag of 16 to 18 samples can occur is not settled.
      - low
-     - Open. The argument that bounded the lag near 2 was found wrong: a
-       chain that stops and restarts every 17 slots moves its index one
-       sample a slot, and a unit-level run of the loop's transient reached a
-       lag of 12. An estimate puts the bound at 13 to 14 samples, but no
-       proof finished and no run reaches 16.
-     - none (Function record, Mutant 22)
+     - Closed. The lag that decides a take is at most 14 samples, derived by
+       hand in the specification (Sizes and margins, Staging lag), so the
+       mutant changes no output. The earlier bound near 2 was wrong: a chain
+       that stops and restarts every 17 slots moves its index one sample a
+       slot. The bound is not checked by a tool, and it shows that a delay
+       near 1,000 with a lag above about 7 can read a word being overwritten,
+       which stays a listed limit.
+     - derivation (Bampton-SPC specification, Staging lag); probe runs at
+       the top reaching a lag of 5 within the specification and 9 outside it
+       (Function record, Mutant 22)
    * - L3
      - The integration notes explained the power as the SRAMs' allowance,
        whose figures add to 62.9 mW, not to the 176.2 mW of macro power that

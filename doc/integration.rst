@@ -577,8 +577,10 @@ cell with its master and place.
 Known limits
 ------------
 
-Nothing is open: both levels are signed off in r21 and ``signoff/pending`` is
-empty. What the checks leave out:
+Release 1.0 is signed off at both levels in r21. For release 1.1, chain 25
+of the top holds 765 flops against the flow's limit of 600 (see `Spare cells
+(release 1.1)`_ for the ECO's other figures), which ``signoff/pending``
+lists. What the checks leave out, and limits of the design:
 
 - The SRAM views are typical only (see `SRAM views`_).
 - ASAP7 has no antenna rules, so no antenna check ran. Sign-off's DRC ran on
@@ -592,3 +594,9 @@ empty. What the checks leave out:
   10.6 ps flat in the top.
 - The abstract was not checked against the GDS, and no chip-level DRC or LVS
   was run with the views.
+- A ``DELAY`` near 1,000 leaves room for a staging lag of about 7 samples,
+  and the lag at a take can reach 14 in a chain that stops and restarts every
+  17 slots during a deep transient of the rate loop. The chain may then
+  present a reference word that is being overwritten (Bampton-SPC
+  specification, Staging lag). A delay of about 990 or less leaves room for
+  the bound.

@@ -1577,6 +1577,13 @@ correction makes the reference faster than one sample a slot. That needs an
 error more than 5.6 samples below the set point at ``kp`` 0, and the error's
 range leaves room for about 10 samples of such a rise.
 
+The upper bound of the delay range was sized for a lag of up to 3 samples,
+with about a word to spare. At a delay near 1,000 a lag above about 7 samples
+can therefore present a word that is being overwritten. Such a lag needs that
+stop and restart cycle during a deep transient of the error, and runs with
+streams within this specification reached 5 (Bampton-SPC function record,
+Mutant 22). The range is kept, and the case is a listed limit.
+
 Steering across resets and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

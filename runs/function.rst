@@ -149,10 +149,8 @@ others proved equivalent, two set aside). The chain's draw and survivors
   sample strobe (``delay_line.sv:52``), the former survivor 22 above.
 - 22, chain 3's slip rule between strobes with bit 4 of the lag stuck at 0
   (``delay_line.sv:239``, ``lag > 2``). It changes the staging only at a
-  take with a lag of 16 to 18 samples. ``DELAY`` can't be written while a
-  chain is enabled, and each lost word realigns the staging, so no run of
-  either bench brings the lag near 16. Whether another input sequence can is
-  not settled, and no test catches this mutant.
+  take with a lag of 16 to 18 samples, and the lag that decides a take is at
+  most 14 (`Mutant 22`_), so it changes no output.
 
 Gate-level simulation
 ---------------------
@@ -260,33 +258,41 @@ Mutant 22
 
 Mutant 22 sets bit 4 of chain 3's lag to 0 in the slip rule between strobes
 (``delay_line.sv:239``, ``lag > 10'd2``). It changes the staging only at a
-take with a lag of 16 to 18 samples. Whether such a lag can occur is still
-not settled. No run reaches it, and no proof was made.
+take decided by a lag of 16 to 18 samples. Such a lag cannot occur, so the
+mutant changes no output and no test can catch it. It stays a survivor in
+sign-off's count, whose own proof of equal outputs does not reach it.
 
-A change of ``D`` cannot make the jump, because a ``DELAY`` write while the
-chain is enabled is refused. The lag grows between two takes of a running
-chain only while the reference runs ahead of the chain's slots. The earlier
-argument held that one skip per take keeps the lag near 2 as long as the
-reference gives at most about 1.06 samples a slot. That argument is wrong.
-After the 16th empty slot stops a chain, a take four edges later still starts
-from the old index and decides its skip on the old lag, and the stop has set
-the count of slots since the last regular one to its top, so the next empty
-slot is regular again. A cycle of one take, one regular slot, 15 lost slots
-and such a take moves the index exactly one sample a slot even with a skip at
-every take. The lag then grows whenever the reference gives more than 1.00
-samples a slot, and the rate loop's correction at ``kp`` 0 gives up to about
-1.03 while its error climbs from -8 samples.
+The bound is derived by hand in the specification (Sizes and margins,
+Staging lag) and was not checked by a tool. Between two takes the lag follows
+``L(k+1) = L(k) + dP(k) - n(k) - s(k) + r(k+1)``, so over a run of skips it
+rises at most 3 samples more than the reference's instants exceed the slots.
+The reference runs ahead of the slots only through the loop's correction,
+which needs the error far below the set point, and the error's range of -8 to
++8 samples limits that excess to 11 samples. The lag that decides a take is
+therefore at most 14, for any streams, register writes and receive clock
+offsets, in releases 1.0 and 1.1. A slower chain 3 does not raise it, because
+a slot is four ``clk_core`` cycles whatever the chain's clock.
 
-A unit-level simulation (``ref_gen``, ``rate_loop``, ``delay_line`` and the
-delay RAM's model, with scripted takes, outside the project's benches) drove
-this case: the error raised during averaging, then RUN at ``kp`` 15 until the
-error was -24,836 phase units, then ``kp`` and ``ki`` 0, with chain 3 in the
-17-slot stop and restart cycle throughout. Chain 3's lag reached 12 samples
-and the mutant's branch was never taken. Cycles of 16 or 18 slots peaked at
-3. An estimate from the error's travel (-8 samples up to about 2.3) and the
-three samples that a chain holds before the transient puts the bound at
-about 13 to 14 samples, so a lag of 16 to 18 looks out of reach, but no
-proof finished: the inductive bound that was worked out gave 15.9 samples,
-which does not close once the staged count, the pending regular slot and the
-two-slot delay of the correction are counted. Mutant 22 stays a survivor
-and the question stays open.
+An earlier argument that bounded the lag near 2 was wrong: a chain that stops
+after 16 empty slots and takes again four edges later moves its index one
+sample a slot even with a skip at every take. A unit-level run of the loop's
+transient in that cycle reached a lag of 12, within the bound.
+
+A copy of the steering testbench with a probe on chain 3's staging, outside
+the project's benches, checked the lag rule at each of 123,244 takes without
+a miss and drove the case at the top:
+
+===========================================================  ===========
+stimulus                                                     largest lag
+===========================================================  ===========
+17-slot stop and restart cycle, loop locked on chain 0,      3
+chain 3 at -100 and -2,000 ppm, gains 15 then 0
+source pauses that raise the set point to 4.6 samples and    5
+take the error to -7.8, then ``kp`` and ``ki`` 0
+the same with the source's clock 2% fast after averaging     9
+(outside the specification)
+===========================================================  ===========
+
+With the mutation applied by hand, the last run gave the same output as the
+design. Each run took 1 to 2 s in Verilator. The bound exposes a limit of the
+delay range (Bampton-SPC specification, Staging lag).
