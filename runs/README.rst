@@ -53,7 +53,9 @@ e1     top    ECO sign-off, 2 fail   -0.011      -0.057      +0.010    0        
 e2     top    ECO sign-off, 2 fail   -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 r22    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
 r22    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
-r22    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r23    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r23    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r23    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -100,7 +102,10 @@ r20  clean rebuild of 4b135f8, pending list emptied                   `signoff.r
 r21  clean rebuild of e34396d, the release: PASS at both levels       `signoff.rst`_
 e1   release 1.1 ECO on the r21 build (14d72c5): 2 checks fail        `eco.rst`_
 e2   e1 with spare cells and the port-only steering bench             `eco.rst`_
-r22  clean rebuild of b1fd3aa, 1.0 and 1.1: PASS at all three         `eco.rst`_
+r22  clean rebuild of b1fd3aa: PASS at both 1.0 levels; the machine   `eco.rst`_
+     stopped during the ECO's sign-off
+r23  clean rebuild of e25bfca, 1.0 and 1.1: PASS at all three,        `eco.rst`_
+     release run of 1.1 PASS, 1.1 hand-off views
 ===  ===============================================================  =====================
 
 Current placement

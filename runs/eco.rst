@@ -5,21 +5,21 @@ The held-frequency change of release 1.1 (Bampton-SPC specification, Held
 frequency) was made on the routed top of release 1.0 (run r21, commit
 e34396d) by the scripted stages of ``make eco-top``: ``cones``, ``edit``,
 ``route``, ``repair`` and ``final``. The chains were not touched, and the ECO
-reads their released views. The figures below are from run e2, the ECO
-stages with the spare cells on the r21 build, and from sign-off's whole run
-of ``signoff/spc_top_eco.toml --record`` on that layout. Run r22, a clean
-``make signoff`` (see Release run below), rebuilt release 1.0 and the ECO
-from an empty build folder to the same DEF files, byte for byte.
+reads their released views. The stages were worked out on the r21 build in
+runs e1 and e2. Run r23, a clean ``make signoff`` of commit e25bfca on an
+empty build folder, rebuilt release 1.0 and then the ECO to the DEF files of
+e2, byte for byte, and gave SIGNOFF PASS at all three configurations. The
+figures below are from r23 and equal those of e2.
 
-Sign-off of the ECO'd top (e2) passed every check but ``mutants``, which
-could not build the steering bench of that commit, and ``levels``, whose
-pending row was then no longer needed. After the bench was changed to read
-the design through its ports alone, ``design``, ``bench``, ``coverage``,
-``gatesim`` and ``mutants`` passed on the same layout::
+::
 
-   SIGNOFF FAIL spc_top_eco (not signed off): 28 passed; failed: levels; open: mutants
-   PASS  mutants      2 of 2 items passed, 479 s
-         all: 93.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS spc_chain: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS spc_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The build folder of r23 lay outside the project's parent folder, so the
+locked limits were compared in the release run below and not in r23. The
+whole of r23 took 61 minutes on 15 cores.
 
 Patch
 -----
@@ -149,21 +149,81 @@ Steps that failed on the way
   where cells cover more than 60% of a 12 um square removed no point, so the
   filter changed nothing, and the spares were kept where they are.
 
+Release run
+-----------
+
+The release run of sign-off read the build of r23 from a checkout with the
+locked limits beside it::
+
+   signoff run signoff/spc_top_eco.toml --release --out build/release/spc_top_eco
+   SIGNOFF PASS spc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 9 min 53 s, compared the figures with ``runs/signoff.csv`` (18 of
+18) and passed ``lock``. At the release only the design's own testbench
+counts, which since 1.0 has a steering phase:
+
+===========================  ===================  ===================  =====
+ECO'd top                    r23 (both benches)   release              bar
+===========================  ===================  ===================  =====
+lines                        99.0%                97.1% (886 of 912)   90%
+branches                     98.7%                96.5% (362 of 375)   90%
+mutants, all                 28 of 30             28 of 30             26
+mutants, control             20 of 20             20 of 20             14
+===========================  ===================  ===================  =====
+
+The two survivors are 22 and 23 at the top, which change no output
+(Bampton-SPC function record, Mutant 22 and Survivors at the release (r21)).
+The held-frequency figure is not a goal of the configuration. The testbench's
+hold run uses the short window of ``STEER.hold_fast`` (2^13 edges), because a
+window of 2^21 edges takes 2.1 ms of simulated time, so its held ``F`` is not
+the figure that the 1-LSB target is about. That figure comes from the model
+(0.68 LSB, ``runs/model_held.rst``), and the testbench checks the held value
+bit-exactly against its own averager in ``make eco-bench-steer``.
+
+Hand-off views
+--------------
+
+``make eco-handoff HANDOFF_COMMIT=e25bfca`` wrote the views of 1.1 from the
+build of r23, with the ECO'd top in place of the released one, and checked
+them. The manifest holds 25 files at commit e25bfca: the 24 views of the
+release targets and the spare cell list ``spc_top_spares.txt``. The views
+of the chain are those of release 1.0. Every arc of the top's three Liberty
+views lies within the bound of flat timing::
+
+   slow: every arc within 10 ps or 5% of flat timing
+   typical: every arc within 10 ps or 5% of flat timing
+   fast: every arc within 10 ps or 5% of flat timing
+
+======  ==============  ==============  ==================  ==================
+corner  setup, 306      hold, 292       clock-to-output     clock-to-output
+        arcs            arcs            early, 386          late, 386
+======  ==============  ==============  ==================  ==================
+SS      +2.5 ps         +7.9 ps         +15.9 ps            +19.2 ps
+TT      +1.7 ps         +5.2 ps         +9.1 ps             +10.9 ps
+FF      +1.0 ps         +3.7 ps         -8.0 ps             -8.5 ps
+======  ==============  ==============  ==================  ==================
+
+The port arcs are those of 1.0 within 0.1 ps, since the ECO changed no port
+path, and the ``clk_core`` tree paths of the views equal flat insertion
+(298.8 to 446.9 ps at SS). The self-test shifted one arc by 50 ps and the
+check failed on it alone.
+
 Open
 ----
 
-- The top's chain 25 holds 765 flops, over the flow's length limit of 600
-  that the placement check holds. The three ``clk_core`` chains of the top
-  had 577 flops each, so the 188 new flops cannot fit under 600 without a new
-  chain and new scan ports, which the frozen ports exclude. The scan shift
-  simulation passes through all 28 chains of the ECO's netlist, chain 25 in
-  764 cycles.
-- The ECO ran on the r21 build, not yet inside a clean ``make signoff``, and
-  the release run of sign-off and the hand-off views of 1.1 are not made.
-- The router-specific commands of the ECO scripts were moved into hooks
-  after e1 and have not been run since. The steering bench's two new runs
-  (``unlocked``, ``settling``) pass in ``make eco-bench-steer`` but are not
-  yet in the ECO's sign-off configuration.
+- The top's chain 25 holds 765 flops, over the limit of 600 of the plan and
+  the flow, and the top's ``clk_core`` chains are no longer balanced (577,
+  577 and 765). The 188 new flops are scan flops in ``clk_core``, and the
+  three ``clk_core`` chains could not take them under 600 (1,919 flops in
+  three) without a new chain and new scan ports, which the frozen ports
+  exclude. The scan shift simulation passes through all 28 chains of the
+  ECO's netlist, chain 25 in 764 cycles.
+- Sign-off's steering bench judges the held value against the ideal ratio
+  within a tolerance, not bit-exactly, because the mutant harness cannot
+  build the checker that reads the rate loop by name. The bit-exact check
+  runs in ``make eco-bench-steer`` and in CI.
+- Setup at SS has 0.5 ps of margin by sign-off, and ``clk_core`` skew in the
+  project's flat measurement 0.8 ps.
 
 .. image:: spc_top_eco_final.png
    :alt: the ECO'd top of run e2, drawn from its final DEF by make picture-stage

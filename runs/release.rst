@@ -52,3 +52,25 @@ clean checkout of the release rebuilds the layouts, sign-off, measurements,
 views and checks. r19, r20 and r21, three clean rebuilds of the same RTL and
 scripts, gave the same sign-off figures, and the views of r20 and r21 were
 equal in size and in their comparison with flat timing.
+
+Release 1.1
+-----------
+
+Release 1.1 is the ECO'd top of run r23, a clean ``make signoff`` of commit
+e25bfca (``runs/eco.rst``), which also gave SIGNOFF PASS for release 1.0's
+two levels. Its release run read the build of r23 from a checkout with the
+locked limits beside it::
+
+  signoff run signoff/spc_top_eco.toml --release --out build/release/spc_top_eco
+
+::
+
+  SIGNOFF PASS spc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 9 min 53 s, compared 18 of 18 recorded figures, passed ``lock`` and
+``frozen``, and no check was open. The project's own row on the length of
+the top's chain 25 stays in ``signoff/pending``, since sign-off does not
+judge scan chains. With the design's own testbench alone the
+ECO'd top reached 97.1% of lines and 96.5% of branches, and caught 28 of 30
+mutants and 20 of 20 in control logic. The survivors are 22 and 23, which
+change no output (``runs/function.rst``).
