@@ -269,7 +269,9 @@ covers it.
        ``STEER.enable`` written 0 and 1, and a core reset. Closed.
      - own-bench coverage and mutants (Function record, Steering in the top's
        testbench): lines 99.7%, branches 99.4%, mutants 28 of 30 and 20 of
-       20, with 11, 94 and 98 caught
+       20, with 11, 94 and 98 caught; for 1.1 the release run of sign-off on
+       the build of r23 (Release record, Release 1.1), with the design's own
+       bench alone: lines 97.1%, branches 96.5%, 28 of 30 and 20 of 20
    * - L2
      - Mutant 22 (chain 3's lag bit 4 at 0 between strobes) has no catching
        test, and whether a lag of 16 to 18 samples can occur is not settled.
@@ -293,4 +295,5 @@ covers it.
        adds the allowance on top of the SRAM views' own power. They state the
        budget for the chip and that the drop rests on the larger total.
        Closed.
-     - power check of run r21 (Bampton-SPC integration notes, Power)
+     - power check of runs r21 and r23 (Bampton-SPC integration notes,
+       Power)

@@ -218,7 +218,8 @@ a factor of 3.6. With one SRAM figure the block draws 68.5 mW (allowance) or
 characterized SRAM views replace the stand-ins, because that is the largest
 reading and the static drop above was signed off at that total. The drop
 figures therefore rest on the larger total and are conservative by the same
-margin.
+margin. Release 1.1 adds 0.4 mW of top logic (182.2 mW in r23, with the same
+static drop of 0.42%), so the budget for 1.1 is 183 mW.
 
 
 Clocks

@@ -82,6 +82,9 @@ of the released sources, and the released RTL stays as it is.
        600 without a new chain and new scan ports, which the frozen ports
        exclude. The limit stays, and the miss is listed as open.
 
+The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
+351f471. Its ports and outline are those of release 1.0.
+
 
 Function
 --------
