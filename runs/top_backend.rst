@@ -123,16 +123,16 @@ routing, although both halves are drawn alike. The top's registers lie within
 
 The flow's own figures of r16 at SS and FF, extracted wires:
 
-=========  ======  ==========  ==========  ==========
-clock      corner  WNS (ns)    TNS (ns)    hold (ns)
-=========  ======  ==========  ==========  ==========
-clk_core   SS      -0.045      -0.074      +0.035
-clk_core   FF      +0.168      0           +0.011
-rx_fclk<c> SS      +0.081      0           +0.099
-rx_fclk<c> FF      +0.104      0           +0.139
-cfg_clk    SS      +1.242      0           +0.053
-cfg_clk    FF      +1.579      0           +0.019
-=========  ======  ==========  ==========  ==========
+==========  ======  ==========  ==========  ==========
+clock       corner  WNS (ns)    TNS (ns)    hold (ns)
+==========  ======  ==========  ==========  ==========
+clk_core    SS      -0.045      -0.074      +0.035
+clk_core    FF      +0.168      0           +0.011
+rx_fclk<c>  SS      +0.081      0           +0.099
+rx_fclk<c>  FF      +0.104      0           +0.139
+cfg_clk     SS      +1.242      0           +0.053
+cfg_clk     FF      +1.579      0           +0.019
+==========  ======  ==========  ==========  ==========
 
 clk_core's miss at SS lies on the scan outputs of chains 2 and 3 in the
 functional mode, which the flow times 30 to 50 ps worse than sign-off does.
