@@ -43,29 +43,40 @@ synth-top: $(TOP_SYNTH)/synth.v
 $(TOP_SYNTH)/synth.v: $(TOP_RTL) flow/constraints/spc_top.sdc tools/synth.tcl
 	$(call synthesize,$(TOP_SYNTH),spc_top,flow/constraints/spc_top.sdc,spc_chain,$(TOP_RTL))
 
-# equivalence of the chain's last flow netlist with its RTL, scan_en held at 0
-# and the scan outputs taken off both sides
+# equivalence of a flow netlist with the RTL, scan_en held at 0 and the scan
+# outputs taken off both sides: top, synthesis folder, RTL, netlist, options
+# of the reference, job file
 # The checker refuses paths through a link, and build/ may be one, so the job
 # runs in the real folder behind it.
-EQUIV_CHAIN_NETLIST ?= $(BUILD)/spc_chain/place/netlist.v
-
-.PHONY: equiv-chain
-equiv-chain: $(CHAIN_SYNTH)/synth.v
-	@test -f $(EQUIV_CHAIN_NETLIST) || (echo "equiv-chain: $(EQUIV_CHAIN_NETLIST) is missing"; exit 1)
+define equivalence
+	@test -f $(4) || (echo "equivalence: $(4) is missing"; exit 1)
 	@mkdir -p $(BUILD)/synth
-	@set -e; dir=$$(cd $(BUILD)/synth && pwd -P)/equiv-chain; \
-	echo "equivalence of $(EQUIV_CHAIN_NETLIST) with the RTL in $$dir"; \
+	@set -e; dir=$$(cd $(BUILD)/synth && pwd -P)/equiv-$(1); \
+	echo "equivalence of $(4) with the RTL in $$dir"; \
 	rm -rf $$dir; mkdir -p $$dir/reference $$dir/netlist; \
-	$(SYNTH_TOOL) ref --threads $(TOOL_THREADS) --top spc_chain $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-		--remove-port scan_out --findings $$dir/reference/findings.txt \
-		-o $$dir/reference/spc_chain.v $(CHAIN_RTL) > $$dir/reference.log 2>&1 \
+	$(SYNTH_TOOL) ref --threads $(TOOL_THREADS) --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		$(5) --remove-port scan_out --findings $$dir/reference/findings.txt \
+		-o $$dir/reference/$(1).v $(3) > $$dir/reference.log 2>&1 \
 		|| (tail -5 $$dir/reference.log; exit 1); \
-	python3 tools/remove_ports.py $(EQUIV_CHAIN_NETLIST) $$dir/netlist/spc_chain.v spc_chain scan_out; \
-	cp -rL $(CHAIN_SYNTH)/stages $$dir/stages; \
+	python3 tools/remove_ports.py $(4) $$dir/netlist/$(1).v $(1) scan_out; \
+	cp -rL $(2)/stages $$dir/stages; \
 	sed -e 's|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'\''$(realpath $(lib))'\'',)|; s|,\]|]|' \
-		-e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv_chain.yaml > $$dir/job.yaml; \
+		-e 's|@THREADS@|$(TOOL_THREADS)|' $(6) > $$dir/job.yaml; \
 	cd $$dir; status=0; $(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 	tail -5 equiv.log; test $$status -eq 0
+endef
+
+# the chain's last flow netlist; a routed top, whose chains are black boxes
+# compared at their pins, and whose fill and tap cells have no function
+EQUIV_CHAIN_NETLIST ?= $(BUILD)/spc_chain/place/netlist.v
+EQUIV_TOP_NETLIST ?= $(BUILD)/spc_top/final/final.v
+
+.PHONY: equiv-chain equiv-top
+equiv-chain: $(CHAIN_SYNTH)/synth.v
+	$(call equivalence,spc_chain,$(CHAIN_SYNTH),$(CHAIN_RTL),$(EQUIV_CHAIN_NETLIST),,tools/equiv_chain.yaml)
+
+equiv-top: $(TOP_SYNTH)/synth.v
+	$(call equivalence,spc_top,$(TOP_SYNTH),$(TOP_RTL),$(EQUIV_TOP_NETLIST),--blackbox spc_chain,tools/equiv_top.yaml)
 
 # sign-off of the constraints on the synthesized netlists
 .PHONY: early-chain early-top
