@@ -29,7 +29,7 @@ eco-src:
 # in which the chain that took the new flops has its new length.
 ECO_SCAN_TREE := $(ECO_DIR)/scan_tree
 
-.PHONY: eco-signoff eco-measure eco-scan-shift eco-four-state eco-checks
+.PHONY: eco-signoff eco-measure eco-scan-shift eco-four-state eco-equiv eco-checks
 eco-signoff:
 	$(SIGNOFF) run signoff/spc_top_eco.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top_eco
 
@@ -51,11 +51,17 @@ eco-scan-shift:
 eco-four-state: eco-src
 	$(MAKE) -C $(ECO_SRC) --no-print-directory four-state BUILD=$(abspath $(ECO_BUILD))
 
+# the ECO's routed netlist against the patched RTL, beside sign-off's proofs
+# through the 1.1 synthesis
+eco-equiv: eco-src
+	$(MAKE) -C $(ECO_SRC) --no-print-directory equiv-top BUILD=$(abspath $(ECO_BUILD)) \
+		EQUIV_TOP_NETLIST=$(abspath $(ECO_TOP))/final/final.v
+
 # every check of the ECO'd top, each run even when one before failed
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) -k --no-print-directory eco-measure eco-scan-shift eco-four-state || status=1; \
+	$(MAKE) -k --no-print-directory eco-measure eco-scan-shift eco-four-state eco-equiv || status=1; \
 	exit $$status
 
 # Hand-off views of release 1.1 by the release's own targets, on a tree in

@@ -85,6 +85,19 @@ utilization                50.6%       51.0%
 wire length (um)           226,292     240,254
 =========================  ==========  ==========
 
+Equivalence
+-----------
+
+Sign-off proved the 1.1 synthesis equal to the patched RTL (``rtl``: 165
+outputs, 2,008 registers, 4,507 macro inputs) and the ECO's final netlist
+equal to that synthesis (``equiv``, the same counts), each with ``scan_en``
+at 0 and the scan outputs left out. ``make eco-equiv`` proves the final
+netlist equal to the patched RTL in one step, with the chains compared at
+their pins, and ends ``EQUIVALENT`` in a few seconds on the build of r23.
+With the D input of ``u_rate_loop.held[9]`` joined to its own output in a
+copy of the netlist it ended ``NOT-EQUIVALENT`` at ``reg_rdata[9]``. The
+target joined ``make eco-checks`` after r23, which therefore did not run it.
+
 Timing and power
 ----------------
 
