@@ -56,6 +56,9 @@ r22    top    sign-off, PASS         +0.020      0           +0.010    0        
 r23    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
 r23    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 r23    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r24    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r24    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r24    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -106,6 +109,8 @@ r22  clean rebuild of b1fd3aa: PASS at both 1.0 levels; the machine   `eco.rst`_
      stopped during the ECO's sign-off
 r23  clean rebuild of e25bfca, 1.0 and 1.1: PASS at all three,        `eco.rst`_
      release run of 1.1 PASS, 1.1 hand-off views
+r24  clean rebuild of f953929 with the ECO's equivalence proof: PASS  `eco.rst`_
+     at all three, the same DEF files as r23
 ===  ===============================================================  =====================
 
 Current placement

@@ -96,7 +96,9 @@ netlist equal to the patched RTL in one step, with the chains compared at
 their pins, and ends ``EQUIVALENT`` in a few seconds on the build of r23.
 With the D input of ``u_rate_loop.held[9]`` joined to its own output in a
 copy of the netlist it ended ``NOT-EQUIVALENT`` at ``reg_rdata[9]``. The
-target joined ``make eco-checks`` after r23, which therefore did not run it.
+target joined ``make eco-checks`` after r23. Run r24, a clean ``make
+signoff`` of commit f953929, ran it and passed, with SIGNOFF PASS at all
+three configurations and the same DEF files as r23.
 
 Timing and power
 ----------------
