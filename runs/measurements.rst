@@ -39,8 +39,9 @@ Floorplan) and of the requirements.
      - insertion 595 ps, skew 100 ps, SRAM lead 40 to 80 ps
    * - ``flat-timing``
      - worst setup and hold slack, flat, at SS and FF, in ``func`` and
-       ``shift``, with the top's SDC
-     - slack 0
+       ``shift``, with the top's SDC. For information, the same between
+       registers of each clock
+     - slack 0, none for the figures of each clock
    * - ``gray-skew``
      - for each Gray pointer of the capture FIFO (write, read, drop count):
        spread of the arrival at the first synchronizer stages, and slack
@@ -84,6 +85,14 @@ Each lane and edge gives four offsets: rising and falling data, each with the
 late and the early arrival against the clock's arrival of the same kind. The
 spread is taken over the lanes for each of the four. Lane slack, Gray skew
 and flat slack are taken with the SDC as read.
+
+Slack between registers of one clock is searched from the clock pins of the
+flops and SRAMs that the clock reaches (``all_registers -clock``) to their
+data pins, and the worst path over every path group is taken for setup and
+for hold. Ports are left out, although their delays are timed against the
+clock. A session fails when a clock reaches no register, when no path is
+found between its registers, or when the path found belongs to another
+clock.
 
 A weight SRAM's lead is the arrival at its interface flops less the arrival
 at its ``rclk`` or ``wclk``. The interface flops are the chain's flops in the
@@ -229,18 +238,21 @@ reference pin's clock arrival (442.7 ps), which the bound does not remove:
   1000.0 1000.0   max_delay
   -216.6   slack (VIOLATED)
 
-=====  ======  ======  ======  ============================
-mode   corner  setup   hold    within one clock (worst)
-=====  ======  ======  ======  ============================
-func   SS      -605.9  -239.5  -216.6 / +33.4 (``clk_core``)
-func   FF      -337.4  -143.2  +114.7 / +10.5 (``clk_core``)
-shift  SS      +639.0  -239.5  +7288.6 / +38.8 (``clk_core``)
-shift  FF      +826.7  -143.2  +7617.2 / +13.6 (``clk_core``)
-=====  ======  ======  ======  ============================
+=====  ======  ======  ======
+mode   corner  setup   hold
+=====  ======  ======  ======
+func   SS      -605.9  -239.5
+func   FF      -337.4  -143.2
+shift  SS      +639.0  -239.5
+shift  FF      +826.7  -143.2
+=====  ======  ======  ======
 
-Within one clock every path passes except the ``core_rst_n`` bound. The
-``rx_fclk<c>`` and ``cfg_clk`` paths keep at least 16.9 ps of hold and
-1,257 ps of setup.
+This run also listed a worst slack within each clock. The script took it
+from the first path group that the timer returned, not from the worst path
+between registers (see `Slack between registers of one clock`_). At
+``clk_core`` that was the ``core_rst_n`` bound above, -216.6 ps at func SS.
+Those figures are withdrawn. The layout of this run was not kept, so they
+were not remeasured. The figures of the r24 build are given in that section.
 
 Gray pointers
 ~~~~~~~~~~~~~
@@ -350,6 +362,144 @@ The flat-timing case proves little, because that target already fails on
 the real constraints (-605.9 ps). It only shows that the figure follows the
 SDC.
 
+Slack between registers of one clock
+------------------------------------
+
+Beside the worst slack that is judged, the flat sessions list the worst
+setup and hold slack between registers of each clock. Up to and including
+run r24 the script took the first path that ``find_timing_paths -from CLOCK
+-to CLOCK`` returned. That command gives the worst path of each path group,
+and it counts a port whose input delay refers to the clock as launched by
+that clock. The first path was therefore that of the first path group, which
+can start at a port and need not be the worst. On the ECO'd top at func SS
+it was the ``core_rst_n`` bound into a chain's reset synchronizer, in the
+``path delay`` group, while the worst ``clk_core`` path between registers
+leaves 4.2 ps. The log of the old script's session shows both:
+
+::
+
+  Startpoint: core_rst_n (input port clocked by clk_core)
+  Endpoint: u_chain0/u_core_reset.stage[0]$_DFF_P_
+  ...
+  Path Group: path delay
+  ...
+          112.0   slack (MET)
+  ...
+  Startpoint: u_rate_loop.correction[0]$_SDFF_PP0_
+  ...
+  Endpoint: u_ref_gen.accumulator[26]$_SDFF_PP0_
+  ...
+  Path Group: clk_core
+  ...
+            4.2   slack (MET)
+
+The script now searches from the clock pins of the clock's registers to
+their data pins, sorted by slack over every path group, as described in
+`Method`_. The session log gives the full ``report_checks`` path over the
+same pins after each figure. In all 48 figures of each release the two
+agree, and every path starts at a register. The reader of the figures now
+fails when a clock lacks its setup or hold figure in any mode and corner.
+The figures remain for information and have no limit.
+
+Both releases were remeasured by the corrected flat timing measurement on
+the r24 build, 1.1 on the SPEFs extracted for the old script's run and 1.0
+on a new extraction of its top:
+
+::
+
+  make flat-timing MEASURE_TOP_DEF=build/eco/spc_top/final/final.def \
+    MEASURE_TOP_NETLIST=build/eco/spc_top/final/final.v \
+    MEASURE_CHAIN_SPEF=build/measure-flat/eco-old/spc_chain.spef \
+    MEASURE_TOP_SPEF=build/measure-flat/eco-old/spc_top.spef \
+    MEASURE_OUT=build/measure-flat/eco MEASURE_JOBS=2
+  make flat-timing MEASURE_CHAIN_SPEF=build/measure-flat/eco-old/spc_chain.spef \
+    MEASURE_OUT=build/measure-flat/final MEASURE_JOBS=2
+
+Both ended with ``slack: every figure within its limit``, with the judged
+worst slack unchanged (func SS setup +4.2 ps and hold +12.7 ps in 1.1, +16.8
+ps and +31.3 ps in 1.0). The old script on the ECO'd top
+(``build/measure-flat/eco-old``) gave figures equal line for line to those
+of r24's ``make eco-measure``. The 1.0 figures before the correction are
+those of r24's ``make measure``. The ``rx_fclk<c>`` rows give the least of
+the four clocks, which differ by 0.1 ps at most. Slack is in ps.
+
+Release 1.1, the ECO'd top:
+
+=====  ======  ==============  ============  ===========  ===========  ==========
+mode   corner  clock           setup before  setup after  hold before  hold after
+=====  ======  ==============  ============  ===========  ===========  ==========
+func   SS      ``clk_core``    +112.0        +4.2         +12.7        +12.7
+func   SS      ``rx_fclk<c>``  +1,258.2      +729.8       +51.4        +51.4
+func   SS      ``cfg_clk``     +3,220.1      +3,155.6     +49.7        +58.5
+func   FF      ``clk_core``    +548.2        +416.4       +7.5         +7.5
+func   FF      ``rx_fclk<c>``  +1,397.9      +855.5       +17.0        +17.0
+func   FF      ``cfg_clk``     +3,357.0      +3,538.1     +16.0        +19.7
+shift  SS      ``clk_core``    +9,107.7      +9,004.2     +12.7        +12.7
+shift  SS      ``rx_fclk<c>``  +7,723.7      +4,712.6     +51.4        +51.4
+shift  SS      ``cfg_clk``     +7,720.1      +9,155.6     +49.7        +58.5
+shift  FF      ``clk_core``    +9,547.8      +9,416.4     +7.5         +7.5
+shift  FF      ``rx_fclk<c>``  +7,863.4      +4,838.2     +17.0        +17.0
+shift  FF      ``cfg_clk``     +7,857.0      +9,538.1     +16.0        +19.7
+=====  ======  ==============  ============  ===========  ===========  ==========
+
+Release 1.0 gives the same ``rx_fclk<c>`` figures and ``cfg_clk`` figures
+within 0.2 ps. Its ``clk_core`` figures are:
+
+=====  ======  ============  ===========  ===========  ==========
+mode   corner  setup before  setup after  hold before  hold after
+=====  ======  ============  ===========  ===========  ==========
+func   SS      +112.0        +16.8        +31.3        +31.3
+func   FF      +547.8        +427.7       +10.6        +10.6
+shift  SS      +9,110.8      +9,034.0     +31.3        +31.3
+shift  FF      +9,548.7      +9,427.7     +10.6        +10.6
+=====  ======  ============  ===========  ===========  ==========
+
+The worst ``clk_core`` setup path of 1.1 is the worst setup path of the
+whole top (Release 1.1: ECO of the held frequency on the routed top, Timing
+and power), and that of 1.0 runs inside ``u_chain1`` into
+``g_lane[2].u_fir_lane.acc_q[25]``. Hold between registers of ``clk_core``
+and ``rx_fclk<c>`` was already right, because the first path group held the
+worst hold path. The ``rx_fclk<c>`` setup figure falls to the half-cycle
+path from a falling-edge capture flop to its retiming flop
+(``u_rx_capture.fall_capture[4]`` into ``fall_retimed[4]``). At func SS the
+old figures of ``rx_fclk<c>`` and ``cfg_clk`` came from ports: the
+``rx_rst_n<c>`` and ``cfg_rst_n`` bounds for setup, and ``scan_in[27]`` for
+the hold of ``cfg_clk``. In shift the old ``cfg_clk`` figures lay below
+every path between its registers.
+
+Damaged inputs of these figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case ran one session or the reader by hand on 1.1's inputs, in
+``build/measure-flat/selftest``, and failed as shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - damage
+     - step
+     - failure
+   * - copy of the top's SDC with ``set_false_path -from [get_clocks
+       cfg_clk] -to [get_clocks cfg_clk]``
+     - session, func SS
+     - ``MEASURE-FAIL: no setup path between registers of cfg_clk in func at slow``
+   * - copy of the top's SDC with a clock ``idle_clk`` on ``agg_in``
+     - session, func SS
+     - ``MEASURE-FAIL: idle_clk reaches no register in func at slow``
+   * - 1.1 figures without the shift FF hold line of ``rx_fclk2``
+     - reader
+     - ``FAIL no hold slack between registers of rx_fclk2 in shift at fast``
+   * - 1.1 figures without any line between registers
+     - reader
+     - ``FAIL no slack between registers of one clock``
+
+These cases are not part of ``make measure-selftest``. The failure on a path
+of another clock was never reached, since no register here has two clocks.
+The old script's two shift sessions on the ECO'd top were run by hand from
+the script of commit a352aed, with the environment that the make recipe
+gives, because the first attempt read the script while it was being changed.
+
 Open points
 -----------
 
@@ -374,3 +524,5 @@ Open points
   the sign-off targets of the back end.
 - The top layout measured here came from back-end scripts that were not yet
   committed.
+- The damaged inputs of the figures between registers of one clock were run
+  by hand and are not yet part of ``make measure-selftest``.

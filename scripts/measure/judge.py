@@ -216,13 +216,23 @@ def slack(args, judge):
                 values.append(value)
                 judge.limit(f"{mode} {corner} worst {check} slack", value, low=0.0)
             print(f"{mode:6} {corner:6} {values[0]:8.1f} {values[1]:8.1f}")
-    if within:
-        print("within one clock, for information:")
-        print(f"{'mode':6} {'corner':6} {'clock':9} {'setup':>8} {'hold':>8}")
-        for mode, corner, clock_name in sorted({key[:3] for key in within}):
-            setup, hold = (within.get((mode, corner, clock_name, check), float("nan"))
-                           for check in ("setup", "hold"))
-            print(f"{mode:6} {corner:6} {clock_name:9} {setup:8.1f} {hold:8.1f}")
+    clocks = sorted({key[2] for key in within})
+    if not clocks:
+        judge.fail("no slack between registers of one clock")
+        return
+    print("between registers of one clock, for information:")
+    print(f"{'mode':6} {'corner':6} {'clock':9} {'setup':>8} {'hold':>8}")
+    for mode in args.modes:
+        for corner in args.corners:
+            for clock_name in clocks:
+                values = []
+                for check in ("setup", "hold"):
+                    value = within.get((mode, corner, clock_name, check))
+                    if value is None:
+                        judge.fail(f"no {check} slack between registers of {clock_name} in {mode} at {corner}")
+                        value = float("nan")
+                    values.append(value)
+                print(f"{mode:6} {corner:6} {clock_name:9} {values[0]:8.1f} {values[1]:8.1f}")
 
 
 def main():
