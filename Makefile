@@ -20,6 +20,7 @@ include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
 include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
+include $(wildcard eco12/*.mk)
 
 .PHONY: ci
 ci:

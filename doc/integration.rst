@@ -595,9 +595,14 @@ lists. What the checks leave out, and limits of the design:
   10.6 ps flat in the top.
 - The abstract was not checked against the GDS, and no chip-level DRC or LVS
   was run with the views.
-- A ``DELAY`` near 1,000 leaves room for a staging lag of about 7 samples,
-  and the lag at a take can reach 14 in a chain that stops and restarts every
-  17 slots during a deep transient of the rate loop. The chain may then
-  present a reference word that is being overwritten (Bampton-SPC
-  specification, Staging lag). A delay of about 990 or less leaves room for
-  the bound.
+- In release 1.1, a ``DELAY`` near 1,000 leaves room for a staging lag of
+  about 7 samples, and the lag at a take can reach 14 in a chain that stops
+  and restarts every 17 slots during a deep transient of the rate loop. The
+  chain may then present a reference word that is being overwritten
+  (Bampton-SPC specification, Staging lag). A delay of about 990 or less
+  leaves room for the bound. Release 1.2 closes this limit. Its register port
+  refuses a ``DELAY`` write above 989 as one out of range (the write is
+  dropped and ``STATUS.access_error`` is set), and 989 leaves room for a lag
+  of 14 with one word to spare (Bampton-SPC specification, Sizes and
+  margins, Delay range). Software that wrote a larger delay must use 989 or
+  less.

@@ -435,7 +435,7 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
    * - 7
      - 0
      - 1
-     - ``DELAY``: [9:0] reference delay D in samples, 16 .. 1000
+     - ``DELAY``: [9:0] reference delay D in samples, 16 .. 989
      - RW while disabled
      - 64
    * - 7
@@ -469,8 +469,9 @@ Rules of the registers:
 * A weight read or write while ``CTRL.enable`` is 1 or a clear runs is refused:
   a write is dropped, a read returns 0 and ``STATUS.access_error`` is set. The
   transfer still completes.
-* A ``DELAY`` write while enabled, or of a value outside 16 to 1,000, is
-  dropped and sets ``STATUS.access_error``.
+* A ``DELAY`` write while enabled, or of a value outside 16 to 989, is
+  dropped and sets ``STATUS.access_error``. Releases 1.0 and 1.1 accept values
+  up to 1,000 (Bampton-SPC specification, Sizes and margins, Delay range).
 * Writing ``CTRL`` with clear = 1 and enable = 0 starts a clear, which writes
   zero to every weight word of every SRAM of the chain (64 cycles, all SRAMs in
   parallel). Writing clear = 1 together with enable = 1 is an access error, and

@@ -81,9 +81,21 @@ of the released sources, and the released RTL stays as it is.
        ``clk_core`` chains of the top held 577 each, so they cannot fit under
        600 without a new chain and new scan ports, which the frozen ports
        exclude. The limit stays, and the miss is listed as open.
+   * - release 1.2: the ``DELAY`` range ends at 989 in place of 1,000. The
+       top's register port marks a ``DELAY`` write above 989 so that the
+       chain's own range check refuses it (Sizes and margins, Delay range).
+     - the staging lag that decides a take reaches 14 samples (Staging lag),
+       and at a delay near 1,000 a lag of 8 or more can present a word that
+       is being overwritten
+   * - release 1.2: a metal-only ECO of the routed top of release 1.1, on its
+       spare cells, with the chain's layout unchanged
+     - the chain's layout, shared by the four instances, has no spare cells
 
 The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
-351f471. Its ports and outline are those of release 1.0.
+351f471. Its ports and outline are those of release 1.0. The RTL change of
+release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
+touches only the top's register port. It is not frozen yet. Its ports and
+outline are those of release 1.0.
 
 
 Function
@@ -531,8 +543,8 @@ of the chain at A is seen by the take monitor and the rate loop at edge
 T = A + 1.
 
 ``D`` is the ``DELAY`` register (reset value 64). It can only change while the
-chain is disabled. Its range is 16 to 1,000 samples (see Sizes and margins,
-Delay range).
+chain is disabled. Its range is 16 to 989 samples from release 1.2, and 16
+to 1,000 in releases 1.0 and 1.1 (see Sizes and margins, Delay range).
 
 Take monitor
 ~~~~~~~~~~~~
@@ -1502,9 +1514,81 @@ have been without the loss, which the slip rule already bounds. The range
 therefore still starts at 16, which leaves just over 5 samples of margin. The
 staging asserts that the word of every take was loaded.
 
-The upper bound keeps the oldest word that the staging can still read (the
-word behind ``q_k``, with a lag of up to 3 samples) clear of the word that is
-being overwritten, with about a word to spare in 1,024 samples.
+The upper bound keeps every word that the staging reads within the part of
+the line that its read check accepts. The check takes a word as written when
+its address less the write count, modulo 256, is 4 or more. The four
+addresses from the write count on, among them the one that is written next,
+are therefore held back, and a read is good only while its word lies at most
+252 words (1,008 samples) behind the write count. A word 253 to 256 words
+back is never read, and one further back reads as the word that overwrote it.
+
+The staging reads only the word of its index and the two words after it. The
+word that it keeps behind the index was read before the index left it. The
+oldest read is that of the index word after a flush, when a take moves the
+index outside the held words. After take k the index is
+``q_(k+1) = q_k + 1 + s = P - D - L + s``, with ``P`` as sampled at edge A - 1,
+and a lag of 3 or more gives ``s = +1``. The index changes at A + 1 and the
+flush reloads the head at A + 2. The read is issued in the chain's next read
+cycle. The longest wait is that of chain 3, whose flush in frame cycle 12
+leaves the read to frame cycle 4, 8 cycles later. The write count at that
+read covers the words complete by the frame cycle 0 before it, with ``P`` as
+sampled at edge A + 6. Over those 7 edges ``P`` moves on by at most 2 samples
+(0.246 sample an edge and two corrections of at most 0.047). With the worst
+alignment of ``P`` to the words, every read is therefore good when::
+
+   D + L + 1 <= 1,008
+
+The terms add up to the 1,024 samples of the line as follows.
+
+.. list-table:: Upper bound of the delay range, in samples
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - term
+     - release 1.0
+     - release 1.2
+   * - addresses held back by the read check (4 words)
+     - 16
+     - 16
+   * - ``P`` moving on up to the write before the read
+     - 2
+     - 2
+   * - skip of the take (``s = +1``)
+     - -1
+     - -1
+   * - lag ``L``
+     - 3
+     - 14
+   * - upper bound of ``D``
+     - 1,000
+     - 989
+   * - spare
+     - 4
+     - 4
+
+Release 1.0 sized the bound for a lag of 3, which leaves one word to spare.
+The lag that decides a take reaches 14 samples (see Staging lag), so release
+1.2 ends the range at 989, with the same spare of one word. At 1,000 the rule
+leaves room for a lag of 7.
+
+Release 1.2 changes the top in metal only, so it keeps the bound in the top's
+register port. When the port takes a transfer from its hold registers into
+``clk_core``, a ``DELAY`` write of a value (``[9:0]``) above 989 is taken
+with bits 5:3 set. A value from 990 to 1,000 then becomes 1,016 or more, and
+a larger value stays above 1,000, so the chain's own range check drops the
+write and sets ``STATUS.access_error`` as for any other value out of range.
+This holds for any upper bound of 960 or more, because every value from 961
+to 1,023 has bits 9:6 set and becomes at least 1,016. The port also marks the
+write data of a ``DELAY`` read, which is harmless because the chain ignores
+the write data of a read, and no register of the top itself lies at the
+address of ``DELAY``, so the mark never reaches one. The comparison works on
+the hold registers, whose paths into the transfer registers have a budget of
+1 ns, so that the mark adds nothing to the paths from the transfer registers
+to the chains. The chain's layout, which the four
+instances share, has no spare cells and is not touched. A base-layer
+revision of the chain would move the bound into its own range check
+(``delay_error`` in its register block), with 989 in place of 1,000, and drop
+the mark in the port.
 
 Staging lag
 ~~~~~~~~~~~
@@ -1580,12 +1664,13 @@ correction makes the reference faster than one sample a slot. That needs an
 error more than 5.6 samples below the set point at ``kp`` 0, and the error's
 range leaves room for about 10 samples of such a rise.
 
-The upper bound of the delay range was sized for a lag of up to 3 samples,
-with about a word to spare. At a delay near 1,000 a lag above about 7 samples
-can therefore present a word that is being overwritten. Such a lag needs that
-stop and restart cycle during a deep transient of the error, and runs with
-streams within this specification reached 5 (Bampton-SPC function record,
-Mutant 22). The range is kept, and the case is a listed limit.
+From release 1.2 the upper bound of the delay range leaves room for this
+bound with one word to spare (see Delay range). Releases 1.0 and 1.1 accept a
+delay of up to 1,000, where a lag of 8 or more can present a word that is
+being overwritten. Such a lag needs that stop and restart cycle during a deep
+transient of the error, and runs with streams within this specification
+reached 5 (Bampton-SPC function record, Mutant 22). It is a listed limit of
+release 1.1.
 
 Steering across resets and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
