@@ -26,9 +26,10 @@ include $(wildcard eco12/*.mk)
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-# every level from the synthesized netlists to GDS, ECOs included, and the
-# release 1.1 ECO on the routed top, then the whole sign-off of the chain, the
-# top and the ECO'd top, then the project's own checks of both tops.
+# every level from the synthesized netlists to GDS, ECOs included, the
+# release 1.1 ECO on the routed top and the release 1.2 metal-only ECO on
+# that, then the whole sign-off of the chain, the top and both ECO'd tops, and
+# the project's own checks of every top.
 # The top's back end runs in a make call of its own, which finds the chain's
 # routed views that the first one wrote. Every check runs, and the target
 # fails at the end if any failed. SIGNOFF_ARGS=--record renews
@@ -40,9 +41,11 @@ signoff:
 	$(MAKE) --no-print-directory synth place backend-chain
 	$(MAKE) --no-print-directory backend-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco12-synth eco12-top
 	@status=0; \
 	$(SIGNOFF) run signoff/spc_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain || status=1; \
 	$(SIGNOFF) run signoff/spc_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top || status=1; \
 	$(MAKE) -k --no-print-directory measure scan-shift four-state bench-taps || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco12-checks || status=1; \
 	exit $$status

@@ -30,6 +30,11 @@ step eco-src make --no-print-directory eco-src
 step function-top-eco signoff run signoff/spc_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top-eco"
 step eco-bench-model make --no-print-directory eco-bench-model
 step eco-bench-steer make --no-print-directory eco-bench-steer
+step eco12-src make --no-print-directory eco12-src
+step function-top-eco12 signoff run signoff/spc_top_eco12.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top-eco12"
+step eco12-bench-model make --no-print-directory eco12-bench-model
+step eco12-bench-staging make --no-print-directory eco12-bench-staging
+step eco12-bench-steer-staging make --no-print-directory eco12-bench-steer-staging
 step synth make --no-print-directory synth
 step place make --no-print-directory place
 step check-place make --no-print-directory check-place
