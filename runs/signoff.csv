@@ -47,3 +47,19 @@ spc_top_eco,setup_slack_ns,0.000488
 spc_top_eco,synth_cells,7874
 spc_top_eco,timed_endpoints,17326
 spc_top_eco,wire_length_um,240254
+spc_top_eco12,bench_cancellation_db,39.8
+spc_top_eco12,bench_msps_min,245.733
+spc_top_eco12,bench_spur_db,-61.6
+spc_top_eco12,cell_area_um2,2151.37
+spc_top_eco12,core_area_um2,52836.2
+spc_top_eco12,die_area_um2,54032.2
+spc_top_eco12,excepted_endpoints,368
+spc_top_eco12,exceptions,17
+spc_top_eco12,hold_slack_ns,0.008986
+spc_top_eco12,max_delays_ns,30.5345
+spc_top_eco12,period_ns,1
+spc_top_eco12,power_mw,182.177
+spc_top_eco12,setup_slack_ns,0.005724
+spc_top_eco12,synth_cells,7827
+spc_top_eco12,timed_endpoints,17326
+spc_top_eco12,wire_length_um,242026
