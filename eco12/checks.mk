@@ -1,8 +1,8 @@
 # checks of the 1.2 top beside its sign-off, as for 1.1 (eco/eco.mk): the
 # scan shift reads the chains from a tree of their own, with the 1.2 netlist
 # and the chain report that the edit stage wrote for the clk_core chains
-ECO12_SCAN_TREE := $(ECO12_DIR)/scan_tree
-ECO12_HANDOFF_TREE := $(ECO12_DIR)/handoff_tree
+ECO12_SCAN_TREE = $(ECO12_DIR)/scan_tree
+ECO12_HANDOFF_TREE = $(ECO12_DIR)/handoff_tree
 
 .PHONY: eco12-signoff eco12-measure eco12-scan-shift eco12-four-state eco12-equiv eco12-checks eco12-handoff
 eco12-signoff:
@@ -51,6 +51,6 @@ eco12-handoff:
 		> $(ECO12_HANDOFF_TREE)/handoff/spc_top/spc_top_spares.txt
 	@rm -rf $(ECO12_HANDOFF_TREE)/handoff/source && mkdir -p $(ECO12_HANDOFF_TREE)/handoff/source
 	@git archive $(HANDOFF_COMMIT) flow/constraints scripts/measure | tar -x -C $(ECO12_HANDOFF_TREE)/handoff/source
-	python3 eco/scripts/handoff_manifest.py --handoff $(ECO12_HANDOFF_TREE)/handoff --build $(ECO12_HANDOFF_TREE) \
+	python3 eco12/scripts/handoff_manifest.py --handoff $(ECO12_HANDOFF_TREE)/handoff --build $(ECO12_HANDOFF_TREE) \
 		--commit $(handoff_hash) --sources $(ECO12_HANDOFF_TREE)/handoff/source --out $(ECO12_HANDOFF_TREE)/handoff/manifest.txt
 	$(MAKE) --no-print-directory handoff-check BUILD=$(ECO12_HANDOFF_TREE)
