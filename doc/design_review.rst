@@ -297,3 +297,60 @@ covers it.
        Closed.
      - power check of runs r21 and r23 (Bampton-SPC integration notes,
        Power)
+
+A review of release 1.1 found four faults, which release 1.2 takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The flow's flat estimate put 1.1's ``clk_core`` skew at 107 ps and
+       the project's measurement at 99.1 ps, and the release was held to the
+       smaller, 0.8 ps under the limit.
+     - medium
+     - The flow's estimate carries the 5% derate of the setup checks, which
+       is no property of the tree, and the router's own extraction. The
+       measurement is right for the requirement and reads 2 ps more than
+       sign-off's parasitics, so the releases are held to it. Release 1.2
+       measures 93.6 ps (flow 99.8 ps). Closed.
+     - record of ``clk_core`` skew of release 1.1; Release 1.2: metal-only
+       ECO of the top, run m1
+   * - M2
+     - The lag bound of 14 was derived by hand and checked by no tool, and
+       the delay range now rests on it.
+     - medium
+     - A checker in the 1.2 testbench asserts the bound at every take and
+       that no presented word is being overwritten, in every run of the
+       checker targets, each assertion seen to fire once. Sign-off's
+       flattened bench cannot build it, so it runs in make and CI. No
+       stimulus has reached a lag above 3, so the bound itself is still
+       proven by hand only.
+     - Function runs of release 1.2 (``make eco12-bench-staging``,
+       ``eco12-bench-steer-staging``, ``eco12-staging-fire``)
+   * - M3
+     - 1.1 took setup at SS from +30.6 to +0.5 ps and the flat skew margin
+       from 17.4 to 0.8 ps, and left chain 25 at 765 flops. The worst path
+       launched from one of the latest leaves.
+     - medium
+     - Release 1.2 moves 32 clock sinks off the late leaves under a timing
+       guard and re-stitches the chains to 640, 640 and 639. Setup is +5.7 ps
+       (aim 10) and skew 93.6 ps (aim 90), limited by the common-path credit
+       of the averager's adder paths. The chain length stays open.
+     - sign-off of the 1.2 top and ``make eco12-measure`` (Release 1.2:
+       metal-only ECO of the top, run m1)
+   * - M4
+     - The flat timing measurement's table of worst slack between registers
+       of one clock took the first path group's path: +112.0 ps for
+       ``clk_core`` at func SS in 1.1, an input port's path, while the worst
+       register path was +4.2 ps.
+     - low
+     - The table takes the worst path from a register to a register of each
+       clock, and fails where a clock reaches no register or has no such
+       path. The record quoting the old figures was corrected. Closed.
+     - Layout measurements, Slack between registers of one clock

@@ -575,13 +575,28 @@ up to 13 um from their grid points. Each cell is named ``spare_<group>_<kind>`` 
 ``mux`` or ``tie``), and ``spc_top_spares.txt`` in the hand-off lists every
 cell with its master and place.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the ports, pins, outline, base layers and timing views'
+interfaces of release 1.1 and changes only metal. The integrator sees two
+differences. A ``DELAY`` write above 989 is refused (see Known limits). The
+top's ``clk_core`` scan chains ``scan_in/out[24]`` to ``[26]`` hold 640, 640
+and 639 flops, with chain 25 no longer the long one, so a test program sized
+for 1.1 must shift 640 cycles on each. Of the 270 spare cells of 1.1, 1.2
+used 32 (22 for the delay-range check, 10 as hold delay), and
+``spc_top_spares.txt`` of the 1.2 hand-off marks each cell with its use or as
+free: 50 NAND2, 46 NOR2, 55 inverters, 27 AO22, 30 scan flops and the 30
+tie-low cells remain. Few spares are left near the rate loop, where the
+hold delay took them. The chip should keep the power budget of release 1.1.
+
 Known limits
 ------------
 
 Release 1.0 is signed off at both levels in r21. For release 1.1, chain 25
 of the top holds 765 flops against the flow's limit of 600 (see `Spare cells
-(release 1.1)`_ for the ECO's other figures), which ``signoff/pending``
-lists. What the checks leave out, and limits of the design:
+(release 1.1)`_ for the ECO's other figures), and in release 1.2 the three
+``clk_core`` chains hold 640, 640 and 639, which ``signoff/pending`` lists. What the checks leave out, and limits of the design:
 
 - The SRAM views are typical only (see `SRAM views`_).
 - ASAP7 has no antenna rules, so no antenna check ran. Sign-off's DRC ran on
@@ -606,3 +621,7 @@ lists. What the checks leave out, and limits of the design:
   of 14 with one word to spare (Bampton-SPC specification, Sizes and
   margins, Delay range). Software that wrote a larger delay must use 989 or
   less.
+- The delay line writes one word in 16 cycles. Under receive clocks 2% fast,
+  outside the specification, the steered reference completed words faster
+  and a word was dropped in simulation (Function runs of
+  release 1.2). No run within the specification has shown it.

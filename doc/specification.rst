@@ -94,8 +94,8 @@ of the released sources, and the released RTL stays as it is.
 The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
 351f471. Its ports and outline are those of release 1.0. The RTL change of
 release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
-touches only the top's register port. It is not frozen yet. Its ports and
-outline are those of release 1.0.
+touches only the top's register port. It is frozen at commit cf0b930. Its
+ports and outline are those of release 1.0.
 
 
 Function

@@ -59,6 +59,7 @@ r23    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0        
 r24    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
 r24    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 r24    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+m1     eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -111,6 +112,8 @@ r23  clean rebuild of e25bfca, 1.0 and 1.1: PASS at all three,        `eco.rst`_
      release run of 1.1 PASS, 1.1 hand-off views
 r24  clean rebuild of f953929 with the ECO's equivalence proof: PASS  `eco.rst`_
      at all three, the same DEF files as r23
+m1   release 1.2 metal-only ECO on the r24 build (0a7d277): PASS,     `eco12.rst`_
+     30 checks, 1.2 hand-off views
 ===  ===============================================================  =====================
 
 Current placement
@@ -171,3 +174,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _signoff.rst: signoff.rst
 .. _top_closure.rst: top_closure.rst
 .. _eco.rst: eco.rst
+.. _eco12.rst: eco12.rst
