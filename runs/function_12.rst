@@ -204,4 +204,9 @@ Open points
   there was not checked.
 - Sign-off's own runs of the benches do not include the checker, for the
   reason given above.
-- Gate-level simulation, coverage and mutants of the 1.2 copy were not run.
+- Gate-level simulation, coverage and mutants of the 1.2 copy run in
+  sign-off of the 1.2 top (run m1, Release 1.2: metal-only ECO of the top),
+  all passing: lines 97.1% and branches 96.5% by the design's own bench
+  alone, mutants 93.3% of all and 100% of control, with survivors 22 (chain
+  3's lag bit 4 stuck at 0, which acts only at a lag of 16 to 18) and 23
+  (the pack gate's inverted strobe) as in 1.1.
