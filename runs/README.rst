@@ -60,6 +60,10 @@ r24    chain  sign-off, PASS         +0.004      0           +0.013    0        
 r24    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 r24    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 m1     eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
+r25    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r25    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r25    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r25    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
@@ -114,6 +118,8 @@ r24  clean rebuild of f953929 with the ECO's equivalence proof: PASS  `eco.rst`_
      at all three, the same DEF files as r23
 m1   release 1.2 metal-only ECO on the r24 build (0a7d277): PASS,     `eco12.rst`_
      30 checks, 1.2 hand-off views
+r25  clean rebuild of 0a7d277, 1.0, 1.1 and 1.2: PASS at all four,    `eco12.rst`_
+     the same DEF files as r24 and m1, release run of 1.2 PASS
 ===  ===============================================================  =====================
 
 Current placement

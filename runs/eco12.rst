@@ -15,7 +15,10 @@ The run recorded here is m1, on the build of r24 with the scripts of commit
 0a7d277. Sign-off of the 1.2 configuration (``signoff/spc_top_eco12.toml``)
 gave SIGNOFF PASS with 30 checks, among them ``frozen`` with
 ``base_layers``, and the figures below come from m1 unless a row names
-another run.
+another run. Run r25, a clean ``make signoff`` of 0a7d277 that took 91
+minutes, rebuilt every level and both ECOs with DEF files identical to those
+of r24 and m1, gave SIGNOFF PASS for all four configurations, and repeated
+every figure below.
 
 The delay-range check
 ---------------------

@@ -74,3 +74,25 @@ judge scan chains. With the design's own testbench alone the
 ECO'd top reached 97.1% of lines and 96.5% of branches, and caught 28 of 30
 mutants and 20 of 20 in control logic. The survivors are 22 and 23, which
 change no output (``runs/function.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 is the metal-only ECO of run r25, a clean ``make signoff`` of
+commit 0a7d277 (``runs/eco12.rst``), which also gave SIGNOFF PASS for the
+levels of releases 1.0 and 1.1. Its release run read the build of r25 from a
+checkout with the locked limits beside it::
+
+  signoff run signoff/spc_top_eco12.toml --release --out build/release/spc_top_eco12
+
+::
+
+  SIGNOFF PASS spc_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 9 min 46 s, compared 18 of 18 recorded figures, passed ``lock`` and
+``frozen`` (base layers, with the 32 re-hung registers as exceptions), and
+no check was open. The project's row on the length of the top's
+``clk_core`` chains stays in ``signoff/pending``, since sign-off does not
+judge scan chains. With the design's own testbench alone the 1.2 top reached
+97.1% of lines and 96.5% of branches, 93.3% of mutants and 100% in control
+logic. The survivors are 22 and 23, as in 1.1.
