@@ -21,6 +21,7 @@ include $(wildcard tb/*.mk)
 include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard eco12/*.mk)
+include $(wildcard d16/*.mk)
 
 .PHONY: ci
 ci:
@@ -29,23 +30,35 @@ ci:
 # every level from the synthesized netlists to GDS, ECOs included, the
 # release 1.1 ECO on the routed top and the release 1.2 metal-only ECO on
 # that, then the whole sign-off of the chain, the top and both ECO'd tops, and
-# the project's own checks of every top.
+# the project's own checks of every top. The 16-tap derivative of release 2.0
+# is built beside them from its own copy and build folder, and its sign-off
+# and checks follow (d16/*.mk). A lock lets one sign-off run at a time.
 # The top's back end runs in a make call of its own, which finds the chain's
 # routed views that the first one wrote. Every check runs, and the target
 # fails at the end if any failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock $(SIGNOFF)
 
-.PHONY: signoff
+.PHONY: signoff signoff-releases signoff-derivative
 signoff:
-	$(MAKE) --no-print-directory synth place backend-chain
-	$(MAKE) --no-print-directory backend-top
-	$(MAKE) --no-print-directory eco-top
-	$(MAKE) --no-print-directory eco12-synth eco12-top
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory d16-src
+	$(MAKE) -j2 --no-print-directory signoff-releases signoff-derivative
+
+signoff-releases:
+	$(MAKE) -j1 --no-print-directory synth place backend-chain
+	$(MAKE) -j1 --no-print-directory backend-top
+	$(MAKE) -j1 --no-print-directory eco-top
+	$(MAKE) -j1 --no-print-directory eco12-synth eco12-top
 	@status=0; \
-	$(SIGNOFF) run signoff/spc_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain || status=1; \
-	$(SIGNOFF) run signoff/spc_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top || status=1; \
-	$(MAKE) -k --no-print-directory measure scan-shift four-state bench-taps || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco12-checks || status=1; \
+	$(SIGNOFF_LOCK) run signoff/spc_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain || status=1; \
+	$(SIGNOFF_LOCK) run signoff/spc_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top || status=1; \
+	$(MAKE) -j1 -k --no-print-directory measure scan-shift four-state bench-taps || status=1; \
+	$(MAKE) -j1 --no-print-directory eco-checks SIGNOFF="$(SIGNOFF_LOCK)" || status=1; \
+	$(MAKE) -j1 --no-print-directory eco12-checks SIGNOFF="$(SIGNOFF_LOCK)" || status=1; \
 	exit $$status
+
+signoff-derivative:
+	$(MAKE) -j1 --no-print-directory d16-layouts
+	$(MAKE) -j1 --no-print-directory d16-checks SIGNOFF="$(SIGNOFF_LOCK)" D16_SRC_TARGET=
