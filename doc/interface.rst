@@ -635,3 +635,198 @@ Requests that meet
    * - weight access from the register port and from the pipeline at one edge
      - cannot meet: the port accesses the weights only while the pipeline
        is idle
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the design of release 1.2 built at ``TAPS = 16``. A chain has
+``NW = 4`` weight SRAMs, and the top holds 16 weight SRAMs and the delay-line
+SRAM, 17 in all. The registers and behaviour added in releases 1.1 and 1.2
+are kept, among them ``HOLD``, ``STEER.hold_fast`` and the ``DELAY`` range of
+16 to 989. Where the sections above give 20 taps, five weight SRAMs or 28 scan
+ports, they describe releases 1.0 to 1.2. This section gives what release 2.0
+changes, and everything else holds for it as stated above.
+
+Scan ports
+~~~~~~~~~~
+
+Only the scan ports of ``spc_top`` change. A fourth ``clk_core`` chain of the
+top is added on the new bit [28], so bit [27] keeps the ``cfg_clk`` chain of
+releases 1.x.
+
+.. list-table:: ``spc_top`` ports changed in release 2.0
+   :header-rows: 1
+   :widths: 22 6 7 16 49
+
+   * - port
+     - dir
+     - width
+     - clock
+     - notes
+   * - ``scan_in``
+     - in
+     - 29
+     -
+     - ``[6c+5:6c]`` to chain c, on the south edge under chain c, west of
+       its receive ports. ``[28:24]`` to the top's own chains, west edge
+   * - ``scan_out``
+     - out
+     - 29
+     -
+     - same split and edges as ``scan_in``, stitched after placement (0 in
+       RTL)
+
+.. list-table:: Scan port bits in release 2.0
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - bits
+     - clock
+     - chain
+   * - ``[6c]``
+     - ``rx_fclk<c>``
+     - receive side of chain c
+   * - ``[6c+5:6c+1]``
+     - ``clk_core``
+     - core side of chain c
+   * - ``[26:24]``, ``[28]``
+     - ``clk_core``
+     - the top's core logic
+   * - ``[27]``
+     - ``cfg_clk``
+     - the cfg side of the register port
+
+Weight ports of the chain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight ports of ``spc_chain`` carry ``NW = 4`` groups, one for each SRAM
+s from 0 to 3. The other ports of the partition keep their widths.
+
+.. list-table:: ``spc_chain`` weight ports at ``NW = 4``
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - port
+     - dir
+     - width
+     - notes
+   * - ``wt_ren``
+     - out
+     - 4
+     - bit s for SRAM s
+   * - ``wt_raddr``
+     - out
+     - 24
+     - ``[6s+5:6s]``
+   * - ``wt_rdata``
+     - in
+     - 256
+     - ``[64s+63:64s]``
+   * - ``wt_wen``
+     - out
+     - 4
+     -
+   * - ``wt_waddr``
+     - out
+     - 24
+     -
+   * - ``wt_wdata``
+     - out
+     - 256
+     -
+   * - ``wt_wmask``
+     - out
+     - 8
+     - ``[2s]`` I half, ``[2s+1]`` Q half
+
+Registers at 16 taps
+~~~~~~~~~~~~~~~~~~~~
+
+``TAPS`` reads 16 in chain field 0, and the other chains read 0. ``ID`` keeps
+the value ``32'h5350_4301``, so software tells release 2.0 from releases
+1.x by ``TAPS``.
+
+The weights of chain c lie in ``sram`` 0 to 3, and SRAM s holds tap
+``4g + s`` of each set at word ``{set[3:0], g[1:0]}`` (Bampton-SPC
+specification, Weight layout). ``sram`` 4 no longer holds weights. It reads 0
+and ignores writes without an error, also while the chain runs. ``CTRL.clear``
+clears the four SRAMs in parallel in 64 cycles.
+
+.. list-table:: Weight address map at 16 taps (per chain, chain field ``c``)
+   :header-rows: 1
+   :widths: 10 12 6 36 20 16
+
+   * - sram
+     - word
+     - half
+     - register
+     - access
+     - reset
+   * - 0 .. 3
+     - ``{set[3:0], g[1:0]}``
+     - 0 / 1
+     - weight of tap ``4*g + sram`` in set ``set``: I / Q accumulator, 32-bit
+       signed
+     - RW while disabled
+     - kept, unknown at power-up
+   * - 4
+     - any
+     - any
+     - none, reads 0
+     - writes ignored
+     -
+
+.. list-table:: Taps of each weight SRAM at 16 taps
+   :header-rows: 1
+
+   * - sram
+     - taps
+   * - 0
+     - 0, 4, 8, 12
+   * - 1
+     - 1, 5, 9, 13
+   * - 2
+     - 2, 6, 10, 14
+   * - 3
+     - 3, 7, 11, 15
+
+For example, the Q accumulator of tap 13 in set 2 of chain 1 lies in
+``sram`` 1 at g = 3, which gives ``reg_addr = {2'd1, 3'd1, 4'd2, 2'd3, 1'b1}``
+= ``12'h497``.
+
+Delay range
+~~~~~~~~~~~
+
+``DELAY`` keeps the range of release 1.2, 16 to 989 samples, and the reset
+value 64. The chain's own range check (``delay_error`` in ``u_chain_regs``)
+compares the written value with both bounds at the transfer's decode in
+``clk_core``. A write outside the range, or while ``CTRL.enable`` is 1, is
+dropped and sets ``STATUS.access_error``, and the transfer still completes.
+The top's register port passes the write data to the chains unchanged,
+because the marking gates of release 1.2 are removed. Software sees the same
+outcome as in release 1.2.
+
+The RTL holds three assertions of the staging, judged at every take of every
+chain in simulation. They are not part of the synthesized netlist.
+
+.. list-table:: Staging assertions (``delay_line``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - assertion
+     - rule at a take
+   * - ``taken_word_loaded``
+     - the word of the taken sample was loaded when the sample was shown
+   * - ``staging_lag_bound``
+     - the lag that decides the take lies within -24 to 14 samples
+       (Bampton-SPC specification, Sizes and margins, Staging lag)
+   * - ``word_not_overwritten``
+     - the word of a taken sample at index 0 or above lies 1 to 252 words
+       behind the write count (Bampton-SPC specification, Sizes and margins,
+       Delay range)
+
+``staging_lag_bound`` fails when the staging delay of chain 3 is stepped down
+by 20 samples while the chain takes, and ``word_not_overwritten`` fails when
+that staging is forced to a delay of 1,012. No register write can make either
+case, and the same run at a delay of 989 passes (``make d16-staging-fire``).

@@ -97,6 +97,10 @@ release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
 touches only the top's register port. It is frozen at commit cf0b930. Its
 ports and outline are those of release 1.0.
 
+Release 2.0 is a derivative at ``TAPS = 16`` with 17 SRAMs, on new base
+layers at both levels. What it changes, and its freeze, are given in Release
+2.0 at the end of this specification.
+
 
 Function
 --------
@@ -1958,3 +1962,151 @@ change of ``ki`` while running, chain 0 enabled under source 1 without taking
 it, chain 1 disabled and chain 0 taking over, a stream of chain 3 that stops
 with its lost words, lost words of chain 2 and of the source, and
 ``STEER.enable`` cleared and set again. They contain no take out of range.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the block at ``TAPS = 16`` for a lower-cost receiver, the size
+that the hand-off sheet planned. Its function is that of release 1.2 (the
+held frequency of 1.1 and the delay range of 1.2) with four weight SRAMs a
+chain, and its throughput is unchanged. Both levels have new base layers, so
+the derivative also takes the fixes that the 1.x line could make only in metal
+or not at all. Its sources are those of release 1.2 with the patches in
+``d16/``, which ``make d16-src`` applies to a copy with a build folder of its
+own. Releases 1.0 to 1.2 are unchanged and are still built beside it.
+
+.. list-table:: What release 2.0 changes
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - ``TAPS`` is 16: four weight SRAMs a chain, 16 in all, and the
+       delay-line SRAM, 17 SRAMs. The ``TAPS`` register reads 16, and the
+       weight map holds SRAMs 0 to 3 of each chain.
+     - the derivative's size. The model cancels less at 250 and 266.7 MHz
+       than at 20 taps (Model runs at TAPS = 16).
+   * - ``DELAY`` above 989 is refused by the chain's own range check
+       (``delay_error`` of its register block), as a value below 16 is. The
+       top's register port passes ``DELAY`` writes unchanged.
+     - the lag bound of Delay range. The mark of release 1.2 sat on the
+       register port's crossing into ``clk_core``, where it took the worst
+       setup in mode ``shift`` at SS from +648.2 to +148.1 ps.
+   * - the staging lag bound and the check that a taken word is not being
+       overwritten are assertions of the delay line (Staging assertions)
+     - every run of sign-off's own bench then checks them, where release
+       1.2 checked them in a separate checker of its make targets
+   * - scan ports ``scan_in`` and ``scan_out`` are ``[28:0]``. The top's
+       ``clk_core`` flops form four chains on ``[24]``, ``[25]``, ``[26]``
+       and ``[28]``, within one flop of each other, and ``[27]`` keeps the
+       ``cfg_clk`` chain.
+     - the top's 1,919 ``clk_core`` flops fit under the chain limit of 600
+       only in four chains
+   * - spare cell groups at both levels from the first placement (Spare
+       cells)
+     - the chain had none, so no metal-only change could reach it
+   * - repair margins of 10 ps for setup and 15 ps for hold in the chain,
+       and 15 ps for hold in the top
+     - the margins of release 1.0 as aims: +15 ps of setup at SS and +10 ps
+       of hold at FF in both modes, at each level and flat
+   * - every receive lane is built before timing repair and kept from it, at
+       both levels, with three delay buffers in the chain
+     - repair added a buffer to some lanes and not others, which moved one
+       lane 21 ps from its neighbours
+
+The RTL of release 2.0 (``d16/rtl.patch``, applied after the patches of
+releases 1.1 and 1.2) is frozen at commit 697646e, and its outline and layout
+settings at commit 081c0e5.
+
+Staging assertions
+~~~~~~~~~~~~~~~~~~
+
+The delay line checks every take of chain c at edge A with three assertions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - assertion
+     - holds at every take
+   * - ``taken_word_loaded``
+     - the word of the taken sample was loaded two edges before A
+   * - ``staging_lag_bound``
+     - the lag of edge A - 1, with the staged strobe that the slip rule adds,
+       lies from -24 to 14 samples (Staging lag)
+   * - ``word_not_overwritten``
+     - the word of the taken sample (``shown_prev``) lies 1 to 252 words
+       behind the write count, modulo 256
+
+The modulo is exact while the lag bound holds, because a delay of at most 989
+and a lag of at most 14 keep the taken word less than 256 words behind.
+The values that the assertions read from earlier edges are held in registers
+of their own, since the simulator gives ``$past`` inside a generate loop the
+value of the first chain. The assertions of releases 1.0 to 1.2
+(``taken_word_loaded``) therefore checked chains 1 to 3 against chain 0. The
+registers drive no logic and are not in the netlists. ``make
+d16-staging-fire`` shows each new assertion failing once on a forced case
+that no register write can make: chain 3's staging held at a delay of 1,012
+fails ``word_not_overwritten``, and its delay stepped down by 20 samples while
+it takes fails ``staging_lag_bound``. The same run at a delay of 989 passes.
+
+Outline at 16 taps
+~~~~~~~~~~~~~~~~~~
+
+The chain's core is sized from its synthesized netlist at ``TAPS = 16``
+(12,395 cells, 2,482 flops, 1,807.1 um\ :sup:`2`) with the sum of Chain
+outline and the spare groups::
+
+   core area = (A_cells + A_scan + A_taps + A_repair + A_spares) / 0.58
+             = (1,807.1 + 180.9 + 16.4 + 144.6 + 24.9) / 0.58 = 3,748 um2
+
+The width stays 88.56 um, so that the top keeps its columns, channels and
+pins. The height is the least that holds the area and is a whole number of
+2.16 um (8 rows and 45 M4 pitches), as 51.84 um was, so that the chain's
+north edge meets the top's M4 tracks as in release 1.0. With 158 rows the
+router left shorts at every chain's north pins. The core is 88.56 x 43.2 um
+(160 rows), which plans 56.8%, and the chain's outline is 90.72 x 45.36 um,
+4,115.1 um\ :sup:`2`.
+
+The top is the die of release 1.0 with the chains 8.64 um lower. Across it is
+390.096 um as before. Up it holds the margin (1.08), the band and cut row
+(1.35), the chain (45.36), the gap (4.32), the weight SRAMs (28.0), the gap
+(4.32), the delay-line SRAM (42.0) and the north margins (3.24), each step
+rounded up to the rows, which gives 129.87 um. The die is 390.096 x 129.87 um
+(50,661.8 um\ :sup:`2`, about 3.0:1). Each chain's four weight SRAMs stand
+above it in two pairs, each pair facing a channel of 10 um. The top's M6
+straps keep their places against everything from the chains' north edges up,
+which the shorter chains move by 8.64 um, a multiple of neither 2.7 um nor
+5.4 um: their offset is 2.673 um in place of 0.513 um.
+
+Both outlines are goals of the derivative's sign-off (``die_area_um2`` at most
+4,116 and 50,662 um\ :sup:`2`), under the locked bounds of 4,900 and 54,050.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group holds the kinds of release 1.1: one scan flop
+(``SDFHx1``), two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx2``, one
+``AO22x1`` and the ``TIELOx1`` that drives every input of the group and the
+flop's clock. The tie cell and its net are kept from repair, which would
+otherwise give every input a tie cell of its own. The groups are fixed on
+legal sites after the scan chains are stitched and before the last global
+placement, so that the logic settles around them, and are legalized with it.
+A group that falls inside a region of the top joins that region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - grid
+     - groups
+   * - chain
+     - 7 x 4 points, 12.65 x 10.8 um apart, over the whole core
+     - 28 groups, 252 cells, 24.9 um\ :sup:`2`: 2.0% of the chain's cells
+       and 0.65% of its core, planned into the outline
+   * - top
+     - 32 x 16 um, none within 3 um of a macro or where placed cells cover
+       more than 60% of a 12 um square
+     - 36 groups, 324 cells, 32.0 um\ :sup:`2`
