@@ -8,9 +8,12 @@ D16_SRC_TARGET ?= d16-src
 D16_MAKE = $(MAKE) -C $(D16_SRC) --no-print-directory BUILD=$(abspath $(D16_BUILD)) \
 	FLOW_THREADS=$(D16_THREADS) CHAIN_BACKEND_THREADS=$(D16_THREADS) TOP_THREADS=$(D16_THREADS)
 
-.PHONY: d16-synth d16-chain d16-top d16-backend d16-layouts
+.PHONY: d16-synth d16-place d16-chain d16-top d16-backend d16-layouts
 d16-synth: d16-src
 	$(D16_MAKE) synth
+
+d16-place: d16-src
+	$(D16_MAKE) synth place
 
 d16-chain: d16-src
 	$(D16_MAKE) synth-chain place-chain backend-chain

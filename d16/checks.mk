@@ -53,3 +53,33 @@ d16-checks:
 	$(MAKE) -k --no-print-directory d16-measure d16-check-place d16-scan-shift d16-four-state d16-equiv \
 		d16-bench-taps d16-staging-fire || status=1; \
 	exit $$status
+
+# Hand-off views of release 2.0 by the release's own targets, run in the copy
+# on a tree whose levels and sign-off folders are the derivative's, with the
+# spare list of each level and the manifest of the derivative's files
+D16_HANDOFF_TREE = $(D16_DIR)/handoff_tree
+
+.PHONY: d16-handoff
+d16-handoff: $(D16_SRC_TARGET)
+	@rm -rf $(D16_HANDOFF_TREE) && mkdir -p $(D16_HANDOFF_TREE)/signoff
+	@for level in spc_chain spc_top; do \
+		ln -s $(abspath $(D16_BUILD))/$$level $(D16_HANDOFF_TREE)/$$level; \
+		ln -s $(abspath $(BUILD))/signoff/$${level}16 $(D16_HANDOFF_TREE)/signoff/$$level; \
+	done
+	$(D16_MAKE) handoff-views BUILD=$(abspath $(D16_HANDOFF_TREE)) HANDOFF_COMMIT=tree HANDOFF_HASH=$(handoff_hash)
+	@for level in spc_chain spc_top; do \
+		python3 d16/scripts/spare_list.py $(D16_BUILD)/$$level/final/final.def \
+			> $(D16_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt || exit 1; \
+		head -1 $(D16_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt; \
+	done
+	python3 d16/scripts/handoff_manifest.py --handoff $(D16_HANDOFF_TREE)/handoff --build $(D16_HANDOFF_TREE) \
+		--commit $(handoff_hash) --sources . --out $(D16_HANDOFF_TREE)/handoff/manifest.txt
+	$(D16_MAKE) handoff-check BUILD=$(abspath $(D16_HANDOFF_TREE)) HANDOFF_COMMIT=tree HANDOFF_HASH=$(handoff_hash)
+
+# pictures of the derivative's finished levels
+.PHONY: d16-picture
+d16-picture: $(D16_SRC_TARGET)
+	$(D16_MAKE) picture-stage DESIGN_NAME=spc_chain PICTURE_DEF=$(abspath $(D16_BUILD))/spc_chain/final/final.def \
+		PICTURE_PNG=$(abspath runs)/spc_chain16_final.png
+	$(D16_MAKE) picture-stage DESIGN_NAME=spc_top PICTURE_DEF=$(abspath $(D16_BUILD))/spc_top/final/final.def \
+		EXTRA_LEFS=$(abspath $(D16_BUILD))/spc_chain/views/spc_chain.lef PICTURE_PNG=$(abspath runs)/spc_top16_final.png

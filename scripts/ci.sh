@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# every landing: sign-off's function checks, the chain and top through global
-# placement with the project's checks, equivalence and the early sign-off
+# every landing: sign-off's function checks of every release, the 16-tap
+# derivative's benches, forced staging cases and placement checks, the chain
+# and top through global placement with the project's checks, equivalence and
+# the early sign-off
 set -u
 build=${BUILD:-build}
 log=$build/ci
@@ -35,6 +37,14 @@ step function-top-eco12 signoff run signoff/spc_top_eco12.toml --only "${CI_FUNC
 step eco12-bench-model make --no-print-directory eco12-bench-model
 step eco12-bench-staging make --no-print-directory eco12-bench-staging
 step eco12-bench-steer-staging make --no-print-directory eco12-bench-steer-staging
+step d16-src make --no-print-directory d16-src
+step function-top16 signoff run signoff/spc_top16.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top16"
+step function-chain16 signoff run signoff/spc_chain16.toml --only lock,design,bench --out "$build/ci/function-chain16"
+step d16-bench-model make --no-print-directory d16-bench-model
+step d16-bench-steer make --no-print-directory d16-bench-steer
+step d16-staging-fire make --no-print-directory d16-staging-fire
+step d16-place make --no-print-directory d16-place
+step d16-check-place make --no-print-directory d16-check-place
 step synth make --no-print-directory synth
 step place make --no-print-directory place
 step check-place make --no-print-directory check-place
