@@ -354,3 +354,76 @@ A review of release 1.1 found four faults, which release 1.2 takes up.
        clock, and fails where a clock reaches no register or has no such
        path. The record quoting the old figures was corrected. Closed.
      - Layout measurements, Slack between registers of one clock
+
+A review of release 1.2 found six faults, which release 2.0 takes up on new
+base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - The delay-range compare of 1.2 sits on the register port's crossing
+       into ``clk_core`` and its 1 ns budget: a 21-gate tree, and the worst
+       setup in mode ``shift`` at SS fell from +648.2 to +148.1 ps.
+     - medium
+     - The chain's own range check refuses ``DELAY`` above 989, in
+       ``clk_core``, and the top's mark is gone. The crossing's worst path,
+       ``u_reg_port.hold_addr[11]`` to ``transfer_addr[11]``, has +648.6 ps
+       again. Closed.
+     - sign-off of ``spc_top16`` (Release 2.0: the 16-tap derivative, run
+       r26); the bench's register runs, 989 taken and 990 and 1,000 refused
+   * - N2
+     - The staging checker of 1.2 ran in make targets and CI only, not in
+       sign-off's bench, and no stimulus within the specification reached a
+       lag above 3.
+     - medium
+     - The lag bound and the overwrite check are assertions of the delay
+       line, checked in every run of sign-off's bench, and each failed once
+       on a forced case. The simulator reads ``$past`` inside a generate loop
+       from the first chain, which also left the assertion of 1.0 to 1.2
+       checking chains 1 to 3 against chain 0; the assertions now read
+       registers of their own. The bound itself is still proven by hand
+       only, and no stimulus within the specification drives the lag near
+       it.
+     - sign-off of ``spc_top16`` and ``spc_chain16`` (r26);
+       ``make d16-staging-fire``
+   * - N3
+     - 1.2 missed its aims of +10 ps of setup at SS (+5.7) and 90 ps of flat
+       skew (93.6), because the averager's registers of 1.1 hung on the late
+       leaves of the rate loop's branch.
+     - medium
+     - The averager is in the netlist from the first placement, so the tree
+       is built and its leaves balanced with its registers. Flat skew 69.0 ps
+       (aim 85), setup +40.9 ps at the top and +24.2 ps flat. The top's worst
+       path launches at 435.3 ps and is captured at 369.7 ps with 31.4 ps of
+       common-path credit. Closed.
+     - ``make d16-measure`` and sign-off of ``spc_top16`` (r26)
+   * - N4
+     - The top's ``clk_core`` scan chains hold 640 flops against 600.
+     - low
+     - Four chains of 480, 480, 480 and 479 on ``scan_in/out[24]`` to
+       ``[26]`` and the new ``[28]``. Closed for 2.0; the rows of 1.1 and 1.2
+       stay pending for those releases.
+     - ``make d16-scan-shift`` (29 of 29) and ``make d16-check-place`` (r26)
+   * - N5
+     - The chain, placed four times, has no spare cells, so no metal-only
+       change can reach it.
+     - low
+     - 28 spare groups over the chain's core on a 7 x 4 grid (252 cells,
+       24.9 um2, 0.65% of its core, planned into the outline) and 36 in the
+       top's free rows, each listed with its place in the hand-off. Closed.
+     - Release 2.0: the 16-tap derivative (r26); ``make d16-handoff``
+   * - N6
+     - The chain's smallest margin in 1.0 was hold in mode ``shift`` at FF,
+       +6.1 ps.
+     - low
+     - Repair margins of 15 ps for hold and 10 ps for setup in the chain,
+       and the lanes built ahead of repair and kept from it. The chain holds
+       +16.0 ps in both modes at FF, and the flat design +14.1 ps. Closed.
+     - sign-off of ``spc_chain16`` and ``make d16-measure`` (r26)

@@ -590,6 +590,333 @@ free: 50 NAND2, 46 NOR2, 55 inverters, 27 AO22, 30 scan flops and the 30
 tie-low cells remain. Few spares are left near the rate loop, where the
 hold delay took them. The chip should keep the power budget of release 1.1.
 
+Release 2.0
+-----------
+
+Release 2.0 is the design of release 1.2 at ``TAPS = 16``, laid out again at
+both levels (``make d16-layouts``). Its clocks, resets, port budgets and modes are
+those of release 1.2, and its function differs only in the number of taps. The
+ports and registers that change are given in the Bampton-SPC interface,
+Release 2.0. The figures of this section come from run r26, a clean ``make signoff`` of
+commit 081c0e5: the layout, the measurements of ``make d16-measure`` on it,
+the sign-off of both levels, which passed at both, and the hand-off views of
+``make d16-handoff``.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The chain keeps the width of release 1.0, so the top keeps its columns and
+its receive pins, and only the chain's height is sized again. Its core is
+sized from the synthesized netlist at 16 taps (1,807.1 um\ :sup:`2` of cells,
+2,482 flops) at 58% utilization as in release 1.0 (Bampton-SPC
+specification, Sizes and margins, Chain outline), with the spare cells as a
+fifth term::
+
+   core area = (A_cells + A_scan + A_taps + A_repair + A_spare) / 0.58
+             = (1,807.1 + 180.9 + 16.4 + 144.6 + 24.9) / 0.58 = 3,748 um2
+
+The height is the least multiple of 2.16 um (8 rows) that holds this area at
+the width of 88.56 um, so that the chain's north pins meet the top's M4 tracks
+as in release 1.0. That gives 160 rows and a core of 88.56 x 43.2 um, which the
+finished chain fills to 57.7% with cells and taps. With the margin of 1.08 um
+the chain is 90.72 x 45.36 um, 8.64 um lower than in release 1.x. The top is
+lower by the same amount.
+
+.. list-table:: Outlines of release 2.0
+   :header-rows: 1
+   :widths: 16 36 26 22
+
+   * - level
+     - outline
+     - core
+     - releases 1.x
+   * - ``spc_chain``
+     - 90.72 x 45.36 um (4,115.1 um\ :sup:`2`)
+     - 88.56 x 43.2 um, 160 rows
+     - 90.72 x 54.0 um
+   * - ``spc_top``
+     - 390.096 x 129.87 um (50,661.8 um\ :sup:`2`)
+     - 387.504 x 127.71 um
+     - 390.096 x 138.51 um
+
+The chains stand in a row on the south edge, chain c at x = 1.296 + 98.928c
+and y = 2.43 um in orientation R0, with channels of 8.208 um. The 16 weight
+SRAMs stand in one row at y = 52.128 um, four above each chain in two pairs
+(SRAMs 0 and 1, 2 and 3), each pair centred over one half of its chain. The
+two SRAMs of a pair face their pin edges across a channel of 10 um, SRAMs 0
+and 2 flipped (MY) with their pins east. Over chain 0 they stand at x =
+10.638, 28.998, 55.998 and 74.358 um, and over chain c 98.928c um further
+east. The delay-line SRAM stands in the west above them, at x = 3.296 and
+y = 84.528 um (MY). The top's M6 straps keep the places that release 1.0 gave
+them relative to the chains' north edges, which moves their offset from the
+core's south edge to 2.673 um (``PDN_M6_OFFSET``).
+
+Pin positions
+~~~~~~~~~~~~~
+
+All signal pins stay on the north, south and west edges, on M5 (north and
+south) and M4 (west). The south pins keep their places of release 1.x. The
+north pins lie on the lowered north edge, and the pins of the west edge are
+placed again. Positions are pin centres in um from the block's lower left
+corner, as placed by ``make d16-top``.
+
+.. list-table:: Pins of release 2.0
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``clk_core``, ``core_rst_n``
+     - north
+     - M5
+     - x 195.036 and 196.956, as in release 1.x
+   * - ``out_i<c>``, ``out_q<c>``, ``out_valid<c>``, ``agc_set<c>``
+     - north
+     - M5
+     - above chain c: x 33.0 to 47.5 (c = 0), 132.1 to 146.0, 231.0 to
+       244.9, 329.6 to 343.9
+   * - ``rx_data<c>``, ``rx_frame<c>``, ``rx_fclk<c>``, ``rx_rst_n<c>``
+     - south
+     - M5
+     - as in release 1.x, with ``rx_fclk<c>`` at x 46.668 + 98.928c
+   * - ``scan_in[6c+5:6c]``, ``scan_out[6c+5:6c]``
+     - south
+     - M5
+     - as in release 1.x
+   * - ``scan_mode``
+     - west
+     - M4
+     - y 52.1
+   * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4
+     - y 52.2 to 59.9
+   * - ``scan_in[28:24]``
+     - west
+     - M4
+     - y 60.0 to 60.4
+   * - ``scan_out[28:24]``
+     - west
+     - M4
+     - y 68.1 to 68.5
+   * - ``scan_en``
+     - west
+     - M4
+     - y 85.8
+   * - ``agg_in``
+     - west
+     - M4
+     - y 93.6
+
+Measured flat by ``make d16-measure``, the data of every lane of every chain
+copy reach their capture flops 1.3 to 31.0 ps ahead of the forwarded clock at
+SS and FF (limit 0 to 60 ps ahead), with a spread of 4.8 ps at most within a
+chain and a forwarded-clock insertion of 176.1 ps at most at SS (limit
+200 ps). The chain alone reads 5.7 to 24.0 ps ahead.
+
+Scan
+~~~~
+
+The block has 29 scan chains. The top's 1,919 ``clk_core`` flops are split
+over four chains, and every chain lies within the flow's limit of 600 flops.
+The lengths come from the stitching reports of ``make d16-top``.
+
+.. list-table:: Scan chains of release 2.0
+   :header-rows: 1
+   :widths: 22 20 14 12 32
+
+   * - ports
+     - clock
+     - flops
+     - inverted
+     - notes
+   * - ``scan_in/out[6c]``
+     - ``rx_fclk<c>``
+     - 317
+     - yes
+     - chain c's receive side, 7 falling-edge flops, as in release 1.x
+   * - ``scan_in/out[6c+1]`` to ``[6c+5]``
+     - ``clk_core``
+     - 433 each
+     - yes
+     - chain c's core side
+   * - ``scan_in/out[24]`` to ``[26]``
+     - ``clk_core``
+     - 480 each
+     - no
+     - the top's core logic
+   * - ``scan_in/out[28]``
+     - ``clk_core``
+     - 479
+     - yes
+     - the top's core logic
+   * - ``scan_in/out[27]``
+     - ``cfg_clk``
+     - 89
+     - yes
+     - the cfg side of the register port
+
+``scan_in/out[28]`` has the budgets of the other ``clk_core`` scan ports
+(see `Port timing`_). A test program sized for release 1.2 must add the new
+chain and can shorten the top's shift from 640 to 480 cycles.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels of release 2.0 hold groups of spare cells, placed at the first
+placement and fixed before the last global placement, so that the logic
+settles around them. A group holds the cells of a group of release 1.1 (see
+`Spare cells (release 1.1)`_), each named ``spare_<group>_<kind>``. Every
+input of a spare, the flop's clock among them, is tied low, so a spare holds
+no state and is no sink of a clock tree. The chain's groups stand in each of
+its four copies (``u_chain0`` to ``u_chain3``), so a later metal-only change
+can also reach the chains, which had no spares in release 1.x.
+
+.. list-table:: Spare cells of release 2.0 (``make d16-top``)
+   :header-rows: 1
+   :widths: 14 10 38 12 26
+
+   * - level
+     - groups
+     - grid
+     - cells
+     - area
+   * - ``spc_chain``
+     - 28
+     - 7 x 4 points at a pitch of 12.65 x 10.8 um over the core
+     - 252
+     - 24.9 um\ :sup:`2`, planned into the outline
+   * - ``spc_top``
+     - 36
+     - 32 x 16 um over the free rows
+     - 324
+     - 32.0 um\ :sup:`2`
+
+In the chain the spares are about 2% of the synthesized cells and 0.7% of
+the core. In the top a grid point is left out when a macro or hard blockage
+lies within 3 um or the placed cells cover more than 60% of a square of 12 um
+about it, which left 60 points out. A group that falls in one of the top's
+regions (the output stages, the staging strips and the west logic) joins it.
+The top's groups lie in three rows above the weight SRAMs, near y = 88, 105
+and 120 um, from x = 17 to 369 um.
+
+The tie cell of each group and its net are kept from repair, so the one tie
+cell drives every input of its group. Legalization moved no spare cell more
+than 2.1 um from the place where the first placement fixed it. The hand-off
+lists every spare cell of the finished layout with its master, place and
+orientation (``spc_chain_spares.txt`` and ``spc_top_spares.txt``). A change
+connects a spare as in release 1.1, by taking its input off the tie net.
+
+Supply
+~~~~~~
+
+The block keeps one supply on vertical M7 straps of the width, pitch and
+first strap of release 1.x. They run from y 1.071 to 128.799 um, 36 of each
+net at the pitch of 10.8 um and 13 more of each over the SRAMs that no strap
+of the pitch crosses, 49 of each in all. The chip's grid lands on them as in
+release 1.x (see `Power`_). In sign-off the chain drops 0.63% from its M5
+straps, within its share of 1.2%, at the output buffers along its north edge.
+The top drops 0.41% on ``VSS`` and 0.39% on ``VDD`` from its M7 straps,
+within its share of 0.8%, at weight SRAM 3 of chain 1.
+
+Sign-off put the power at the workload (TT, activity of the workload run) at
+153.2 mW. As in release 1.x, its report counts each SRAM with the internal
+power of its Liberty view and once more with the allowance of the
+specification's limits. The groups below are summed from the instance table
+of the power check.
+
+.. list-table:: Power at the workload, release 2.0 (``make d16-signoff``)
+   :header-rows: 1
+
+   * - group
+     - power
+   * - top logic, clock tree and fill (cells of ``spc_top``)
+     - 5.9 mW
+   * - four chains, each at its own run's 7.74 mW
+     - 31.0 mW
+   * - 16 weight SRAMs, Liberty views (5.5 mW each, 86.1 mW of it internal)
+     - 88.4 mW
+   * - delay-line SRAM, Liberty view
+     - 2.8 mW
+   * - SRAM allowance of the specification's limits (16 x 1.5 + 1.0)
+     - 25.0 mW
+   * - total
+     - 153.2 mW
+
+With one SRAM figure the block draws 61.9 mW (allowance) or 128.1 mW (views).
+As for release 1.x, the chip should budget the largest reading, 153 mW, until
+characterized SRAM views replace the stand-ins, because the static drop was
+signed off at that total.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The clocks keep their names, pins, frequencies, uncertainties and limits (see
+`Clocks`_). ``clk_core`` clocks 17 SRAMs in place of 21. The flat figures
+below come from ``make d16-measure``. Sign-off (``make d16-signoff``) times
+the chain alone and the top with the chain's timing views.
+
+.. list-table:: Clock and timing figures of release 2.0
+   :header-rows: 1
+   :widths: 40 20 24 16
+
+   * - figure
+     - flat
+     - sign-off, top / chain
+     - limit
+   * - ``clk_core`` insertion, SS
+     - 347.7 to 416.7 ps
+     -
+     - 595 ps
+   * - ``clk_core`` skew, SS
+     - 69.0 ps
+     -
+     - 100 ps
+   * - weight SRAM clock ahead of the chain's interface flops
+     - 49.4 to 63.5 ps
+     -
+     - 40 to 80 ps
+   * - setup, mode ``func``, SS
+     - +24.2 ps
+     - +40.9 / +21.8 ps
+     - above 0
+   * - hold, mode ``func``, FF
+     - +14.1 ps
+     - +14.7 / +16.0 ps
+     - above 0
+   * - hold, mode ``shift``, FF
+     - +14.1 ps
+     - +14.7 / +16.0 ps
+     - above 0
+
+Sign-off put the mean ``clk_core`` arrival at the top's port registers at
+400 ps at SS, with every port register within 11.0 ps of it.
+
+Changes from release 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must take the following into account when it moves from release 1.x
+to release 2.0:
+
+* The outline is 390.096 x 129.87 um, 8.64 um lower, with the north pins on
+  the lowered edge, the output and select pins of each column placed again,
+  and every west pin placed again. The south pins keep their places.
+* The M7 straps end at y 128.799 um, and there are 49 of each net in place of
+  53. The power budget is 153 mW in place of the 183 mW of releases 1.1 and
+  1.2.
+* ``scan_in`` and ``scan_out`` are 29 bits wide. Bit [28] is a fourth
+  ``clk_core`` chain of the top on the west edge, and the ``clk_core``
+  chains of both levels have new lengths (see `Scan`_).
+* Software finds ``TAPS`` at 16 and writes 16 taps a set into ``sram`` 0 to 3.
+  ``sram`` 4 reads 0.
+* ``DELAY`` keeps the range of 16 to 989, and the chain's own range check now
+  refuses a value out of range.
+* Spare cells stand at both levels, in the chains as well as in the top.
+* A chip simulation of the RTL also judges the staging assertions of the
+  Bampton-SPC interface, Release 2.0.
+
 Known limits
 ------------
 
@@ -625,3 +952,12 @@ of the top holds 765 flops against the flow's limit of 600 (see `Spare cells
   outside the specification, the steered reference completed words faster
   and a word was dropped in simulation (Function runs of
   release 1.2). No run within the specification has shown it.
+- The Liberty views of release 2.0's top differ from flat timing by more
+  than the bound of the Bampton-SPC specification (Timing views) on hold
+  arcs of the register port: at SS ``reg_we`` and seven ``reg_wdata`` bits
+  read 14.3 to 16.6 ps more in the view than flat, and at TT six of them
+  10.7 to 11.4 ps more (``make d16-handoff``, run r26). The FF view is
+  within the bound. The views ask for more hold than the layout needs
+  there, so the chip's timing with them is conservative on those arcs.
+- In release 2.0 the flat lanes lead the forwarded clock by 1.3 ps at the
+  least (SS), inside the limit with little room.

@@ -64,7 +64,15 @@ r25    chain  sign-off, PASS         +0.004      0           +0.013    0        
 r25    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
 r25    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
 r25    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
+r26    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r26    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r26    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r26    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
+r26    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
+r26    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
+
+.. [1] The top's share counts its macros, as for release 1.0.
 
 WNS, TNS and hold are the worst over all clocks of the level. The build of
 r19 was not kept, so its flow figures are not given; its sign-off figures
@@ -120,6 +128,17 @@ m1   release 1.2 metal-only ECO on the r24 build (0a7d277): PASS,     `eco12.rst
      30 checks, 1.2 hand-off views
 r25  clean rebuild of 0a7d277, 1.0, 1.1 and 1.2: PASS at all four,    `eco12.rst`_
      the same DEF files as r24 and m1, release run of 1.2 PASS
+d1   release 2.0 (TAPS 16) on its own copy: 158 rows, markers at the  `release_20.rst`_
+     chains' north pins
+d2   160 rows, M6 straps kept against the chains' edges: routed       `release_20.rst`_
+     clean, chain setup +13.6 ps
+d3   chain repair margins: PASS at both 2.0 levels                    `release_20.rst`_
+d4   spare ties kept, top hold margin 15 ps: one lane 21 ps off       `release_20.rst`_
+d5   lanes kept from repair, variants: chain alone 60 to 69 ps ahead  `release_20.rst`_
+d6   top lanes kept too, two delay buffers: flat 3 ps behind          `release_20.rst`_
+d7   LVT skew gate, three delay buffers: every measurement passes     `release_20.rst`_
+r26  clean rebuild of 081c0e5, 1.0, 1.1, 1.2 and 2.0: PASS at all     `release_20.rst`_
+     six, the 1.x DEF files as r25, 2.0 as d7
 ===  ===============================================================  =====================
 
 Current placement
@@ -181,3 +200,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _top_closure.rst: top_closure.rst
 .. _eco.rst: eco.rst
 .. _eco12.rst: eco12.rst
+.. _release_20.rst: release_20.rst
