@@ -96,3 +96,32 @@ no check was open. The project's row on the length of the top's
 judge scan chains. With the design's own testbench alone the 1.2 top reached
 97.1% of lines and 96.5% of branches, 93.3% of mutants and 100% in control
 logic. The survivors are 22 and 23, as in 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 16-tap derivative of run r26, a clean ``make signoff`` of
+commit 081c0e5 (``runs/release_20.rst``), which also gave SIGNOFF PASS for
+the levels of releases 1.0 to 1.2. The release runs of both levels read the
+build of r26 from a checkout with the locked limits beside it, one after the
+other::
+
+  signoff run signoff/spc_chain16.toml --release --out build/signoff/release_chain16
+  signoff run signoff/spc_top16.toml --release --out build/signoff/release_top16
+
+::
+
+  SIGNOFF PASS spc_chain16: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spc_top16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both passed ``lock`` and compared 18 of 18 recorded figures, and no check
+was open. With the design's own testbench alone, the locked testbench of
+release 1.2 at ``TAPS = 16``, the top reached 97.2% of lines and 96.5% of
+branches and caught 27 of 30 mutants and 20 of 20 in control logic; the chain
+100% and 99.4%, 28 of 30 and 19 of 20. The survivors of the top are 22 and 23
+as in 1.1, and 12, a weight bit of chain 1 in a filter lane's multiplicand
+select. Those of the chain are 9 (the reset value of ``ref_take`` in the
+reference window), 17 (a bit of the SRAM select of a register access) and
+107 (``request_we`` held at 0 in the register block's write decode). No test
+that catches 12, 9, 17 or 107 was written, and they stay listed.
+

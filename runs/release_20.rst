@@ -260,5 +260,9 @@ Open
   run of sign-off's bench, and no stimulus within the specification drives
   the lag above 3.
 - The flat lanes lead the forwarded clock by 1.3 ps at the least at SS.
+- Mutant survivors with the design's own testbench, at the release bars
+  (Release record, Release 2.0): 12, 22 and 23 at the top, and 9, 17 and
+  107 in the chain. 22 and 23 are those of release 1.1. No test that catches
+  the others was written.
 - Sign-off's DRC ran on 104 of the top's 520 windows, a drawn share as for
   release 1.0.

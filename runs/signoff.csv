@@ -15,6 +15,22 @@ spc_chain,setup_slack_ns,0.013662
 spc_chain,synth_cells,15510
 spc_chain,timed_endpoints,12712
 spc_chain,wire_length_um,85489
+spc_chain16,bench_cancellation_db,41.1
+spc_chain16,bench_msps_min,245.733
+spc_chain16,bench_spur_db,-67
+spc_chain16,cell_area_um2,2190.85
+spc_chain16,core_area_um2,3825.79
+spc_chain16,die_area_um2,4115.06
+spc_chain16,excepted_endpoints,216
+spc_chain16,exceptions,16
+spc_chain16,hold_slack_ns,0.016011
+spc_chain16,max_delays_ns,13.8345
+spc_chain16,period_ns,1
+spc_chain16,power_mw,7.74241
+spc_chain16,setup_slack_ns,0.021754
+spc_chain16,synth_cells,12395
+spc_chain16,timed_endpoints,10768
+spc_chain16,wire_length_um,69892.5
 spc_top,bench_cancellation_db,39.8
 spc_top,bench_msps_min,245.733
 spc_top,bench_spur_db,-61.6
@@ -31,6 +47,22 @@ spc_top,setup_slack_ns,0.030586
 spc_top,synth_cells,6935
 spc_top,timed_endpoints,16574
 spc_top,wire_length_um,226292
+spc_top16,bench_cancellation_db,41.1
+spc_top16,bench_msps_min,245.733
+spc_top16,bench_spur_db,-67
+spc_top16,cell_area_um2,2076.72
+spc_top16,core_area_um2,49488.1
+spc_top16,die_area_um2,50661.8
+spc_top16,excepted_endpoints,368
+spc_top16,exceptions,17
+spc_top16,hold_slack_ns,0.014675
+spc_top16,max_delays_ns,30.5345
+spc_top16,period_ns,1
+spc_top16,power_mw,153.157
+spc_top16,setup_slack_ns,0.040926
+spc_top16,synth_cells,7911
+spc_top16,timed_endpoints,15680
+spc_top16,wire_length_um,228667
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6
