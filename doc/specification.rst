@@ -2054,6 +2054,12 @@ it takes fails ``staging_lag_bound``. The same run at a delay of 989 passes.
 Outline at 16 taps
 ~~~~~~~~~~~~~~~~~~
 
+The derivative's first synthesis counted 12,395 cells a chain (2,482 flops)
+and 7,932 at the top (2,008 flops), besides its 17 SRAMs and four chains,
+57,500 cells or so in all. These are its planned sizes, in place of the
+24,000 and 16,000 of the plan, whose doubled figures stay as the locked
+bounds of the size check.
+
 The chain's core is sized from its synthesized netlist at ``TAPS = 16``
 (12,395 cells, 2,482 flops, 1,807.1 um\ :sup:`2`) with the sum of Chain
 outline and the spare groups::
