@@ -389,8 +389,7 @@ base layers.
        from the first chain, which also left the assertion of 1.0 to 1.2
        checking chains 1 to 3 against chain 0; the assertions now read
        registers of their own. The bound itself is still proven by hand
-       only, and no stimulus within the specification drives the lag near
-       it.
+       only.
      - sign-off of ``spc_top16`` and ``spc_chain16`` (r26);
        ``make d16-staging-fire``
    * - N3
