@@ -262,6 +262,9 @@ Open
 - Mutant survivors with the design's own testbench, at the release bars
   (Release record, Release 2.0): 12, 22 and 23 at the top, and 9, 17 and
   107 in the chain. 22 and 23 are those of release 1.1. No test that catches
-  the others was written.
+  the others was written. A probe with the register bench of every tap
+  (``spc_taps_tb``) added as an extra bench of both configurations caught
+  none of them (mutants 27 of 30 at the top and 28 of 30 in the chain, the
+  same survivors), so it was not added.
 - Sign-off's DRC ran on 104 of the top's 520 windows, a drawn share as for
   release 1.0.
