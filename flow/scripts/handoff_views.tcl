@@ -1,12 +1,14 @@
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output. The constraints come without their driving cells,
-# which the timing model would count into every arc.
+# which the timing model would count into every arc. The hook file
+# (HANDOFF_TOOL_HOOKS) sets the timer to read the layout as sign-off's timer
+# does.
 proc handoff_fail {message} {
   puts "HANDOFF-FAIL: $message"
   exit 1
 }
 
-foreach name {HANDOFF_CORNER HANDOFF_DB HANDOFF_SDC HANDOFF_SPEF HANDOFF_CHAIN_LIB HANDOFF_OUT HANDOFF_THREADS} {
+foreach name {HANDOFF_TOOL_HOOKS HANDOFF_CORNER HANDOFF_DB HANDOFF_SDC HANDOFF_SPEF HANDOFF_CHAIN_LIB HANDOFF_OUT HANDOFF_THREADS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     handoff_fail "$name is not set"
   }
@@ -33,6 +35,8 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $::env(HANDOFF_CHAIN_LIB)
 
 read_db $::env(HANDOFF_DB)
+source $::env(HANDOFF_TOOL_HOOKS)
+handoff_timer_as_signoff
 set name [[ord::get_db_block] getName]
 
 # constraints of the functional mode, without driving cells
