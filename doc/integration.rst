@@ -480,7 +480,9 @@ clock-to-output arcs of every output, the clock tree paths and pulse widths of
 every clock, and the least period of ``clk_core`` and ``cfg_clk``. They are
 written from sign-off's constraints and parasitics, one corner a session,
 without the constraints' driving cells, which the timing model would add to
-every arc. ``scan_en`` and ``scan_mode`` have no arcs, since the mode holds
+every arc. The timer that writes them reads the layout as sign-off's timer
+does: the inputs of a gate that carry one signal are timed one input at a
+time. ``scan_en`` and ``scan_mode`` have no arcs, since the mode holds
 them constant.
 
 The setup and hold arcs carry the 5% OCV derate of the constraints, because
@@ -508,7 +510,7 @@ delay. Note that the relative part lets an error of up to about 50 ps pass
 on the scan outputs, whose clock-to-output in the functional mode exceeds
 1 ns at SS.
 
-.. list-table:: Views against flat timing, largest difference by arc (r21)
+.. list-table:: Views against flat timing, largest difference by arc (release 1.0, run h1 on the build of r26)
    :header-rows: 1
 
    * - corner
@@ -518,17 +520,17 @@ on the scan outputs, whose clock-to-output in the functional mode exceeds
      - clock-to-output, late (386)
    * - SS
      - +2.5 ps
-     - +7.9 ps
+     - -2.0 ps
      - +15.9 ps
      - +19.2 ps
    * - TT
      - +1.7 ps
-     - +5.2 ps
+     - -1.3 ps
      - +9.1 ps
      - +10.9 ps
    * - FF
      - +1.1 ps
-     - +3.7 ps
+     - +0.9 ps
      - -8.0 ps
      - -8.5 ps
 
@@ -538,7 +540,12 @@ forwarded clock, within 5% of arcs over 300 ps long), and at FF on the cleaned
 samples (``out_i0[13]``), which the view gives 8 ps earlier than flat timing
 because the model counts the output wire inside the block apart from the
 external load. The chip should keep that margin on ``out_*``. The setup and
-hold arcs, which come straight off the chip's slack, lie within 8 ps.
+hold arcs, which come straight off the chip's slack, lie within 2.5 ps. The
+views of r21 were written with the timer's default, which times the inputs
+of a gate that carry one signal as switching together; their hold arcs then
+lay up to 7.9 ps (``reg_req``, SS) above flat timing, and the other columns
+were the same. Releases 1.1 and 1.2 give the same figures within 0.1 ps
+(run h1).
 
 
 SRAM views
@@ -894,6 +901,53 @@ the chain alone and the top with the chain's timing views.
 Sign-off put the mean ``clk_core`` arrival at the top's port registers at
 400 ps at SS, with every port register within 11.0 ps of it.
 
+Timing views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make d16-handoff`` writes the top's views as those of release 1.0 are
+written (see `Liberty views`_), and compares them with flat timing of the
+finished layout. On the build of r26 (run h1) every arc of the three views
+lies within the bound:
+
+.. list-table:: Views of release 2.0 against flat timing, largest difference by arc (run h1)
+   :header-rows: 1
+
+   * - corner
+     - setup (308 arcs)
+     - hold (294)
+     - clock-to-output, early (388)
+     - clock-to-output, late (388)
+   * - SS
+     - -3.4 ps
+     - +3.5 ps
+     - -14.4 ps
+     - -15.5 ps
+   * - TT
+     - -2.3 ps
+     - +2.4 ps
+     - -13.5 ps
+     - -14.4 ps
+   * - FF
+     - -1.6 ps
+     - +2.0 ps
+     - -13.2 ps
+     - -14.3 ps
+
+The largest clock-to-output differences lie on ``out_q0[3]``, within 5% of
+its arc. The views written under the timer's default in r26 asked 10.7 to
+16.6 ps more hold than flat timing on ``reg_we`` and seven ``reg_wdata``
+bits at SS and TT, through an ``AO32x1`` whose ``A2`` and ``A3`` share one
+net, and failed the bound there.
+
+The chain's views in the hand-off are those with which the top was built and
+signed off, and they were written under the timer's default. Written as
+sign-off's timer reads the chain (``make d16-chain-views-probe``, run h1),
+eight of their 4,584 tables move by more than 1 ps, all toward less
+pessimism: the setup arcs of ``ref_slip`` by up to 15.3 ps at SS (10.0 at
+TT, 7.5 at FF) and the hold arcs of ``ref_sample[2]``, ``[4]`` and ``[6]``
+by up to 5.8 ps at SS. The chain's views therefore ask the chip for up to
+that much more than the chain needs on those inputs.
+
 Changes from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -952,12 +1006,9 @@ of the top holds 765 flops against the flow's limit of 600 (see `Spare cells
   outside the specification, the steered reference completed words faster
   and a word was dropped in simulation (Function runs of
   release 1.2). No run within the specification has shown it.
-- The Liberty views of release 2.0's top differ from flat timing by more
-  than the bound of the Bampton-SPC specification (Timing views) on hold
-  arcs of the register port: at SS ``reg_we`` and seven ``reg_wdata`` bits
-  read 14.3 to 16.6 ps more in the view than flat, and at TT six of them
-  10.7 to 11.4 ps more (``make d16-handoff``, run r26). The FF view is
-  within the bound. The views ask for more hold than the layout needs
-  there, so the chip's timing with them is conservative on those arcs.
+- The chain's Liberty views of release 2.0 ask up to 15.3 ps more setup on
+  ``ref_slip`` and 5.8 ps more hold on three ``ref_sample`` bits than the
+  chain needs (SS, run h1; see `Timing views of release 2.0`_). They are
+  conservative, and the top was signed off with them.
 - In release 2.0 the flat lanes lead the forwarded clock by 1.3 ps at the
   least (SS), inside the limit with little room.

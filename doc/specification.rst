@@ -971,7 +971,9 @@ Timing views
 ~~~~~~~~~~~~
 
 The top's Liberty views are written from the finished layout, one corner to a
-session. At each corner every port arc of a view (input setup and hold,
+session, with the timer reading the layout as sign-off's timer does: the
+inputs of a gate that carry one signal are timed one input at a time, not as
+switching together. At each corner every port arc of a view (input setup and hold,
 output delay and clock-to-output) must agree with flat timing of the same path
 through both levels within the larger of 10 ps and 5% of the arc. 10 ps is
 the top's hold-repair margin, and 5% is the derate that the constraints put on

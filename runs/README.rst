@@ -139,6 +139,8 @@ d6   top lanes kept too, two delay buffers: flat 3 ps behind          `release_2
 d7   LVT skew gate, three delay buffers: every measurement passes     `release_20.rst`_
 r26  clean rebuild of 081c0e5, 1.0, 1.1, 1.2 and 2.0: PASS at all     `release_20.rst`_
      six, the 1.x DEF files as r25, 2.0 as d7
+h1   hand-off views of every release on the r26 build, the timer as   `handoff.rst`_
+     sign-off's (1e003bf): every Liberty check passes, 2.0 included
 ===  ===============================================================  =====================
 
 Current placement
@@ -201,3 +203,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _eco.rst: eco.rst
 .. _eco12.rst: eco12.rst
 .. _release_20.rst: release_20.rst
+.. _handoff.rst: handoff.rst

@@ -107,6 +107,83 @@ The measurements of ``make measure`` in r21 read the flat lanes -28.2 to
 parasitics without via resistance (the kit's LEF gives the cut layers none),
 while the reports use sign-off's, which set the resistance of each cut layer.
 
+Views with the timer as sign-off's (h1)
+---------------------------------------
+
+The views of r21 were written with the router's timer at its default, which
+times the inputs of a gate that carry one signal (an ``AO32x1`` with ``A2``
+and ``A3`` on one net) as switching together. Sign-off's timer and the flat
+timing of the check time them one input at a time. On release 2.0's top
+that difference made the register port's falling hold arcs 14.3 to 16.6 ps
+more pessimistic than flat timing at SS, and the check failed there (r26,
+``runs/release_20.rst``). From commit 1e003bf the view script has the timer
+read such gates as sign-off's does (``tools/README.rst``, Timing views).
+
+Run h1 wrote the views of every release again with that setting, on the build
+of r26, whose 1.x DEF files are those of r25 (about 5 minutes each on 4
+threads, 1.0 beside 1.1 then 1.2, and 2.0 before them)::
+
+  make handoff          # 1.0, 24 files at 1e003bf
+  make eco-handoff      # 1.1, 25 files
+  make eco12-handoff    # 1.2, 25 files
+  make d16-handoff      # 2.0, 26 files
+
+Every arc of every view lies within the bound, and the self-test caught the
+damaged arc in each. Largest difference of the view from flat timing, by
+arc:
+
+=======  ======  ==============  ===============  ==================  ==================
+release  corner  setup           hold             clock-to-output     clock-to-output
+                                                  early               late
+=======  ======  ==============  ===============  ==================  ==================
+1.0      SS      +2.5 ps         -2.0 ps          +15.9 ps            +19.2 ps
+1.0      TT      +1.7 ps         -1.3 ps          +9.1 ps             +10.9 ps
+1.0      FF      +1.1 ps         +0.9 ps          -8.0 ps             -8.5 ps
+1.1      SS      +2.5 ps         -2.0 ps          +15.9 ps            +19.2 ps
+1.1      TT      +1.7 ps         -1.2 ps          +9.1 ps             +10.9 ps
+1.1      FF      +1.0 ps         +0.9 ps          -8.0 ps             -8.5 ps
+1.2      SS      +2.5 ps         -2.0 ps          +15.9 ps            +19.2 ps
+1.2      TT      +1.7 ps         -1.2 ps          +9.1 ps             +10.9 ps
+1.2      FF      +1.0 ps         +0.8 ps          -8.1 ps             -8.6 ps
+2.0      SS      -3.4 ps         +3.5 ps          -14.4 ps            -15.5 ps
+2.0      TT      -2.3 ps         +2.4 ps          -13.5 ps            -14.4 ps
+2.0      FF      -1.6 ps         +2.0 ps          -13.2 ps            -14.3 ps
+=======  ======  ==============  ===============  ==================  ==================
+
+Against r21, only the hold arcs of 1.0 moved: their largest difference was
++7.9 ps (``reg_req``, SS), +5.2 ps (TT) and +3.7 ps (FF), and is now within
+2.0 ps. The setup and output arcs are those of r21. In 2.0 the arcs that
+failed in r26 now read::
+
+  reg_we         cfg_clk   hold_rising          fall      28.4      28.4     -0.0    10.0
+  reg_wdata[1]   cfg_clk   hold_rising          fall      18.5      18.5     -0.1    10.0
+
+(view, flat, difference and bound in ps, SS), and the setup arcs of the
+register port, which lay up to 5.9 ps over flat timing in r26, are within
+0.1 ps.
+
+The chain's views are not written again by these targets: they are the views
+with which the top was built and signed off, written under the timer's
+default. ``make d16-chain-views-probe`` writes the 2.0 chain's views as
+sign-off's timer reads the chain, in a folder of their own, and lists the
+tables that differ from those views by more than 1 ps at their first entry.
+In h1 eight of 4,584 tables did at each corner, all of them toward less
+pessimism::
+
+  slow:
+  ref_slip         clk_core   setup_rising           fall_constraint    112.22    96.93  -15.29     15.30
+  ref_sample[2]    clk_core   hold_rising            rise_constraint    107.54   101.73   -5.81      5.82
+  ...
+  8 tables differ by more than 1.0 ps; the largest difference anywhere is 15.30 ps
+
+(before, after, difference at the first entry and largest over the table, in
+ps). At TT the largest is 10.0 ps and at FF 7.5 ps, on the same arc. The
+chain's views ask up to that much more than the chain needs on ``ref_slip``
+and three ``ref_sample`` bits, and the top was signed off with them. The
+chain views of 1.x are written the same way and were not probed. The probe's
+comparison failed on a copy of a view with one related pin renamed and on a
+view without arcs.
+
 Not checked
 -----------
 

@@ -8,7 +8,7 @@ applies ``d16/*.patch`` to a copy of the 1.2 sources, and the release's own
 targets build both levels in that copy with a build folder of their own, on
 six threads a stage. Its figures come from run r26, a clean ``make signoff``
 of commit 081c0e5 from an empty build folder, which repeated the last trial
-(d7) exactly.
+(d7) exactly, and the hand-off views from run h1 on that build.
 
 Synthesis
 ---------
@@ -245,17 +245,55 @@ the GDS, chain LEF and chain Liberty being the very files that sign-off of
    fast: every arc within 10 ps or 5% of flat timing
    self-test: the damaged arc was caught
 
-The arcs that fail are hold arcs of ``reg_we`` and ``reg_wdata`` against
-``cfg_clk``, where the view asks for 10.7 to 16.6 ps more hold than flat
-timing gives. Setup arcs lie within +5.9 ps and output arcs within 15.5 ps
+The arcs that failed are hold arcs of ``reg_we`` and ``reg_wdata`` against
+``cfg_clk``, where the view asked for 10.7 to 16.6 ps more hold than flat
+timing gives. Setup arcs lay within +5.9 ps and output arcs within 15.5 ps
 (5% of the arc). Trial d3, with the top's hold margin of 10 ps, showed the
-same arcs at +15.9 ps, so the top's larger hold margin is not the cause. It
-is not yet found, and the check stays failed.
+same arcs at +15.9 ps, so the top's larger hold margin was not the cause.
+
+The cause is the timer that writes the views. The failing arcs run through
+an ``AO32x1`` whose ``A2`` and ``A3`` share one net (``_13829_`` for
+``reg_wdata[1]``). The router's timer, at its default, times such inputs as
+switching together, and gave its falling output 21.0 ps where sign-off's
+timer and the check's flat timing give 34.7 ps (same input slew of 21.1 ps
+and load, in path reports of the slow session of each on the build of r26,
+part of run h1); the view's early data path was 14.3 ps shorter, and asked that
+much more hold. The rising output differs by 0.1 ps. In a one-gate design at
+SS the router's timer gave 22.1 ps for that fall and 36.5 ps with the inputs
+timed one at a time, as OpenROAD, which sign-off runs, and sta gave
+(``tools/README.rst``, Timing views). From commit 1e003bf the views are
+written with the timer reading the layout as sign-off's does.
+
+Run h1, ``make d16-handoff`` at 1e003bf on the build of r26 (the layouts
+and sign-off results of r26, unchanged)::
+
+   slow: every arc within 10 ps or 5% of flat timing
+     setup           308     -3.4 ps  scan_in[10] clk_core fall
+     hold            294     +3.5 ps  scan_in[4] clk_core fall
+   typical: every arc within 10 ps or 5% of flat timing
+   fast: every arc within 10 ps or 5% of flat timing
+   self-test: the damaged arc was caught
+
+with the manifest of 26 files at 1e003bf and the same spare lists. The arcs
+that failed now lie within 0.1 ps of flat timing, and the register port's
+setup arcs too. Output arcs lie within 15.5 ps (``out_q0[3]``, 5% of the
+arc). The table of every release's views in h1 is in the hand-off record
+(``runs/handoff.rst``).
+
+The chain's views in the hand-off are those with which the top was built and
+signed off, written under the timer's default. ``make
+d16-chain-views-probe`` (h1) wrote them as sign-off's timer reads the chain:
+eight of 4,584 tables move by more than 1 ps, all toward less pessimism, by
+up to 15.3 ps (setup of ``ref_slip``, SS) and 5.8 ps (hold of
+``ref_sample[2]``, SS). The chain's views therefore ask the chip for up to
+that much more than the chain needs on those inputs; they were kept, since
+they are the views that sign-off of ``spc_top16`` judged.
 
 Open
 ----
 
-- The Liberty check of the top's views (above).
+- The chain's views ask up to 15.3 ps more setup and 5.8 ps more hold than
+  the chain needs on four inputs (above). They err on the safe side.
 - The lag bound of 14 is proven by hand only. The assertions check it at
   every take of every run of sign-off's bench, and hold.
 - The flat lanes lead the forwarded clock by 1.3 ps at the least at SS.
