@@ -1,7 +1,7 @@
 # Checks of the 16-tap derivative beside its sign-off, each by the release's
 # own target run in the copy on the derivative's build folder
 .PHONY: d16-signoff d16-measure d16-check-place d16-scan-shift d16-four-state d16-equiv \
-	d16-bench d16-bench-steer d16-bench-model d16-bench-taps d16-staging-fire d16-checks
+	d16-bench d16-bench-steer d16-bench-model d16-bench-taps d16-bench-order d16-staging-fire d16-checks
 
 d16-signoff:
 	@status=0; \
@@ -9,7 +9,8 @@ d16-signoff:
 	$(SIGNOFF) run signoff/spc_top16.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top16 || status=1; \
 	exit $$status
 
-d16-measure d16-check-place d16-scan-shift d16-four-state d16-bench d16-bench-steer d16-bench-model d16-bench-taps: d16-%: $(D16_SRC_TARGET)
+d16-measure d16-check-place d16-scan-shift d16-four-state d16-bench d16-bench-steer d16-bench-model d16-bench-taps \
+		d16-bench-order: d16-%: $(D16_SRC_TARGET)
 	$(D16_MAKE) $*
 
 # the routed netlists of both levels against the derivative's RTL
@@ -51,7 +52,7 @@ d16-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory d16-signoff || status=1; \
 	$(MAKE) -k --no-print-directory d16-measure d16-check-place d16-scan-shift d16-four-state d16-equiv \
-		d16-bench-taps d16-staging-fire || status=1; \
+		d16-bench-taps d16-bench-order d16-staging-fire || status=1; \
 	exit $$status
 
 # Hand-off views of release 2.0 by the release's own targets, run in the copy

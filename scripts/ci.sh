@@ -42,6 +42,7 @@ step function-top16 signoff run signoff/spc_top16.toml --only "${CI_FUNCTION_CHE
 step function-chain16 signoff run signoff/spc_chain16.toml --only lock,design,bench --out "$build/ci/function-chain16"
 step d16-bench-model make --no-print-directory d16-bench-model
 step d16-bench-steer make --no-print-directory d16-bench-steer
+step d16-bench-order make --no-print-directory d16-bench-order
 step d16-staging-fire make --no-print-directory d16-staging-fire
 step d16-place make --no-print-directory d16-place
 step d16-check-place make --no-print-directory d16-check-place

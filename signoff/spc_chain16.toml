@@ -66,6 +66,18 @@ scheme = "qualified"
 from = ["u_rx_fifo.storage[*"]
 reason = "FIFO words are read only behind the synchronized write pointer, at least three core cycles after they were written"
 
+# weight read-back in an order of its own (tb/spc_weight_order_tb.sv, added by
+# d16/tb.patch): each ordered pair of the chains' SRAMs read at two different
+# words in turn, then random words read back in a shuffled order, so that a
+# read that loads the wrong SRAM or word shows; the bench of the top, as the
+# design's own bench is
+[[extra_bench]]
+top = "spc_weight_order_tb"
+files = ["build/d16/src/rtl/top/delay_line.sv", "build/d16/src/rtl/top/delay_ram.sv", "build/d16/src/rtl/top/out_stage.sv", "build/d16/src/rtl/top/rate_loop.sv", "build/d16/src/rtl/top/ref_gen.sv", "build/d16/src/rtl/top/reg_port.sv", "build/d16/src/rtl/top/spc_top.sv", "build/d16/src/rtl/top/weight_ram.sv",
+         "build/d16/src/tb/spc_tb_pkg.sv", "build/d16/src/tb/spc_reg_master.sv", "build/d16/src/tb/spc_weight_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # outline of the derivative: 160 rows at the width of release 1.0
 [[goal]]
 figure = "die_area_um2"

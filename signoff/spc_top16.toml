@@ -95,6 +95,16 @@ plusargs = ["+test=lock +ppm=200", "+test=lock +ppm=-100", "+test=past +ppm=800"
             "+test=lost +ppm=-150", "+test=hold +ppm=100", "+test=unlocked +ppm=150", "+test=settling +ppm=-200",
             "+test=registers +ppm=50"]
 
+# weight read-back in an order of its own (tb/spc_weight_order_tb.sv, added by
+# d16/tb.patch): each ordered pair of a chain's SRAMs read at two different
+# words in turn, then random words read back in a shuffled order, so that a
+# read that loads the wrong SRAM or word shows
+[[extra_bench]]
+top = "spc_weight_order_tb"
+files = ["build/d16/src/tb/spc_tb_pkg.sv", "build/d16/src/tb/spc_reg_master.sv", "build/d16/src/tb/spc_weight_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # outline of the derivative: the top of release 1.0 with the 16-tap chains
 [[goal]]
 figure = "die_area_um2"
