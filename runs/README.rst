@@ -141,6 +141,8 @@ r26  clean rebuild of 081c0e5, 1.0, 1.1, 1.2 and 2.0: PASS at all     `release_2
      six, the 1.x DEF files as r25, 2.0 as d7
 h1   hand-off views of every release on the r26 build, the timer as   `handoff.rst`_
      sign-off's (1e003bf): every Liberty check passes, 2.0 included
+h2   2.0 function checks at 0679483 with the weight read-back bench:   `release.rst`_
+     chain mutant 17 caught, 29 of 30
 ===  ===============================================================  =====================
 
 Current placement
@@ -204,3 +206,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _eco12.rst: eco12.rst
 .. _release_20.rst: release_20.rst
 .. _handoff.rst: handoff.rst
+.. _release.rst: release.rst

@@ -122,6 +122,49 @@ branches and caught 27 of 30 mutants and 20 of 20 in control logic; the chain
 as in 1.1, and 12, a weight bit of chain 1 in a filter lane's multiplicand
 select. Those of the chain are 9 (the reset value of ``ref_take`` in the
 reference window), 17 (a bit of the SRAM select of a register access) and
-107 (``request_we`` held at 0 in the register block's write decode). No test
-that catches 12, 9, 17 or 107 was written, and they stay listed.
+107 (``request_we`` held at 0 in the register block's write decode).
+
+A new bench answers 17 (run h2): ``tb/spc_weight_order_tb.sv``, added by
+``d16/tb.patch`` and run by ``make d16-bench-order``, reads each ordered pair
+of a chain's weight SRAMs at two different words in turn and then reads
+random words back in a shuffled order. Mutant 17 gives SRAM 0's read enable
+to SRAM 1 and takes SRAM 1's own away, so a read of SRAM 1 returns the word
+that SRAM 1 read last. The register bench of every tap reads SRAM 0 and
+then SRAM 1 at the same word, which hides it, and the design's bench did not
+catch it either. Both 2.0
+configurations list the new bench as an extra bench (two seeds), and a
+sign-off of the chain's function checks at 0679483 caught 17 with it
+(``spc_weight_order_tb.seed=1``)::
+
+  signoff run signoff/spc_chain16.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/h2_chain16
+  mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+  mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The top's figures stay 27 of 30 and 20 of 20 with it. An extra bench does not
+count at a release, so 17 stays a survivor of the release run, which judges
+the locked bench alone. The bench failed on a copy of the RTL with the
+mutant written in by hand (41 errors in 192 weight reads, seed 1) and
+passes on the design (``make d16-bench-order``, 2 of 2).
+
+The other survivors change no output of the block, for reasons read from the
+RTL and not checked by a tool:
+
+- Top 12 inverts bit 10 of chain 1's weight where Booth digit 0 of a
+  reference sample selects the plain multiplicand (digit +1 or -1). That
+  digit is bit 0 of the sample, and every reference sample is even: the
+  generator forms it as 64, -64, 2a - 64 or 64 - 2a, the delay line stores
+  and presents its bytes unchanged, and a sample before the first one stored
+  is presented as 0. The arm is never taken.
+- Top 22 and 23 are those of release 1.1 (``runs/function.rst``): 22 needs a
+  staging lag of 16 or more, which the bound of 14 excludes and the
+  ``staging_lag_bound`` assertion checks at every take; 23 moves the packing
+  register's load one cycle later, three or more cycles before the word is
+  formed.
+- Chain 9 and 107 are those of release 1.0 (``runs/function.rst``): 9 drives
+  ``ref_take`` high while the chain is in reset, and the top's delay line,
+  whose reset starts one edge later and ends one edge later, never sees the
+  pulse; the filter lanes use ``ref_take`` only in slots that give an
+  output. 107
+  also reads the SRAM at a weight write, and the read data are replaced
+  before any slot or register read uses them.
 

@@ -299,10 +299,13 @@ Open
 - The flat lanes lead the forwarded clock by 1.3 ps at the least at SS.
 - Mutant survivors with the design's own testbench, at the release bars
   (Release record, Release 2.0): 12, 22 and 23 at the top, and 9, 17 and
-  107 in the chain. 22 and 23 are those of release 1.1. No test that catches
-  the others was written. A probe with the register bench of every tap
-  (``spc_taps_tb``) added as an extra bench of both configurations caught
-  none of them (mutants 27 of 30 at the top and 28 of 30 in the chain, the
-  same survivors), so it was not added.
+  107 in the chain. 22 and 23 are those of release 1.1, 9 and 107 those of
+  release 1.0. A probe with the register bench of every tap (``spc_taps_tb``)
+  added as an extra bench of both configurations caught none of them, so it
+  was not added. The weight read-back bench of run h2
+  (``spc_weight_order_tb``, an extra bench of both 2.0 configurations)
+  catches 17, but extra benches do not count at a release. 12, 22, 23, 9
+  and 107 change no output, by reasons read from the RTL (Release record,
+  Release 2.0) and not checked by a tool.
 - Sign-off's DRC ran on 104 of the top's 520 windows, a drawn share as for
   release 1.0.
