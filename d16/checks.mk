@@ -85,21 +85,7 @@ d16-picture: $(D16_SRC_TARGET)
 	$(D16_MAKE) picture-stage DESIGN_NAME=spc_top PICTURE_DEF=$(abspath $(D16_BUILD))/spc_top/final/final.def \
 		EXTRA_LEFS=$(abspath $(D16_BUILD))/spc_chain/views/spc_chain.lef PICTURE_PNG=$(abspath runs)/spc_top16_final.png
 
-# The chain's view of each corner as sign-off's timer reads the chain (the
-# hook of the hand-off views), against the view that the top was built and
-# signed off with: a report of the arcs that differ, into the chain's folder
-# views_probe. It reads the finished chain and rebuilds nothing.
-D16_PROBE_CORNERS := slow typical fast
+# the chain-view probe of flow/probe.mk on the derivative's chain
 .PHONY: d16-chain-views-probe
 d16-chain-views-probe: $(D16_SRC_TARGET)
-	@for corner in $(D16_PROBE_CORNERS); do \
-		$(D16_MAKE) DESIGN_NAME=spc_chain STAGE=views_$$corner STAGE_DIR=$(abspath $(D16_BUILD))/spc_chain/views_probe \
-			FLOORPLAN_DIR=$(abspath $(D16_BUILD))/spc_chain/floorplan \
-			STAGE_SCRIPT=$(abspath d16/scripts/chain_views_probe.tcl) CORNERS=$$corner flow-stage || exit 1; \
-		echo "$$corner:"; \
-		python3 d16/scripts/liberty_diff.py $(D16_BUILD)/spc_chain/views/spc_chain_$$corner.lib \
-			$(D16_BUILD)/spc_chain/views_probe/spc_chain_$$corner.lib \
-			> $(D16_BUILD)/spc_chain/views_probe/diff_$$corner.txt \
-			|| { cat $(D16_BUILD)/spc_chain/views_probe/diff_$$corner.txt; exit 1; }; \
-		cat $(D16_BUILD)/spc_chain/views_probe/diff_$$corner.txt; \
-	done
+	$(D16_MAKE) chain-views-probe

@@ -1,7 +1,7 @@
 # The chain's view of one corner written as flow/scripts/views.tcl writes it,
 # but with the timer reading the layout as sign-off's timer does (the hook of
-# the hand-off views, HANDOFF_TOOL_HOOKS), into a folder of its own. Run in
-# the derivative's copy, as a stage of its chain.
+# the hand-off views, HANDOFF_TOOL_HOOKS), into a folder of its own. Run as
+# a stage of the chain (make chain-views-probe).
 source flow/scripts/util.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/clock_checks.tcl
