@@ -946,7 +946,10 @@ eight of their 4,584 tables move by more than 1 ps, all toward less
 pessimism: the setup arcs of ``ref_slip`` by up to 15.3 ps at SS (10.0 at
 TT, 7.5 at FF) and the hold arcs of ``ref_sample[2]``, ``[4]`` and ``[6]``
 by up to 5.8 ps at SS. The chain's views therefore ask the chip for up to
-that much more than the chain needs on those inputs.
+that much more than the chain needs on those inputs. The chain views of
+release 1.0, which 1.1 and 1.2 keep, ask up to 13.5 ps more hold on
+``ref_slip`` at SS, and a ``rx_fclk`` least period 6.5 ps longer (``make
+chain-views-probe``, run h3).
 
 Changes from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~

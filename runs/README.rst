@@ -143,6 +143,8 @@ h1   hand-off views of every release on the r26 build, the timer as   `handoff.r
      sign-off's (1e003bf): every Liberty check passes, 2.0 included
 h2   2.0 function checks at 0679483 with the weight read-back bench:   `release.rst`_
      chain mutant 17 caught, 29 of 30
+h3   chain views of 1.0 and 2.0 as sign-off's timer reads the chain:   `handoff.rst`_
+     up to 13.5 and 15.3 ps less pessimistic, nothing optimistic
 ===  ===============================================================  =====================
 
 Current placement

@@ -180,9 +180,27 @@ pessimism::
 ps). At TT the largest is 10.0 ps and at FF 7.5 ps, on the same arc. The
 chain's views ask up to that much more than the chain needs on ``ref_slip``
 and three ``ref_sample`` bits, and the top was signed off with them. The
-chain views of 1.x are written the same way and were not probed. The probe's
-comparison failed on a copy of a view with one related pin renamed and on a
-view without arcs.
+probe's comparison failed on a copy of a view with one related pin renamed
+and on a view without arcs.
+
+Run h3, ``make chain-views-probe`` at cfb5478 on the r26 build, did the same
+for the chain of release 1.0, whose views 1.1 and 1.2 keep: 7 of 5,480
+tables differ by more than 1 ps at SS, and 6 at TT and FF, all toward less
+pessimism::
+
+  slow:
+  ref_slip         clk_core   hold_rising            rise_constraint    117.97   104.43  -13.54     13.55
+  rx_fclk          rx_fclk    minimum_period         fall_constraint    848.24   841.75   -6.48      6.48
+  rx_fclk          rx_fclk    minimum_period         rise_constraint    848.24   841.75   -6.48      6.48
+  ref_slip         clk_core   setup_rising           rise_constraint    141.69   135.67   -6.02      6.02
+  agc_set[2]       clk_core   hold_rising            rise_constraint    106.42   100.82   -5.60      5.60
+  ref_slip         clk_core   setup_rising           fall_constraint    120.89   115.67   -5.22      5.22
+  ref_slip         clk_core   hold_rising            fall_constraint     98.78    95.17   -3.61      3.61
+  7 tables differ by more than 1.0 ps; the largest difference anywhere is 13.55 ps
+
+At TT the largest is 9.8 ps and at FF 7.8 ps, on the hold of ``ref_slip``.
+The same target at cfb5478 in the 2.0 copy (``make d16-chain-views-probe``)
+gave the figures of h1 again.
 
 Not checked
 -----------
