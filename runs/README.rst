@@ -70,6 +70,12 @@ r26    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0        
 r26    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
 r26    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
 r26    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
+r27    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r27    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r27    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r27    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
+r27    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
+r27    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 .. [1] The top's share counts its macros, as for release 1.0.
@@ -145,6 +151,8 @@ h2   2.0 function checks at 0679483 with the weight read-back bench:   `release.
      chain mutant 17 caught, 29 of 30
 h3   chain views of 1.0 and 2.0 as sign-off's timer reads the chain:   `handoff.rst`_
      up to 13.5 and 15.3 ps less pessimistic, nothing optimistic
+r27  clean rebuild of 7a763ad: PASS at all six, every DEF file as     `release_20.rst`_
+     r26, the hand-off targets and probes as h1 and h3
 ===  ===============================================================  =====================
 
 Current placement

@@ -289,6 +289,22 @@ up to 15.3 ps (setup of ``ref_slip``, SS) and 5.8 ps (hold of
 that much more than the chain needs on those inputs; they were kept, since
 they are the views that sign-off of ``spc_top16`` judged.
 
+Run r27
+-------
+
+A clean ``make signoff`` of commit 7a763ad from an empty build folder took
+96 minutes and gave SIGNOFF PASS at all six levels: ``spc_chain`` (27
+checks), ``spc_top`` (29), ``spc_top_eco`` (30), ``spc_top_eco12`` (30),
+``spc_chain16`` (27) and ``spc_top16`` (29). The ``record`` check, which
+compares sign-off's figures with ``runs/signoff.csv``, now passes at every
+level. Every project measurement, placement and scan check, scan shift,
+four-state run, register run and proof passed. The six DEF files are byte
+for byte those of r26, and every sign-off figure equals r26's except the
+mutant score of ``spc_chain16`` (93.3% to 96.7%), which the weight read-back
+bench raises (run h2). On the build of r27 ``make handoff``, ``make
+eco-handoff``, ``make eco12-handoff`` and ``make d16-handoff`` (manifests at
+7a763ad) and both chain-view probes gave the figures of h1 and h3 again.
+
 Open
 ----
 
