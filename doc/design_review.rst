@@ -426,3 +426,119 @@ base layers.
        and the lanes built ahead of repair and kept from it. The chain holds
        +16.0 ps in both modes at FF, and the flat design +14.1 ps. Closed.
      - sign-off of ``spc_chain16`` and ``make d16-measure`` (r26)
+
+Release 2.1: the gating plan
+----------------------------
+
+Release 2.1 recovers power from release 2.0 at the same outline, pins,
+function and targets (Bampton-SPC specification, Release 2.1). In sign-off's
+power check of 2.0 at the workload, 62% of the chain's 7.74 mW is the clocking
+of its flops and their tree, and most of the top's 2,008 flops are clocked in
+every cycle although few of them load a new value. The plan changes the clock
+structure at both levels, so it was reviewed before its RTL.
+
+The plan keeps every register and the pipeline as they are, except where a
+register is replaced by a narrower one of the same timing, and puts the
+registers that hold behind clock gates that close in the cycles where they
+hold:
+
+- Each gate is the kit's ICG through ``clock_gate``, with its test enable on
+  ``scan_en``, so every gate is transparent in scan shift.
+- A gate's enable is the OR of every condition under which a register behind
+  it may take a new value, the synchronous reset included, because the chain
+  and the top reset behind their gates. Registers on one gate keep their own
+  load conditions as data enables.
+- A gate serves enough flops to pay for its own clock power, about eight.
+- Synchronizers, the register port's crossing registers and the SRAM
+  interface registers keep their clocks.
+- Every gate has an assertion in the RTL, active during reset, that a gated
+  register would not have taken a new value, and each assertion is seen to
+  fail on a forced bad enable.
+- Timing of the data paths is kept. An enable is timed against the gate's
+  setup at the clock's launch at the gate.
+
+The review of this plan found five faults, P1 to P5. Four findings of the
+review of release 2.0, R1 to R4, are taken up in the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A clock gate without its reset term passes the function checks. A
+       lockstep run that starts both releases from one power-up reset shows
+       no difference, and an assertion disabled during reset never fires.
+     - high
+     - The lockstep bench also runs the reset runs of the locked bench,
+       with resets in mid-traffic, from random register start states. The
+       gating assertions stay active during reset, and one forced case drops
+       a gate's reset term.
+     - lockstep bench and forced gating cases (Release 2.1)
+   * - P2
+     - A forced case in lane 0 says nothing of lanes 1 to 3, because the
+       simulator gives ``$past`` inside a generate loop the first instance's
+       value.
+     - medium
+     - The assertions keep earlier values in registers of their own, and the
+       forced cases run in the first instance of chain 0 and in the last
+       instance of chain 3.
+     - forced gating cases (Release 2.1)
+   * - P3
+     - The power figure can fall with no design change: a new configuration
+       could change the run's window, a clock's rate or the loads, and the
+       workload runs with steering off, so gating the idle rate loop would
+       count a saving that a steered receiver never sees.
+     - high
+     - The 2.1 configurations keep 2.0's power settings, loads, drivers and
+       workload length. A second power run with steering on, by the same
+       method, is reported beside sign-off's, and a saving is claimed only as
+       far as it holds there.
+     - power records of Release 2.1
+   * - P4
+     - The top's goal can be met by the SRAM stand-ins alone, whose Liberty
+       charges energy on every clock edge. A gate on their clock would also
+       eat the 40 to 80 ps early clock that their hold relies on.
+     - high
+     - The logic aim is summed from the instance table without the SRAMs.
+       The SRAM figure is reported apart as an estimate, and the early clock
+       window is kept.
+     - power records of Release 2.1
+   * - P5
+     - Post-route downsizing called an ECO.
+     - low
+     - The downsizing is a stage of 2.1's own flow, judged by 2.1's own
+       configurations.
+     - layout flow of Release 2.1
+   * - R1
+     - The chain's views with which the 2.0 top was built and signed off
+       were written under the router timer's default, up to 15.3 ps more
+       setup on ``ref_slip`` and 5.8 ps more hold on ``ref_sample`` than the
+       chain needs.
+     - low
+     - The chain's views of 2.1 are written with the timer reading the
+       layout as sign-off's does, from the first top build.
+     - chain views of Release 2.1
+   * - R2
+     - The flat lanes lead the forwarded clock by only 1.3 ps at the least
+       at SS, at the edge of the window of -60 to 0 ps.
+     - medium
+     - Two of each lane's three delay buffers are LVT in 2.1, some 15 ps
+       earlier at SS and 6.5 ps at FF, so that every lane lies 10 ps or more
+       inside the window at every corner, alone and flat.
+     - lane measurements of Release 2.1
+   * - R3
+     - The staging lag bound of 14 is proven by hand only.
+     - medium
+     - A formal proof of the bound is tried with a model checker.
+     - formal proof of the lag bound (Release 2.1)
+   * - R4
+     - The chain clocks 2,482 flops through 16 gates, and clocking is 62% of
+       its power.
+     - medium
+     - The gating plan above.
+     - power records of Release 2.1
