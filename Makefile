@@ -22,6 +22,7 @@ include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard eco12/*.mk)
 include $(wildcard d16/*.mk)
+include $(wildcard d21/*.mk)
 
 .PHONY: ci
 ci:
@@ -32,7 +33,8 @@ ci:
 # that, then the whole sign-off of the chain, the top and both ECO'd tops, and
 # the project's own checks of every top. The 16-tap derivative of release 2.0
 # is built beside them from its own copy and build folder, and its sign-off
-# and checks follow (d16/*.mk). A lock lets one sign-off run at a time.
+# and checks follow (d16/*.mk), as do those of its power recovery, release
+# 2.1 (d21/*.mk). A lock lets one sign-off run at a time.
 # The top's back end runs in a make call of its own, which finds the chain's
 # routed views that the first one wrote. Every check runs, and the target
 # fails at the end if any failed. SIGNOFF_ARGS=--record renews
@@ -40,11 +42,11 @@ ci:
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock $(SIGNOFF)
 
-.PHONY: signoff signoff-releases signoff-derivative
+.PHONY: signoff signoff-releases signoff-derivative signoff-recovery
 signoff:
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory d16-src
-	$(MAKE) -j2 --no-print-directory signoff-releases signoff-derivative
+	$(MAKE) --no-print-directory d16-src d21-src
+	$(MAKE) -j3 --no-print-directory signoff-releases signoff-derivative signoff-recovery
 
 signoff-releases:
 	$(MAKE) -j1 --no-print-directory synth place backend-chain
@@ -62,3 +64,7 @@ signoff-releases:
 signoff-derivative:
 	$(MAKE) -j1 --no-print-directory d16-layouts
 	$(MAKE) -j1 --no-print-directory d16-checks SIGNOFF="$(SIGNOFF_LOCK)" D16_SRC_TARGET=
+
+signoff-recovery:
+	$(MAKE) -j1 --no-print-directory d21-layouts
+	$(MAKE) -j1 --no-print-directory d21-checks SIGNOFF="$(SIGNOFF_LOCK)" D21_SRC_TARGET=

@@ -1,0 +1,61 @@
+# Checks of release 2.1 beside its sign-off, each by the release's own target
+# run in the copy on the release's build folder
+.PHONY: d21-signoff d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
+	d21-bench d21-bench-steer d21-bench-model d21-bench-taps d21-bench-order d21-gate-fire \
+	d21-staging-fire d21-pins d21-power d21-checks
+
+d21-signoff:
+	@status=0; \
+	$(SIGNOFF) run signoff/spc_chain21.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain21 || status=1; \
+	$(SIGNOFF) run signoff/spc_top21.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top21 || status=1; \
+	exit $$status
+
+d21-measure d21-check-place d21-scan-shift d21-four-state d21-bench d21-bench-steer d21-bench-taps \
+		d21-bench-order d21-gate-fire: d21-%: $(D21_SRC_TARGET)
+	$(D21_MAKE) $*
+
+# the model bench with the clock gates in its file list (tb/model_gated.mk)
+d21-bench-model: $(D21_SRC_TARGET)
+	$(D21_MAKE) bench-model-gated
+
+# the routed netlists of both levels against the release's RTL
+d21-equiv: $(D21_SRC_TARGET)
+	$(D21_MAKE) equiv-chain EQUIV_CHAIN_NETLIST=$(abspath $(D21_BUILD))/spc_chain/final/final.v
+	$(D21_MAKE) equiv-top EQUIV_TOP_NETLIST=$(abspath $(D21_BUILD))/spc_top/final/final.v
+
+# the staging assertions' forced cases of release 2.0, run unchanged on 2.1
+D21_FIRE_BUILD = $(abspath $(D21_DIR))/fire
+
+# the runs of d16/checks.mk, made in this release's copy
+d21-staging-fire: D16_MAKE = $(D21_MAKE)
+
+d21-staging-fire: $(D21_SRC_TARGET)
+	@rm -rf $(D21_FIRE_BUILD) && mkdir -p $(D21_FIRE_BUILD)
+	@passed=0; failed=0; \
+	$(call d16_fire_run,$(D21_FIRE_BUILD)/overwrite,tb/spc_delay_force.sv,test=lock$(comma)ppm=200$(comma)force_delay=1012,word_not_overwritten) \
+	$(call d16_fire_run,$(D21_FIRE_BUILD)/overwrite,tb/spc_delay_force.sv,test=lock$(comma)ppm=200$(comma)force_delay=989,) \
+	$(call d16_fire_run,$(D21_FIRE_BUILD)/lag,tb/spc_lag_force.sv,test=lock$(comma)ppm=200$(comma)force_lag_step=20,staging_lag_bound) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the pins of both levels' abstracts against release 2.0's, layer and shape
+d21-pins:
+	python3 d21/scripts/compare_pins.py $(D16_BUILD)/spc_chain/views/spc_chain.lef $(D21_BUILD)/spc_chain/views/spc_chain.lef
+	python3 d21/scripts/compare_pins.py --def $(D16_BUILD)/spc_top/final/final.def $(D21_BUILD)/spc_top/final/final.def
+
+# the logic power against its aim, and the power tables of both levels
+d21-power:
+	@status=0; \
+	$(MAKE) --no-print-directory power-report POWER_CHAIN=$(BUILD)/signoff/spc_chain21 \
+		POWER_TOP=$(BUILD)/signoff/spc_top21 POWER_OUT=$(BUILD)/power21 || status=1; \
+	$(MAKE) --no-print-directory power-logic POWER_CHAIN=$(BUILD)/signoff/spc_chain21 \
+		POWER_TOP=$(BUILD)/signoff/spc_top21 || status=1; \
+	exit $$status
+
+# every check of the release, each run even when one before failed
+d21-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory d21-signoff || status=1; \
+	$(MAKE) -k --no-print-directory d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
+		d21-bench-taps d21-bench-order d21-staging-fire d21-gate-fire d21-lockstep d21-pins d21-power || status=1; \
+	exit $$status
