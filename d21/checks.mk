@@ -2,7 +2,7 @@
 # run in the copy on the release's build folder
 .PHONY: d21-signoff d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
 	d21-bench d21-bench-steer d21-bench-model d21-bench-taps d21-bench-order d21-gate-fire \
-	d21-staging-fire d21-pins d21-power d21-checks
+	d21-staging-fire d21-pins d21-pins-place d21-power d21-checks
 
 d21-signoff:
 	@status=0; \
@@ -51,6 +51,11 @@ d21-power:
 	$(MAKE) --no-print-directory power-logic POWER_CHAIN=$(BUILD)/signoff/spc_chain21 \
 		POWER_TOP=$(BUILD)/signoff/spc_top21 || status=1; \
 	exit $$status
+
+# the same at placement, where the pins are already final, for CI
+d21-pins-place:
+	python3 d21/scripts/compare_pins.py $(D16_BUILD)/spc_chain/place/spc_chain.lef $(D21_BUILD)/spc_chain/place/spc_chain.lef
+	python3 d21/scripts/compare_pins.py --def $(D16_BUILD)/spc_top/place/place.def $(D21_BUILD)/spc_top/place/place.def
 
 # every check of the release, each run even when one before failed
 d21-checks:
