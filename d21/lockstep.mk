@@ -1,23 +1,26 @@
 # Release 2.1 runs against release 2.0 in lockstep, both RTL trees in one
 # Verilator model behind d21/tb/spc_lockstep_top.sv, under the locked benches
-# of the reference tree. The default trees are made first by their own targets.
+# of the reference tree and d21/tb/spc_mu_switch_tb.sv, which rewrites mu while
+# the chains adapt. The default trees are made first by their own targets.
 LOCKSTEP_OLD ?= $(BUILD)/d16/src
 LOCKSTEP_NEW ?= $(BUILD)/d21/src
 LOCKSTEP_DIR = $(BUILD)/d21/lockstep
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_MU_SEEDS ?= 1 2 3
 LOCKSTEP_PLUSARGS ?=
 
 # a mismatch is an $error, which would stop the run at the first one
 LOCKSTEP_ARGS = +verilator+rand+reset+2 +verilator+error+limit+100000000 $(LOCKSTEP_PLUSARGS)
 
-# bench folder, top module
+# bench folder, top module, and the bench's file when it is not in the reference tree
 define lockstep_build
 	rm -f $(LOCKSTEP_DIR)/$(1)/V$(2); \
 	$(VERILATOR) --binary --timing -j $(LOCKSTEP_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 		--x-assign unique --x-initial unique --timescale 1ns/1ps --top-module $(2) -Mdir $(LOCKSTEP_DIR)/$(1) \
-		-f $(LOCKSTEP_DIR)/rtl/rtl.f $(addprefix $(LOCKSTEP_OLD)/tb/,spc_tb_pkg.sv spc_reg_master.sv $(2).sv) \
+		-f $(LOCKSTEP_DIR)/rtl/rtl.f $(addprefix $(LOCKSTEP_OLD)/tb/,spc_tb_pkg.sv spc_reg_master.sv) \
+		$(or $(3),$(LOCKSTEP_OLD)/tb/$(2).sv) \
 		> $(LOCKSTEP_DIR)/$(1).log 2>&1 || { echo "lockstep: $(2) does not build"; grep -m10 -A3 Error $(LOCKSTEP_DIR)/$(1).log; true; }
 endef
 
@@ -55,6 +58,7 @@ d21-lockstep: $(if $(filter $(BUILD)/d16/src,$(LOCKSTEP_OLD)),$(D16_SRC_TARGET))
 	@$(call lockstep_build,tb,spc_tb)
 	@$(call lockstep_build,steer,spc_steer_tb)
 	@$(call lockstep_build,order,spc_weight_order_tb)
+	@$(call lockstep_build,mu,spc_mu_switch_tb,d21/tb/spc_mu_switch_tb.sv)
 
 	@# log name, then the command
 	@bench_runs="$(call lockstep_list,BENCH_RUNS)"; steer_runs="$(call lockstep_list,BENCH_STEER_RUNS)"; \
@@ -75,6 +79,9 @@ d21-lockstep: $(if $(filter $(BUILD)/d16/src,$(LOCKSTEP_OLD)),$(D16_SRC_TARGET))
 	done >> $(LOCKSTEP_DIR)/runs/list; \
 	for seed in $$order_seeds; do \
 		echo "order_seed$$seed $(LOCKSTEP_DIR)/order/Vspc_weight_order_tb $(LOCKSTEP_ARGS) +verilator+seed+$$seed +seed=$$seed"; \
+	done >> $(LOCKSTEP_DIR)/runs/list; \
+	for seed in $(LOCKSTEP_MU_SEEDS); do \
+		echo "mu_seed$$seed $(LOCKSTEP_DIR)/mu/Vspc_mu_switch_tb $(LOCKSTEP_ARGS) +verilator+seed+$$seed +seed=$$seed +period_ns=1.0"; \
 	done >> $(LOCKSTEP_DIR)/runs/list
 
 	@xargs -P $(LOCKSTEP_JOBS) -L 1 sh -c 'log=$(LOCKSTEP_DIR)/runs/$$0.log; "$$@" > $$log 2>&1; echo $$? > $$log.status' \
