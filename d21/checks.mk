@@ -64,3 +64,34 @@ d21-checks:
 	$(MAKE) -k --no-print-directory d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
 		d21-bench-taps d21-bench-order d21-staging-fire d21-gate-fire d21-lockstep d21-pins d21-power || status=1; \
 	exit $$status
+
+# Hand-off views of release 2.1 by the release's own targets, run in the copy
+# on a tree whose levels and sign-off folders are the release's, with the
+# spare list of each level and the manifest of the release's files
+D21_HANDOFF_TREE = $(D21_DIR)/handoff_tree
+
+.PHONY: d21-handoff d21-picture
+d21-handoff: $(D21_SRC_TARGET)
+	@rm -rf $(D21_HANDOFF_TREE) && mkdir -p $(D21_HANDOFF_TREE)/signoff
+	@for level in spc_chain spc_top; do \
+		ln -s $(abspath $(D21_BUILD))/$$level $(D21_HANDOFF_TREE)/$$level; \
+		ln -s $(abspath $(BUILD))/signoff/$${level}21 $(D21_HANDOFF_TREE)/signoff/$$level; \
+	done
+	$(D21_MAKE) handoff-views BUILD=$(abspath $(D21_HANDOFF_TREE)) HANDOFF_COMMIT=tree HANDOFF_HASH=$(handoff_hash)
+	@for level in spc_chain spc_top; do \
+		python3 d16/scripts/spare_list.py $(D21_BUILD)/$$level/final/final.def \
+			> $(D21_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt || exit 1; \
+		head -1 $(D21_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt; \
+	done
+	python3 d16/scripts/handoff_manifest.py --handoff $(D21_HANDOFF_TREE)/handoff --build $(D21_HANDOFF_TREE) \
+		--commit $(handoff_hash) --sources . --out $(D21_HANDOFF_TREE)/handoff/manifest.txt
+	$(D21_MAKE) handoff-check BUILD=$(abspath $(D21_HANDOFF_TREE)) HANDOFF_COMMIT=tree HANDOFF_HASH=$(handoff_hash)
+	python3 d21/scripts/compare_pins.py $(D16_HANDOFF_TREE)/handoff/spc_top/spc_top.lef \
+		$(D21_HANDOFF_TREE)/handoff/spc_top/spc_top.lef
+
+# pictures of the release's finished levels
+d21-picture: $(D21_SRC_TARGET)
+	$(D21_MAKE) picture-stage DESIGN_NAME=spc_chain PICTURE_DEF=$(abspath $(D21_BUILD))/spc_chain/final/final.def \
+		PICTURE_PNG=$(abspath runs)/spc_chain21_final.png
+	$(D21_MAKE) picture-stage DESIGN_NAME=spc_top PICTURE_DEF=$(abspath $(D21_BUILD))/spc_top/final/final.def \
+		EXTRA_LEFS=$(abspath $(D21_BUILD))/spc_chain/views/spc_chain.lef PICTURE_PNG=$(abspath runs)/spc_top21_final.png

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # every landing: sign-off's function checks of every release, the 16-tap
-# derivative's benches, forced staging cases and placement checks, the chain
+# derivative's benches, forced staging cases and placement checks, release
+# 2.1's forced gating cases, lockstep bench and pin comparison, the chain
 # and top through global placement with the project's checks, equivalence and
 # the early sign-off
 set -u
@@ -46,6 +47,18 @@ step d16-bench-order make --no-print-directory d16-bench-order
 step d16-staging-fire make --no-print-directory d16-staging-fire
 step d16-place make --no-print-directory d16-place
 step d16-check-place make --no-print-directory d16-check-place
+step d21-src make --no-print-directory d21-src
+step function-top21 signoff run signoff/spc_top21.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top21"
+step function-chain21 signoff run signoff/spc_chain21.toml --only lock,design,bench --out "$build/ci/function-chain21"
+step d21-bench-model make --no-print-directory d21-bench-model
+step d21-bench-steer make --no-print-directory d21-bench-steer
+step d21-bench-order make --no-print-directory d21-bench-order
+step d21-staging-fire make --no-print-directory d21-staging-fire
+step d21-gate-fire make --no-print-directory d21-gate-fire
+step d21-lockstep make --no-print-directory d21-lockstep
+step d21-place make --no-print-directory d21-place
+step d21-check-place make --no-print-directory d21-check-place
+step d21-pins-place make --no-print-directory d21-pins-place
 step synth make --no-print-directory synth
 step place make --no-print-directory place
 step check-place make --no-print-directory check-place
