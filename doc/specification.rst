@@ -2118,3 +2118,103 @@ A group that falls inside a region of the top joins that region.
      - 32 x 16 um, none within 3 um of a macro or where placed cells cover
        more than 60% of a 12 um square
      - 36 groups, 324 cells, 32.0 um\ :sup:`2`
+
+
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery of release 2.0: the same outline, pins,
+scan ports, power grid, function and targets, with less power, so that a chip
+built with the views of 2.0 can take those of 2.1 in their place. Its sources
+are those of release 2.0 with the patches in ``d21/``, which ``make d21-src``
+applies to a copy with a build folder of its own. Releases 1.0 to 2.0 are
+unchanged and are still built beside it. The baseline that every change acts
+on is the power of 2.0 in sign-off's instance tables of run r27, numbered B1
+to B213 in the power record of release 2.0.
+
+.. list-table:: What release 2.1 changes
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - change
+     - reason
+     - baseline
+   * - clock gates on the chain's held registers: the slot context of the
+       weight pipe (``set_cur`` to ``mu_cur``, loaded at each slot start),
+       its clear engine, ``wt_wmask`` apart from the write data, the status
+       group of the register block (``drops_seen``, ``slips`` and the status
+       flags) and the FIFO's core-side drop count
+     - registers clocked in every cycle that load a new value at most once
+       a slot
+     - low-load flops of the chain behind no gate
+   * - the update lanes' 32-bit step registers replaced by a one-cycle copy
+       of the 16-bit product and of mu, with the shift after them
+     - 112 flops fewer a chain, each clocked in 95% of the cycles
+     - ``step_i``, ``step_q`` (0.52 mW a chain)
+   * - the canceller's four residue sums see zeros outside the cycle in
+       which ``valid`` loads its result registers (operand hold)
+     - the sums follow the accumulators in every cycle, and their result is
+       taken one cycle in four
+     - the chain's flat logic
+   * - clock gates on the top's held registers: the reference generator's
+       sample, the delay line's write count and each chain's staging (count,
+       target, index, shown sample, take monitor, head, lost words), the
+       output stages, the scratch register and the rate loop's averager,
+       integrator and held value, 49 gates in all
+     - 1,378 of the top's 2,008 flops loaded in fewer than a quarter of the
+       cycles and sat behind no gate. Every enable is the register's own
+       event, so the gates also close with steering on wherever a register
+       is idle
+     - the top's low-load flops
+   * - the chain's views written with the timer reading the layout as
+       sign-off's does
+     - the views of 2.0 were up to 15.3 ps more pessimistic than the chain
+       (design review, R1)
+     - none
+   * - two of each receive lane's three delay buffers are LVT
+     - the flat lanes of 2.0 led ``rx_fclk`` by only 1.3 ps at the least
+       (design review, R2)
+     - none
+   * - a size-recovery stage after the chain's last repair round
+     - cells on paths with slack are made smaller
+     - the chain's flat logic
+   * - each filter lane's product is one 24-bit register per I and Q, the
+       sum of its two Booth pairs with the high pair shifted by 4, in place
+       of four 20-bit registers
+     - 128 flops fewer a chain. The accumulate stage adds one operand fewer
+     - ``low_i`` to ``high_q`` (0.55 mW a chain)
+
+The receive-side FIFO and capture registers were tried behind gates and left
+out: their gates made ``rx_fclk`` reach the capture flops 60 ps later, at up
+to 209 ps against the limit of 200 (release record of 2.1, trial t2).
+
+The RTL of release 2.1 (``d21/rtl.patch``, applied after the patches of
+release 2.0) was frozen at commit aa285fe and changed once after, at commit
+9e917ca: the merged product registers of the filter lanes, for the power
+that the layout of trial t4 reported (the chain at 7.356 mW against 7.449,
+with setup at SS of +19.1 ps against +15.9) and with the lockstep bench
+passing. Its outline, pins and layout settings are those of commit aa285fe.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is the kit's ICG through ``clock_gate``, with its test enable
+on ``scan_en``, so that every gate is transparent in scan shift. A gate's
+enable is the OR of every condition under which a register behind it may take
+a new value, and includes the synchronous reset, because the chain and the
+top reset behind their gates. Registers on one gate keep their own load
+conditions as data enables, so each register loads exactly the values of
+release 2.0. Where a register has no event of its own, the enable is the
+compare of its next and present values, which is exact from any start state.
+Synchronizers, the register port's crossing registers, the SRAM interface
+registers and the receive side keep their clocks.
+
+Each gate has an assertion in the RTL, clocked by the free-running clock and
+active during reset, that a register behind the closed gate would not have
+taken a new value (``!enable |-> next === present``). The assertions are
+disabled only while the reset itself is unknown, and keep every earlier value
+that they read in registers of their own. ``make d21-gate-fire`` forces each
+enable low at a cycle in which its registers load, in the first instance of
+chain 0 and in the last instance of chain 3, and drops the reset term of a
+gate from a random register start. Each case must end in a failure of the
+named assertion.
