@@ -2,7 +2,7 @@
 # run in the copy on the release's build folder
 .PHONY: d21-signoff d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
 	d21-bench d21-bench-steer d21-bench-model d21-bench-taps d21-bench-order d21-gate-fire \
-	d21-staging-fire d21-pins d21-pins-place d21-power d21-checks
+	d21-staging-fire d21-pins d21-pin-tables d21-pins-place d21-power d21-checks
 
 d21-signoff:
 	@status=0; \
@@ -52,6 +52,13 @@ d21-power:
 		POWER_TOP=$(BUILD)/signoff/spc_top21 || status=1; \
 	exit $$status
 
+# the pin tables of the flow patch (flow/pins), made again from release
+# 2.0's floorplans, must equal those that the layouts were built with
+d21-pin-tables: $(D21_SRC_TARGET)
+	python3 d21/scripts/pin_table.py $(D16_BUILD)/spc_chain/floorplan/floorplan.def | diff - $(D21_SRC)/flow/pins/spc_chain.pins
+	python3 d21/scripts/pin_table.py $(D16_BUILD)/spc_top/floorplan/floorplan.def | diff - $(D21_SRC)/flow/pins/spc_top.pins
+	@echo "pin tables: as release 2.0's floorplans"
+
 # the same at placement, where the pins are already final, for CI
 d21-pins-place:
 	python3 d21/scripts/compare_pins.py $(D16_BUILD)/spc_chain/place/spc_chain.lef $(D21_BUILD)/spc_chain/place/spc_chain.lef
@@ -62,7 +69,8 @@ d21-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory d21-signoff || status=1; \
 	$(MAKE) -k --no-print-directory d21-measure d21-check-place d21-scan-shift d21-four-state d21-equiv \
-		d21-bench-taps d21-bench-order d21-staging-fire d21-gate-fire d21-lockstep d21-pins d21-power || status=1; \
+		d21-bench-taps d21-bench-order d21-staging-fire d21-gate-fire d21-lockstep d21-pins d21-pin-tables d21-power \
+		|| status=1; \
 	exit $$status
 
 # Hand-off views of release 2.1 by the release's own targets, run in the copy

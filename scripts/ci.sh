@@ -59,6 +59,7 @@ step d21-lockstep make --no-print-directory d21-lockstep
 step d21-place make --no-print-directory d21-place
 step d21-check-place make --no-print-directory d21-check-place
 step d21-pins-place make --no-print-directory d21-pins-place
+step d21-pin-tables make --no-print-directory d21-pin-tables
 step synth make --no-print-directory synth
 step place make --no-print-directory place
 step check-place make --no-print-directory check-place
