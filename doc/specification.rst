@@ -2193,7 +2193,10 @@ release 2.0) was frozen at commit aa285fe and changed once after, at commit
 9e917ca: the merged product registers of the filter lanes, for the power
 that the layout of trial t4 reported (the chain at 7.356 mW against 7.449,
 with setup at SS of +19.1 ps against +15.9) and with the lockstep bench
-passing. Its outline, pins and layout settings are those of commit aa285fe.
+passing. Its outline is that of release 2.0, and its pins and layout
+settings are frozen at commit a07b1f2, which puts every signal pin where the
+floorplans of release 2.0 put it and moves the lanes further ahead of
+``rx_fclk`` (release record of 2.1, trials t5 and t6).
 
 Clock gates
 ~~~~~~~~~~~
