@@ -458,7 +458,7 @@ hold:
   setup at the clock's launch at the gate.
 
 The review of this plan found five faults, P1 to P5. Four findings of the
-review of release 2.0, R1 to R4, are taken up in the same release.
+review of release 2.0, S1 to S4, are taken up in the same release.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +478,9 @@ review of release 2.0, R1 to R4, are taken up in the same release.
        with resets in mid-traffic, from random register start states. The
        gating assertions stay active during reset, and one forced case drops
        a gate's reset term.
-     - lockstep bench and forced gating cases (Release 2.1)
+     - ``make d21-lockstep`` (35 of 35 runs, eight of them reset runs from
+       random starts) and ``make d21-gate-fire`` (46 of 46 cases, three of
+       them a gate without its reset term), runs of r28
    * - P2
      - A forced case in lane 0 says nothing of lanes 1 to 3, because the
        simulator gives ``$past`` inside a generate loop the first instance's
@@ -487,7 +489,8 @@ review of release 2.0, R1 to R4, are taken up in the same release.
      - The assertions keep earlier values in registers of their own, and the
        forced cases run in the first instance of chain 0 and in the last
        instance of chain 3.
-     - forced gating cases (Release 2.1)
+     - ``make d21-gate-fire`` (r28): each case in chain 0's first and chain
+       3's last instance
    * - P3
      - The power figure can fall with no design change: a new configuration
        could change the run's window, a clock's rate or the loads, and the
@@ -498,7 +501,9 @@ review of release 2.0, R1 to R4, are taken up in the same release.
        workload length. A second power run with steering on, by the same
        method, is reported beside sign-off's, and a saving is claimed only as
        far as it holds there.
-     - power records of Release 2.1
+     - ``spc_chain21`` and ``spc_top21`` include the locked limits and keep
+       2.0's power settings; ``make power-steer`` of both releases (release
+       record of 2.1, Power with steering on)
    * - P4
      - The top's goal can be met by the SRAM stand-ins alone, whose Liberty
        charges energy on every clock edge. A gate on their clock would also
@@ -507,14 +512,16 @@ review of release 2.0, R1 to R4, are taken up in the same release.
      - The logic aim is summed from the instance table without the SRAMs.
        The SRAM figure is reported apart as an estimate, and the early clock
        window is kept.
-     - power records of Release 2.1
+     - ``make d21-power`` (logic power from the instance tables) and the
+       SRAM estimate of the release record of 2.1
    * - P5
      - Post-route downsizing called an ECO.
      - low
      - The downsizing is a stage of 2.1's own flow, judged by 2.1's own
        configurations.
-     - layout flow of Release 2.1
-   * - R1
+     - the chain's size-recovery stage (``recover-chain`` of the 2.1 copy,
+       run r28)
+   * - S1
      - The chain's views with which the 2.0 top was built and signed off
        were written under the router timer's default, up to 15.3 ps more
        setup on ``ref_slip`` and 5.8 ps more hold on ``ref_sample`` than the
@@ -522,23 +529,29 @@ review of release 2.0, R1 to R4, are taken up in the same release.
      - low
      - The chain's views of 2.1 are written with the timer reading the
        layout as sign-off's does, from the first top build.
-     - chain views of Release 2.1
-   * - R2
+     - views of ``spc_chain21`` in r28, against 2.0's in the release record
+       of 2.1
+   * - S2
      - The flat lanes lead the forwarded clock by only 1.3 ps at the least
        at SS, at the edge of the window of -60 to 0 ps.
      - medium
-     - Two of each lane's three delay buffers are LVT in 2.1, some 15 ps
-       earlier at SS and 6.5 ps at FF, so that every lane lies 10 ps or more
-       inside the window at every corner, alone and flat.
-     - lane measurements of Release 2.1
-   * - R3
+     - Each lane's skew gate is SLVT and its delay buffers LVT, as far as an
+       aim at FF and a floor at SS allow, and the top's receive port nets are
+       kept from hold repair, so that every lane lies 10 ps or more inside
+       the window at every corner, alone and flat.
+     - ``make d21-measure`` (r28)
+   * - S3
      - The staging lag bound of 14 is proven by hand only.
      - medium
-     - A formal proof of the bound is tried with a model checker.
-     - formal proof of the lag bound (Release 2.1)
-   * - R4
+     - A formal proof of the bound with a model checker, and a proof that
+       does not complete stays open with the depth it reached.
+     - ``make d21-formal-lag``: proven by k-induction for chain 3 of 2.0's
+       delay line, with the rate loop's envelope assumed; open for the
+       four chains and for 2.1's gated delay line
+   * - S4
      - The chain clocks 2,482 flops through 16 gates, and clocking is 62% of
        its power.
      - medium
-     - The gating plan above.
-     - power records of Release 2.1
+     - The gating plan above, and the narrower registers of the lanes.
+     - sign-off's power check of ``spc_chain21`` and ``spc_top21`` (r28);
+       the aim of 29.5 mW is missed

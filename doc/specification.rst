@@ -2169,11 +2169,18 @@ to B213 in the power record of release 2.0.
    * - the chain's views written with the timer reading the layout as
        sign-off's does
      - the views of 2.0 were up to 15.3 ps more pessimistic than the chain
-       (design review, R1)
+       (Bampton-SPC design review, Release 2.1: the gating plan, S1)
      - none
-   * - two of each receive lane's three delay buffers are LVT
+   * - each receive lane's skew gate is SLVT and its delay buffers LVT,
+       as far as an aim at FF and a floor at SS allow, and the top's receive
+       port nets are kept from hold repair
      - the flat lanes of 2.0 led ``rx_fclk`` by only 1.3 ps at the least
-       (design review, R2)
+       (Bampton-SPC design review, Release 2.1: the gating plan, S2)
+     - none
+   * - every signal pin of both levels is placed where the floorplans of
+       release 2.0 put it, from tables made of those floorplans
+     - the pin placer follows the netlist: the first build of 2.1 moved 720
+       of the chain's pins and 234 of the top's
      - none
    * - a size-recovery stage after the chain's last repair round
      - cells on paths with slack are made smaller
