@@ -91,7 +91,7 @@ d21-handoff: $(D21_SRC_TARGET)
 			> $(D21_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt || exit 1; \
 		head -1 $(D21_HANDOFF_TREE)/handoff/$$level/$${level}_spares.txt; \
 	done
-	python3 d16/scripts/handoff_manifest.py --handoff $(D21_HANDOFF_TREE)/handoff --build $(D21_HANDOFF_TREE) \
+	HANDOFF_RELEASE=d21 python3 d16/scripts/handoff_manifest.py --handoff $(D21_HANDOFF_TREE)/handoff --build $(D21_HANDOFF_TREE) \
 		--commit $(handoff_hash) --sources . --out $(D21_HANDOFF_TREE)/handoff/manifest.txt
 	$(D21_MAKE) handoff-check BUILD=$(abspath $(D21_HANDOFF_TREE)) HANDOFF_COMMIT=tree HANDOFF_HASH=$(handoff_hash)
 	python3 d21/scripts/compare_pins.py $(D16_HANDOFF_TREE)/handoff/spc_top/spc_top.lef \
