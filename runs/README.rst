@@ -76,6 +76,14 @@ r27    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0        
 r27    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
 r27    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
 r27    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
+r28    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r28    top    sign-off, PASS         +0.020      0           +0.010    0         0    26,759 um2, 51%
+r28    eco    ECO sign-off, PASS     -0.015      -0.100      +0.009    0         0    26,970 um2, 51%
+r28    eco12  ECO sign-off, PASS     -0.015      -0.060      +0.009    0         0    26,970 um2, 51%
+r28    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
+r28    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
+r28    ch21   sign-off, OPEN         +0.013      0           +0.016    0         0    2,153 um2, 57%
+r28    top21  sign-off, OPEN         +0.020      0           +0.015    0         0    2,167 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 .. [1] The top's share counts its macros, as for release 1.0.
@@ -153,6 +161,17 @@ h3   chain views of 1.0 and 2.0 as sign-off's timer reads the chain:   `handoff.
      up to 13.5 and 15.3 ps less pessimistic, nothing optimistic
 r27  clean rebuild of 7a763ad: PASS at all six, every DEF file as     `release_20.rst`_
      r26, the hand-off targets and probes as h1 and h3
+t1   2.1 chain, gates on the core side's held registers: 7.671 mW      `release_21.rst`_
+t2   receive-side gates too: 7.424 mW, capture clock 209 ps (200)     `release_21.rst`_
+t3   lanes' step registers trimmed, canceller hold: 7.251 mW           `release_21.rst`_
+t3a  2.1 at aa285fe, both levels: chain 7.449 mW, 720 pins moved       `release_21.rst`_
+t4   one product register a filter lane: 7.356 mW, setup +19.1 ps     `release_21.rst`_
+t5   2.0's pins, LVT lane buffers, top port nets kept: lanes -9.3 ps  `release_21.rst`_
+t6   SLVT lane skew gate: lanes -42.8 to -11.2 and -49.9 to -12.3 ps  `release_21.rst`_
+r28  clean rebuild of c82d4de: PASS at 1.x and 2.0 (DEF files as      `release_21.rst`_
+     r27), OPEN at 2.1 on its power goals, logic 34.5 mW (36.9)
+h4   hand-off views of 2.1 on the r28 build (103b6c9): every Liberty  `release_21.rst`_
+     check passes, pins as 2.0's
 ===  ===============================================================  =====================
 
 Current placement
@@ -217,3 +236,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _release_20.rst: release_20.rst
 .. _handoff.rst: handoff.rst
 .. _release.rst: release.rst
+.. _release_21.rst: release_21.rst

@@ -31,6 +31,22 @@ spc_chain16,setup_slack_ns,0.021754
 spc_chain16,synth_cells,12395
 spc_chain16,timed_endpoints,10768
 spc_chain16,wire_length_um,69892.5
+spc_chain21,bench_cancellation_db,41.1
+spc_chain21,bench_msps_min,245.733
+spc_chain21,bench_spur_db,-67
+spc_chain21,cell_area_um2,2153.35
+spc_chain21,core_area_um2,3825.79
+spc_chain21,die_area_um2,4115.06
+spc_chain21,excepted_endpoints,216
+spc_chain21,exceptions,16
+spc_chain21,hold_slack_ns,0.015864
+spc_chain21,max_delays_ns,13.8345
+spc_chain21,period_ns,1
+spc_chain21,power_mw,7.40599
+spc_chain21,setup_slack_ns,0.016564
+spc_chain21,synth_cells,12642
+spc_chain21,timed_endpoints,9818
+spc_chain21,wire_length_um,69932.1
 spc_top,bench_cancellation_db,39.8
 spc_top,bench_msps_min,245.733
 spc_top,bench_spur_db,-61.6
@@ -63,6 +79,22 @@ spc_top16,setup_slack_ns,0.040926
 spc_top16,synth_cells,7911
 spc_top16,timed_endpoints,15680
 spc_top16,wire_length_um,228667
+spc_top21,bench_cancellation_db,41.1
+spc_top21,bench_msps_min,245.733
+spc_top21,bench_spur_db,-67
+spc_top21,cell_area_um2,2166.7
+spc_top21,core_area_um2,49488.1
+spc_top21,die_area_um2,50661.8
+spc_top21,excepted_endpoints,368
+spc_top21,exceptions,17
+spc_top21,hold_slack_ns,0.014196
+spc_top21,max_delays_ns,30.5345
+spc_top21,period_ns,1
+spc_top21,power_mw,150.782
+spc_top21,setup_slack_ns,0.022054
+spc_top21,synth_cells,7969
+spc_top21,timed_endpoints,15822
+spc_top21,wire_length_um,229400
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6

@@ -1,0 +1,344 @@
+Release 2.1: power recovery of the 16-tap derivative
+====================================================
+
+Release 2.1 cuts the power of release 2.0 with the same outline, pins,
+scan ports, power grid, function and targets, so that a chip built with the
+views of 2.0 can take those of 2.1 in their place (Bampton-SPC
+specification, Release 2.1). ``make d21-src`` applies ``d21/*.patch`` to a
+copy of the 2.0 sources, and the release's own targets build both levels in
+that copy with a build folder of their own, on six threads a stage. Its
+figures come from run r28, a clean ``make signoff`` of commit c82d4de from an
+empty build folder, unless a row names a trial. The baseline is the power
+record of release 2.0 (rows B1 to B213, run r27).
+
+Where the power goes
+--------------------
+
+Sign-off's power check of 2.0 at the workload (TT) gives the block 153.2 mW:
+31.0 mW in the four chains, 5.9 mW in the top's own cells, 91.3 mW in the
+SRAM stand-ins and 25.0 mW of SRAM allowance. The logic, chains and top
+cells, is 36.9 mW, and the aim of 2.1 is 29.5 mW or less.
+
+In the chain (B1, 7.74 mW), 62% is the clocking of its 2,482 flops and their
+tree. The filter and update lanes, the weight read register and the
+write-back register, some 1,800 flops, are clocked in 93 to 98% of the
+cycles, because the chain reads, filters and updates one weight group in
+every cycle, four groups a sample slot, and the workload fills 231 of the 250
+slots a microsecond. Gates can only close for the rest: 1,384 flops load a
+new value in fewer than a quarter of the cycles, but 900 of them already sat
+behind gates, and the 483 that did not drew 0.42 mW. At the top (B3,
+5.9 mW), 1,378 of the 2,008 flops loaded that rarely and sat behind no gate,
+and the clock tree drew 2.1 mW.
+
+The SRAM stand-ins' Liberty charges 1.345 pJ on every edge of each clock
+pin, whatever the enables, and 0.013 pJ a transition of their other inputs.
+A weight SRAM draws 5.4 mW and the delay-line SRAM 2.7 mW, and only a clock
+that does not toggle lowers that.
+
+Changes and trials
+------------------
+
+The gating plan was reviewed before its RTL (Bampton-SPC design review,
+Release 2.1: the gating plan), and the RTL was written to it: clock gates on
+the registers that hold, each with an assertion, and narrower registers where
+a register's width bought no timing. Each trial was built from synthesis to
+GDS in a build folder of its own and judged by sign-off's power and timing
+checks of the chain with the figures of power by kind, and from t3a on by
+the whole sign-off of both levels and ``make d21-measure``. The chain carries
+80% of the logic power, so the trials act on it first.
+
+.. list-table:: Trials on the chain (power at the workload, TT, mW; slack at SS and FF)
+   :header-rows: 1
+   :widths: 6 40 9 9 9 9 18
+
+   * - trial
+     - change
+     - chain
+     - clock tree
+     - sequential
+     - combina-tional
+     - setup / hold (ps)
+   * - r27
+     - release 2.0
+     - 7.742
+     - 1.188
+     - 3.619
+     - 2.935
+     - +21.8 / +16.0
+   * - t1
+     - gates on the chain's held registers on the core side: slot context,
+       clear engine, write mask, status group, core-side drop count
+       (baseline rows of the chain's low-load flops)
+     - 7.671
+     - 1.230
+     - 3.496
+     - 2.945
+     - +28.5 / +15.0
+   * - t2
+     - t1 with gates on the receive side: each FIFO word, the write-side drop
+       count, the capture's half word and word
+     - 7.424
+     - 1.087
+     - 3.407
+     - 2.929
+     - not timed
+   * - t3
+     - t2 with the update lanes' step registers trimmed to a delayed
+       product and mu, and the canceller's operand hold
+     - 7.251
+     - 1.094
+     - 3.079
+     - 3.078
+     - +15.9 / +16.3
+   * - t3a
+     - t3 without the receive-side gates (RTL frozen at aa285fe), with size
+       recovery, both levels built and signed off
+     - 7.449
+     - 1.080
+     - 3.208
+     - 3.160
+     - +15.9 / +15.4
+   * - t4
+     - t3a with one product register per filter lane (9e917ca)
+     - 7.356
+     - 1.084
+     - 3.011
+     - 3.262
+     - +19.1 / +14.6
+   * - r28
+     - t4 with 2.0's pins and the lane settings of t6 (a07b1f2)
+     - 7.406
+     - 1.112
+     - 3.012
+     - 3.282
+     - +16.6 / +15.9
+
+The receive side of t2 saved 0.25 mW a chain, the most of any gate, and was
+taken out again: the tree builder balanced the gated branches of
+``rx_fclk`` against its capture flops, which then got their clock 60 ps
+later, at up to 209.3 ps against the limit of 200 ps for the chain alone.
+The trimmed lanes of t3 (112 and then 128 flops fewer a chain) cut the
+sequential power most, and their wider logic in front of fewer registers
+raised the combinational power by 0.2 to 0.3 mW, as did the SLVT cells that
+synthesis took to meet the clock (20.4% of the chain's cells, against 8.7%).
+
+At the top, t3a cut the top's own cells from 5.93 to 4.66 mW with 49 gates,
+and r28 read 4.90 mW. A fifth attempt, the top's rebuffered SRAM and chain
+buses (1.25 mW in 1,696 buffers on 1,285 nets in 2.0), was not made: the
+buffers serve the read path's timing.
+
+The first build of both levels (t3a) moved 720 of the chain's 738 pins and
+234 of the top's 330: the pin placer follows the netlist. From a07b1f2 every
+signal pin is placed from tables made of 2.0's floorplans
+(``d21/scripts/pin_table.py``), and ``make d21-pins`` finds the pins, their
+layers and shapes, the outline and the supply pins of both levels equal to
+2.0's. The check failed on a copy of 2.0's chain LEF with ``rx_frame`` moved
+by one track (1 difference) and on the first build (720).
+
+Lanes
+-----
+
+In 2.0 the flat lanes led ``rx_fclk`` by 1.3 ps at the least. The lanes lie
+latest at FF and earliest at SS, and one RVT delay buffer is 28 ps at SS and
+17 ps at FF, too coarse for the window. From t5 each lane's RVT buffers are
+made LVT one at a time until the later transition leads by 19 ps at FF at
+placement, unless the earlier one would then lead by more than 51 ps at SS.
+
+.. list-table:: Lane offsets, data minus clock (ps; window -60 to 0, aim -50 to -10)
+   :header-rows: 1
+
+   * - trial
+     - lanes
+     - chain alone
+     - flat
+   * - r27
+     - LVT skew gate, three RVT buffers
+     - -24.0 to -5.7
+     - -31.0 to -1.3
+   * - t3a
+     - one of three buffers LVT
+     - -32.8 to -9.0
+     - -39.8 to -10.1
+   * - t5
+     - three LVT buffers; hold repair put a buffer on the top's port net
+     - -37.9 to -9.3
+     - up to +4.6, failed
+   * - t5, top again
+     - the top's receive port nets kept from repair
+     - -37.9 to -9.3
+     - -44.3 to -10.4
+   * - t6, r28
+     - SLVT skew gate, three LVT buffers
+     - -42.8 to -11.2
+     - -49.9 to -12.3
+
+The spread of a chain's lanes is 1.3 ps at the most, and the forwarded clock
+reaches the capture flops in 134.5 ps alone and 173.8 ps flat (limit 200).
+The window holds the lanes with 0.1 ps to spare at its early edge (flat, SS)
+and 1.2 ps at its late edge (chain alone, FF): the lanes' own spread over the
+corners, some 38 ps, nearly fills the 40 ps that the aim leaves.
+
+Run r28
+-------
+
+r28 is a clean ``make signoff`` of c82d4de from an empty build folder. Every
+layout of 1.0 to 2.0 was rebuilt beside 2.1, and sign-off passed at all six
+of their levels. ``spc_chain21`` ended SIGNOFF OPEN with 25 checks passed
+and ``spc_top21`` SIGNOFF OPEN with 26, both open only on the pending rows of
+their ``power_mw`` goals and, at the top, on the level check that the chain's
+open run leaves open. The target failed only on ``make d21-power``, whose
+logic power of 34.524 mW is 5.024 mW over its limit. Worst slack in ps, by
+sign-off:
+
+==========  ======  ====================  ====================
+mode        corner  chain, setup / hold   top, setup / hold
+==========  ======  ====================  ====================
+func        SS      +16.6 / +37.7         +22.1 / +39.3
+func        TT      +112.5 / +24.4        +109.9 / +23.2
+func        FF      +111.2 / +15.9        +109.5 / +14.2
+shift       SS      +640.9 / +37.7        +701.5 / +39.3
+shift       TT      +696.9 / +24.4        +802.9 / +23.2
+shift       FF      +724.3 / +15.9        +857.3 / +14.2
+==========  ======  ====================  ====================
+
+Flat timing (``make d21-measure``) reads setup +18.3 ps at SS and hold
++15.1 ps at FF in both modes, ``clk_core`` from 351.4 to 427.7 ps with a
+skew of 76.2 ps (2.0: 69.0), and Gray pointer skew 6.1 ps. The top's
+``clk_core`` tree reached 89.0 to 91.5 ps of flat skew in t3a and t5,
+because its 67 gates widen the top's register tree (the tree builder's own
+skew 37.5 ps, against 21.9 ps in 2.0), and 76.2 ps in t6 and r28. Static IR
+drop is 0.64% in the chain and 0.41% at the top. The top's ``clk_core``
+flops form chains of 483, 483, 482 and 482 and the chain's of 385 (five)
+and 317 (``rx_fclk``). The scan shift passed through every chain (29 of 29),
+as did the four-state run, the register runs at 12, 16 and 20 taps, the
+weight read-back bench and the forced staging cases (3 of 3). The routed
+netlists of both levels are proved equal to the 2.1 RTL
+(``make d21-equiv``).
+
+Function
+--------
+
+``make d21-lockstep`` runs the 2.0 and the 2.1 RTL from one stimulus under
+every run of the locked benches, reset_random from eight random starts, the
+steering bench, the weight read-back bench and three runs that rewrite each
+chain's step size at random while it adapts, and compares every output,
+``reg_rdata`` included, at every clock's edges: 35 of 35 pass. It failed on
+a gate with a broken enable (26 runs), on a gate without its reset term (32
+runs, while the benches themselves passed), and on a lane that shifts by
+the live step size (the three step-size runs). ``make d21-gate-fire`` forces
+each new gate's enable, and the canceller's operand hold, low in the cycle
+in which its registers load, in the first instance of chain 0 and the last
+of chain 3, and drops the reset term of three gates from random starts: 46
+of 46 cases end in a failure of the named assertion.
+
+Sign-off's mutants of 2.1 left four survivors in the chain and four at the
+top, against the bars of 85% and 70% (93.3% and 90%, 90% and 95%):
+
+- chain 9 and 108 are 2.0's 9 and 107: 9 drives ``ref_take`` high in the
+  chain's reset, which the delay line never sees, and 108 also reads the
+  SRAM at a weight write, whose read data are replaced before any use;
+- top 23 is 2.0's 22, which needs a lag of 16 or more, beyond the bound; 24
+  opens the pack gate between strobes, where it loads the same sample, as
+  2.0's 23 moved that load by a cycle; 26 holds the slip count's top bit,
+  which needs 32,768 slips;
+- chain 104 drops the status gate's reset term. The locked bench starts
+  from a zero state, where that changes nothing, and the lockstep bench
+  catches it from random starts (5 runs fail on ``status_holds``);
+- chain 10 clocks the write-mask gate on the falling edge, and top 24 opens
+  the pack gate when the strobe is low. Both load the same values half a
+  cycle or one cycle later, which the lockstep bench does not see either
+  (35 of 35 pass): they change timing, not function;
+- top 102 opens the integrator's gate in more cycles, which changes only
+  power, since every register keeps its own load condition.
+
+Hand-off views
+--------------
+
+Run h4 wrote the hand-off views of 2.1 on the build of r28 with ``make
+d21-handoff`` (commit 103b6c9): a manifest of 26 files, the spare lists of
+both levels (28 groups of 252 cells in the chain, 36 of 324 at the top, each
+with its place), and the top's LEF, whose pins equal those of 2.0's hand-off
+LEF. The top's Liberty lies within 10 ps or 5% of flat timing at every
+corner, and the self-test caught the damaged arc:
+
+=======  ============  ============  ============  ============
+corner   setup         output early  output late   hold
+=======  ============  ============  ============  ============
+slow     -2.3 ps       -14.6 ps      -15.1 ps      +2.4 ps
+typical  -1.6 ps       -10.5 ps      -11.1 ps      +1.6 ps
+fast     -1.0 ps       -10.2 ps      -10.8 ps      +1.2 ps
+=======  ============  ============  ============  ============
+
+Power with steering on
+----------------------
+
+The workload runs with steering off. ``make power-steer`` simulates the
+routed netlists of both levels under the steering bench (``+test=lock
++ppm=200``, 21,403.5 ns from 29,000 ns, after lock) and computes the power
+at TT with sign-off's parasitics, loads and drivers; the same method on the
+workload reads within 0.6% of sign-off for both releases.
+
+.. list-table:: Power by the project's run (mW, TT)
+   :header-rows: 1
+
+   * - group
+     - 2.0, workload
+     - 2.1, workload
+     - 2.0, steering on
+     - 2.1, steering on
+   * - chain 0
+     - 7.742
+     - 7.405
+     - 7.688
+     - 7.358
+   * - top's own cells
+     - 5.946
+     - 4.929
+     - 6.726
+     - 6.015
+   * - logic (four chains and top cells)
+     - 36.732
+     - 34.384
+     - 37.613
+     - 35.596
+   * - block
+     - 152.987
+     - 150.642
+     - 153.867
+     - 151.852
+
+With steering on the rate loop's averager and integrator load at the take
+rate and in lock every cycle, so the top's saving falls from 1.02 to
+0.71 mW, and the logic saving from 2.35 to 2.02 mW. 2.1 claims the smaller,
+5.4% of the logic power.
+
+SRAM clocks
+-----------
+
+The SRAM stand-ins are typical-only views whose every clock edge costs
+1.345 pJ on each clock pin (2.69 mW a pin at 1 GHz). At the workload the
+weight SRAMs read in 95.8 to 97.7% of the cycles and write in 92.9%, and the
+delay-line SRAM is enabled in 30.4%. Gates that stopped the SRAM clocks in
+the other cycles would save an estimated 4.5 mW on the 16 weight SRAMs and
+1.9 mW on the delay-line SRAM, 6.3 of their 91.3 mW. 2.1 does not gate them:
+a gate would sit inside the 40 to 80 ps by which each weight SRAM's clock
+leads its chain's interface flops, and the estimate rests on stand-ins
+without characterized power.
+
+Still open
+----------
+
+- The logic power aim of 29.5 mW and both ``power_mw`` goals.
+- The size-recovery stage made 1,251 of the chain's cells smaller in r28
+  (0.3% of area), giving up 5.4 ps of setup by the flow's own timing
+  (+18.3 to +12.9 ps, +16.6 ps by sign-off). On 2.0's routed chain it
+  changed no cell, and the power that it saved was not separated.
+- The lag bound's proof covers chain 3 of 2.0's delay line with the rate
+  loop's envelope assumed; the four-chain proof timed out after 30 minutes,
+  and the delay line of 2.1, whose staging is now gated, is refused by the
+  proof's stand-in for the gates.
+- The lanes are within the aim by 0.1 and 1.2 ps at its two edges.
+- The chain's views of 2.1 and 2.0 cannot be compared table by table: the
+  view writer sizes each table's indices to its layout, and
+  ``scripts/liberty_diff.py`` refuses tables of different sizes. The effect
+  of the timer setting itself was shown on 2.0's chain (run h3).
