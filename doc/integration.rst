@@ -974,6 +974,97 @@ to release 2.0:
 * A chip simulation of the RTL also judges the staging assertions of the
   Bampton-SPC interface, Release 2.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is a drop-in replacement for release 2.0. Its outline, pins,
+power grid, scan ports, clocks, resets, port budgets, modes and function are
+those of release 2.0, and its registers read and write the same values in
+the same cycles. ``make d21-pins`` finds every pin of both levels, with its
+layer and shape, the outline and the supply pins equal to those of 2.0, and
+``make d21-lockstep`` finds every output equal, cycle by cycle, over the
+locked benches. A chip built with the views of 2.0 takes those of 2.1 in
+their place, and its floorplan, grid and routing do not change. The figures
+of this section come from run r28, a clean ``make signoff`` of commit
+c82d4de, and its hand-off views from ``make d21-handoff`` on that build.
+
+The release adds clock gates, which are transparent in scan shift, and
+narrows some of the chain's pipeline registers. The chip's scan patterns
+change with them: the chain's ``clk_core`` scan chains hold 385 flops each
+(2.0: 433), and the top's 483, 483, 482 and 482 (480, 480, 480 and 479).
+The ``cfg_clk`` and ``rx_fclk`` chains are as in 2.0.
+
+.. list-table:: Timing and clocks of release 2.1 against 2.0 (flat, SS unless named)
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (r26)
+     - 2.1 (r28)
+   * - setup, func SS: chain / top / flat
+     - +21.8 / +40.9 / +24.2 ps
+     - +16.6 / +22.1 / +18.3 ps
+   * - hold, FF, both modes: chain / top / flat
+     - +16.0 / +14.7 / +14.1 ps
+     - +15.9 / +14.2 / +15.1 ps
+   * - ``clk_core`` insertion, pin to flops and SRAMs
+     - 347.7 to 416.7 ps
+     - 351.4 to 427.7 ps
+   * - ``clk_core`` skew
+     - 69.0 ps
+     - 76.2 ps
+   * - lanes, data minus ``rx_fclk``: chain alone / flat
+     - -24.0 to -5.7 / -31.0 to -1.3 ps
+     - -42.8 to -11.2 / -49.9 to -12.3 ps
+   * - ``rx_fclk`` insertion at the capture flops, flat
+     - 176.1 ps
+     - 173.8 ps
+
+The chain's timing views of 2.1 are written with the timer reading the layout
+as sign-off's does, from the first build of the top, so the top was built and
+signed off with them. On the chain of 2.0 that setting took up to 15.3 ps of
+pessimism out of the setup arcs of ``ref_slip`` (run h3). The views of 2.1
+and 2.0 cannot be compared table by table, since the writer sizes each
+table's indices to its own layout. The top's hand-off views are written and
+checked against flat timing as those of 2.0.
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off put the power at the workload (TT, activity of the workload run)
+at 150.8 mW, against 153.2 mW for release 2.0. The SRAM stand-ins and the
+allowance are those of 2.0, since their views and the specification's figures
+are unchanged.
+
+.. list-table:: Power at the workload, release 2.1 (``make d21-signoff``, r28)
+   :header-rows: 1
+
+   * - group
+     - 2.0
+     - 2.1
+   * - top logic, clock tree and fill (cells of ``spc_top``)
+     - 5.9 mW
+     - 4.9 mW
+   * - four chains, each at its own run's power
+     - 31.0 mW
+     - 29.6 mW
+   * - 16 weight SRAMs and the delay-line SRAM, Liberty views
+     - 91.3 mW
+     - 91.3 mW
+   * - SRAM allowance of the specification's limits (16 x 1.5 + 1.0)
+     - 25.0 mW
+     - 25.0 mW
+   * - total
+     - 153.2 mW
+     - 150.8 mW
+
+With the rate loop steering, the project's own power run of the routed
+netlists reads the block at 151.9 mW and its logic at 35.6 mW (2.0: 153.9
+and 37.6 mW), and the chip should budget the larger figures. As for release
+2.0, the budget should hold the largest reading, 152 mW, until characterized
+SRAM views replace the stand-ins. The static drop was signed off at the
+workload's total: 0.64% in the chain, within its share of 1.2%, and 0.41% at
+the top, within its share of 0.8%.
+
 Known limits
 ------------
 

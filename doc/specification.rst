@@ -2228,3 +2228,19 @@ enable low at a cycle in which its registers load, in the first instance of
 chain 0 and in the last instance of chain 3, and drops the reset term of a
 gate from a random register start. Each case must end in a failure of the
 named assertion.
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The aim was a logic power, the four chains and the top's own cells summed
+from sign-off's instance tables at the workload, of 29.5 mW or less, 20%
+under the 36.9 mW of release 2.0. Run r28 gives 34.5 mW: the chain 7.41 mW
+(2.0: 7.74) and the top's own cells 4.90 mW (5.93). With the SRAM stand-ins
+(91.3 mW) and their allowance (25.0 mW) the block reads 150.8 mW (153.2).
+With steering on, by the project's own run of the routed netlists, the logic
+reads 35.6 mW against 2.0's 37.6 mW, so the release claims a saving of 2.0
+mW, 5.4%. The aim is missed. The filter and update lanes, the weight read
+register and the write-back register are clocked in 93 to 98% of the cycles
+at the workload, because the chain reads, filters and updates one weight
+group in every cycle, and after the gates and the narrower registers of this
+release they still hold most of the chain's clock power.
