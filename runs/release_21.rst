@@ -21,7 +21,7 @@ cells, is 36.9 mW, and the aim of 2.1 is 29.5 mW or less.
 
 In the chain (B1, 7.74 mW), 62% is the clocking of its 2,482 flops and their
 tree. The filter and update lanes, the weight read register and the
-write-back register, some 1,800 flops, are clocked in 93 to 98% of the
+write-back register, some 1,550 flops, are clocked in 93 to 98% of the
 cycles, because the chain reads, filters and updates one weight group in
 every cycle, four groups a sample slot, and the workload fills 231 of the 250
 slots a microsecond. Gates can only close for the rest: 1,384 flops load a
