@@ -168,3 +168,32 @@ RTL and not checked by a tool:
   also reads the SRAM at a weight write, and the read data are replaced
   before any slot or register read uses them.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery of run r28, a clean ``make signoff`` of
+commit c82d4de (``runs/release_21.rst``). The release runs of both levels
+read the build of r28 from a checkout of commit cbf2c2e, which adds records
+and documents to c82d4de, with the locked limits beside it, one after the
+other::
+
+  signoff run signoff/spc_chain21.toml --release --out build/release/spc_chain21
+  signoff run signoff/spc_top21.toml --release --out build/release/spc_top21
+
+::
+
+  SIGNOFF FAIL spc_chain21 (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL spc_top21 (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+At a release nothing may be open, so the pending rows of the ``power_mw``
+goals (7.406 mW against 6.2, and 150.78 mW against 145.8) fail both runs, and
+the top's level check fails on the chain's failed run. Every other check
+passed, ``lock`` and ``record`` (18 of 18 figures each) included. With the
+design's own testbench alone the chain reached 100% of lines and 98.3% of
+branches and caught 27 of 30 mutants and 18 of 20 in control logic; the top
+97.0% and 92.9%, 27 of 30 and 19 of 20. The survivors are those of the
+function checks of r28 (``runs/release_21.rst``, Function) and, in the chain,
+18: a bit of the SRAM select of a register access, the kind of 2.0's 17,
+which the weight read-back bench catches as an extra bench, and extra
+benches do not count at a release.
