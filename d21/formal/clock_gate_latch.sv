@@ -1,0 +1,19 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // the library cell's statetable: open while clk is low, held while high
+  always_latch begin
+    if (!clk) begin
+      enable_latched <= enable | scan_en;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
