@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # every landing: sign-off's function checks of every release, the 16-tap
 # derivative's benches, forced staging cases and placement checks, release
-# 2.1's forced gating cases, lockstep bench and pin comparison, the chain
-# and top through global placement with the project's checks, equivalence and
-# the early sign-off
+# 2.1's forced gating cases, lockstep bench, lag-bound proof and pin
+# comparison, the chain and top through global placement with the project's
+# checks, equivalence and the early sign-off
 set -u
 build=${BUILD:-build}
 log=$build/ci
@@ -56,6 +56,8 @@ step d21-bench-order make --no-print-directory d21-bench-order
 step d21-staging-fire make --no-print-directory d21-staging-fire
 step d21-gate-fire make --no-print-directory d21-gate-fire
 step d21-lockstep make --no-print-directory d21-lockstep
+step d21-formal-lag21 make --no-print-directory d21-formal-lag21
+step d21-formal-lag21-fire make --no-print-directory d21-formal-lag21-fire
 step d21-place make --no-print-directory d21-place
 step d21-check-place make --no-print-directory d21-check-place
 step d21-pins-place make --no-print-directory d21-pins-place
