@@ -529,8 +529,10 @@ review of release 2.0, S1 to S4, are taken up in the same release.
      - low
      - The chain's views of 2.1 are written with the timer reading the
        layout as sign-off's does, from the first top build.
-     - views of ``spc_chain21`` in r28, against 2.0's in the release record
-       of 2.1
+     - views of ``spc_chain21`` in r28, against 2.0's by ``make
+       d21-views-compare`` and ``make d21-views-compare-probe`` (run v1):
+       the timer setting moves 8 tables, by up to 15.3 ps at SS, and 2.1's
+       layout the rest
    * - S2
      - The flat lanes lead the forwarded clock by only 1.3 ps at the least
        at SS, at the edge of the window of -60 to 0 ps.
@@ -545,9 +547,10 @@ review of release 2.0, S1 to S4, are taken up in the same release.
      - medium
      - A formal proof of the bound with a model checker, and a proof that
        does not complete stays open with the depth it reached.
-     - ``make d21-formal-lag``: proven by k-induction for chain 3 of 2.0's
-       delay line, with the rate loop's envelope assumed; open for the
-       four chains and for 2.1's gated delay line
+     - ``make d21-formal-lag`` and ``make d21-formal-lag21`` (run f1):
+       proven by k-induction for chain 3 of the delay lines of 2.0 and 2.1,
+       with the rate loop's envelope assumed and 2.1's gates modelled as the
+       library cell; open for the four chains after 30 minutes
    * - S4
      - The chain clocks 2,482 flops through 16 gates, and clocking is 62% of
        its power.

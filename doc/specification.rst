@@ -2183,7 +2183,8 @@ to B213 in the power record of release 2.0.
        of the chain's pins and 234 of the top's
      - none
    * - a size-recovery stage after the chain's last repair round
-     - cells on paths with slack are made smaller
+     - cells on paths with slack are made smaller. In run r28 it made 1,251
+       cells smaller and saved 0.084 mW a chain (run p1)
      - the chain's flat logic
    * - each filter lane's product is one 24-bit register per I and Q, the
        sum of its two Booth pairs with the high pair shifted by 4, in place

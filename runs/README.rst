@@ -172,6 +172,12 @@ r28  clean rebuild of c82d4de: PASS at 1.x and 2.0 (DEF files as      `release_2
      r27), OPEN at 2.1 on its power goals, logic 34.5 mW (36.9)
 h4   hand-off views of 2.1 on the r28 build (103b6c9): every Liberty  `release_21.rst`_
      check passes, pins as 2.0's
+v1   chain views of 2.1 against 2.0's by interpolation on the r28     `release_21.rst`_
+     build: the timer setting moves 8 tables, the layout the rest
+p1   the chain's size recovery on the r28 build: 0.084 mW a chain     `release_21.rst`_
+     saved by the project's power run
+f1   lag bound proven for chain 3 of 2.0's and 2.1's delay lines;     `release_21.rst`_
+     four chains open after 30 minutes
 ===  ===============================================================  =====================
 
 Current placement

@@ -251,6 +251,62 @@ top, against the bars of 85% and 70% (93.3% and 90%, 90% and 95%):
 - top 102 opens the integrator's gate in more cycles, which changes only
   power, since every register keeps its own load condition.
 
+Lag-bound proof
+---------------
+
+Run f1 proved the staging lag bound of 14 on 2.1's delay line with the
+model checker, for chain 3 (the chain with the longest wait for its read),
+with the rate loop's envelope as an assumption as on 2.0. 2.1 gates the
+staging registers themselves, so the clock gate is modelled as the library
+cell: a latch that takes the enable (or scan enable) while the clock is low,
+ANDed with the clock. The run uses the checker's multiclock mode, with the
+clock toggling at every step and the inputs changing only as it rises, as
+registers of the clock would drive them. The recipe refuses the run if the
+gate module no longer wraps that cell. The proof also covers chain 3's own
+gating assertions (15 assertions in all). Holding the index gate of a chain
+shut after reset breaks the bound at step 21, and the old stand-in, which
+passes the clock ungated, missed that fault over 48 steps.
+
+.. list-table:: Lag-bound proofs (run f1, 30-minute time-out)
+   :header-rows: 1
+
+   * - target
+     - delay line and method
+     - result
+     - time
+   * - ``d21-formal-lag``
+     - 2.0, chain 3, k-induction, depth 12
+     - proven (induction closes at 7 cycles)
+     - 253 s
+   * - ``d21-formal-lag21``
+     - 2.1, chain 3, k-induction over half-cycle steps, depth 24
+     - proven (induction closes at 13 steps)
+     - 193 s
+   * - ``d21-formal-lag21-fire``
+     - 2.1, index gate held shut
+     - fails as it must, ``staging_lag_bound`` at step 21
+     - 2 s
+   * - ``d21-formal-lag-short``
+     - 2.0, four chains, k-induction, depth 7
+     - open: base case passed, induction step not finished
+     - time-out
+   * - ``d21-formal-lag21-all``
+     - 2.1, four chains, k-induction, depth 13
+     - open: base case passed, induction step not finished
+     - time-out
+   * - ``d21-formal-lag-pdr``
+     - 2.0, four chains, property-directed reachability
+     - open: 12 of 24 properties proven, the lag sums and the bound open,
+       frame 27
+     - time-out
+   * - ``d21-formal-lag21-pdr``
+     - 2.1, four chains, property-directed reachability
+     - open: 39 of 57 proven, the lag sums, the bound and three gating
+       assertions open, frame 36
+     - time-out
+
+The proofs of 2.1's chain 3 and its failing case run in CI.
+
 Hand-off views
 --------------
 
@@ -268,6 +324,113 @@ slow     -2.3 ps       -14.6 ps      -15.1 ps      +2.4 ps
 typical  -1.6 ps       -10.5 ps      -11.1 ps      +1.6 ps
 fast     -1.0 ps       -10.2 ps      -10.8 ps      +1.2 ps
 =======  ============  ============  ============  ============
+
+Chain views against release 2.0
+-------------------------------
+
+The chain of release 2.1 was laid out again, so its timing views differ
+from those of 2.0 in almost every table. Each table of a view is written
+with indices fitted to its own layout, and the tables of the two releases
+therefore do not line up entry by entry. ``make d21-views-compare`` pairs
+every arc of the two views and reads both tables by bilinear interpolation
+inside the overlap of their index ranges, and never beyond either range. On
+the views of run r28 (run v1, on the build of r28), 4,574 of the 4,584 tables differ by more than 1 ps at
+SS and 4,568 at FF, and the capacitance of 734 of the 736 pins changed at
+SS. The figures below are at the smallest slew and load that both tables
+cover, new minus old. Setup is read at SS and hold at FF, as in the
+release's targets.
+
+The timer setting with which 2.1's views are written explains eight tables
+only. Written as sign-off's timer reads it, the chain of 2.0 asks 15.3 ps
+less setup on ``ref_slip`` and up to 5.8 ps less hold on ``ref_sample[2]``,
+``[4]`` and ``[6]`` at SS, and 7.5 and 2.6 ps less at FF
+(``make d21-views-compare-probe`` on the views of
+``make d16-chain-views-probe``). Every other change comes from the layout
+of 2.1.
+
+The receive lanes change as 2.1 intended. Each of the seven lanes
+(``rx_data[5:0]`` and ``rx_frame``) has an SLVT skew gate in place of 2.0's
+LVT one and its three delay buffers made LVT, so the data reaches the
+capture flops earlier. The lanes ask 15.1 to 24.0 ps more hold and 17.8 to
+25.7 ps less setup at SS, and 3.9 to 9.5 ps more hold and 5.1 to 8.0 ps
+less setup at FF. ``rx_rst_n``, which has no lane, moves by less than
+0.5 ps. The clock tree path of ``rx_fclk`` is 3.0 to 3.6 ps shorter at SS.
+
+Nearly every output of the chain switches earlier after the clock, by up to
+57.9 ps at SS and 26.1 ps at FF (``ref_delay``). In 2.1 the port buffers are
+SLVT (403 of the 404 output buffers, against 398 RVT and 6 LVT in 2.0), and
+the output transitions at the largest load of the tables (92.16 fF) are up
+to 218 ps shorter at SS, while at the smallest load they move by less than
+4 ps. The earlier outputs leave the top more setup slack and less hold
+slack. ``wt_wmask`` is the exception, at 5.7 to 42.0 ps later at SS. On the
+inputs, the setup that ``ref_slip``, ``core_rst_n`` and ``cfg_we`` ask grows
+by 38 to 53 ps at SS, and most configuration inputs ask less hold at FF.
+These changes were not traced to cells by a project command. Two were
+read from the final netlists of r27 and r28. ``wt_wmask`` has a gate of its
+own in 2.1, whose branch reaches its 32 registers through two BUFx4, where
+2.0's shared write gate fed them from BUFx12. ``scan_en`` asks 18.8 fF in
+place of 9.1 fF because its port feeds seven repair buffers and inverters
+(one BUFx8) and a flop, against six in 2.0, none larger than BUFx5.
+
+.. list-table:: Chain views of 2.1 against 2.0 (run r28, ``make d21-views-compare``), ps, new minus old at the smallest slew and load
+   :header-rows: 1
+
+   * - interface and tables
+     - SS
+     - FF
+     - for the top
+   * - receive lanes, hold (28)
+     - +15.1 to +24.0
+     - +3.9 to +9.5
+     - more hold asked
+   * - receive lanes, setup (28)
+     - -25.7 to -17.8
+     - -8.0 to -5.1
+     - less setup asked
+   * - ``rx_fclk`` minimum period (2)
+     - -110.8
+     - -48.0
+     - less asked
+   * - reference, ``ref_slip`` setup (2)
+     - +48.0 to +52.6
+     - +24.8 to +26.2
+     - more setup asked
+   * - reference outputs, late and early (44)
+     - -57.9 to +4.3
+     - -26.1 to +1.6
+     - more setup slack, less hold slack
+   * - weight SRAM outputs but ``wt_wmask`` (1,248)
+     - -47.1 to +8.9
+     - -19.8 to +4.2
+     - mostly more setup slack, less hold slack
+   * - ``wt_wmask`` (32)
+     - +4.6 to +42.0
+     - +2.1 to +16.5
+     - less setup slack, more hold slack
+   * - ``wt_rdata`` setup and hold (1,024)
+     - setup -13.9 to +30.0
+     - hold -21.0 to +2.5
+     - mixed at SS, less hold asked at FF
+   * - configuration inputs, setup and hold (176)
+     - setup -25.1 to +39.8
+     - hold -17.3 to +10.2
+     - mostly more setup and less hold asked
+   * - configuration, ``out_*`` and ``chain_enable`` outputs (268)
+     - -48.6 to -2.6
+     - -20.9 to -1.3
+     - more setup slack, less hold slack
+   * - ``core_rst_n`` setup (2)
+     - +43.5 to +48.5
+     - +20.1 to +20.9
+     - more setup asked
+   * - scan, ``scan_in`` and ``scan_out`` (48)
+     - -29.6 to +43.2
+     - -19.2 to +23.6
+     - mixed
+   * - output transitions (1,616)
+     - -3.7 to +1.3
+     - -0.8 to +1.1
+     - none at small loads
 
 Power with steering on
 ----------------------
@@ -312,6 +475,23 @@ rate and in lock every cycle, so the top's saving falls from 1.02 to
 0.71 mW, and the logic saving from 2.35 to 2.02 mW. 2.1 claims the smaller,
 5.4% of the logic power.
 
+Size recovery
+-------------
+
+Run p1 separated the power of the chain's size-recovery stage. ``make
+d21-power-recovery`` runs the workload by the project's power method twice
+on the build of r28, with the chain's netlist, layout and the flow's own
+parasitics taken before the stage (its last repair round) and after it, with the top's netlist and sign-off's
+parasitics unchanged in both. The stage made 1,251 cells smaller and saved
+0.084 mW a chain (chain 0 read 7.573 and 7.489 mW, 1.1%), nearly all of it
+internal power (4.578 to 4.469 mW), with 0.029 mW more switching power and
+0.004 mW less leakage. Over the four chains that is 0.33 of the 34.7 mW of
+logic power by this method. The flow's parasitics read 0.084 mW higher for
+the chain than sign-off's, which the difference between the runs does not
+depend on. The script that takes the difference refuses a table without
+its closing ``POWER PASS`` or without a group's row, and did so on a cut
+copy of the table.
+
 SRAM clocks
 -----------
 
@@ -331,14 +511,10 @@ Still open
 - The logic power aim of 29.5 mW and both ``power_mw`` goals.
 - The size-recovery stage made 1,251 of the chain's cells smaller in r28
   (0.3% of area), giving up 5.4 ps of setup by the flow's own timing
-  (+18.3 to +12.9 ps, +16.6 ps by sign-off). On 2.0's routed chain it
-  changed no cell, and the power that it saved was not separated.
-- The lag bound's proof covers chain 3 of 2.0's delay line with the rate
-  loop's envelope assumed; the four-chain proof timed out after 30 minutes,
-  and the delay line of 2.1, whose staging is now gated, is refused by the
-  proof's stand-in for the gates.
+  (+18.3 to +12.9 ps, +16.6 ps by sign-off), and saved 0.084 mW a chain
+  (run p1). On 2.0's routed chain it changed no cell.
+- The lag bound's proof covers chain 3 of the delay lines of 2.0 and 2.1,
+  with the rate loop's envelope assumed. The four-chain proofs did not
+  complete in 30 minutes, by k-induction or by property-directed
+  reachability (run f1).
 - The lanes are within the aim by 0.1 and 1.2 ps at its two edges.
-- The chain's views of 2.1 and 2.0 cannot be compared table by table: the
-  view writer sizes each table's indices to its layout, and
-  ``scripts/liberty_diff.py`` refuses tables of different sizes. The effect
-  of the timer setting itself was shown on 2.0's chain (run h3).
