@@ -135,6 +135,64 @@ layers and shapes, the outline and the supply pins of both levels equal to
 2.0's. The check failed on a copy of 2.0's chain LEF with ``rx_frame`` moved
 by one track (1 difference) and on the first build (720).
 
+Clock trees
+-----------
+
+The clock trees of both levels were traced from their ports in the routed
+netlists, and the power of every traced cell was taken from sign-off's
+instance table at the workload (``make d21-clock-trees``, run c1 on the
+build of r28, whose 2.0 layouts are those of r27). Levels count the buffers
+and clock gates from the port to a sink, with the buffers alone in
+parentheses. A leaf net drives sinks directly, and its load is the number of
+sinks on it (least, mean and most over the tree's leaf nets). Every clock
+buffer and gate is of the RVT library (``_R``).
+
+=====  ============================  =======  =============================================================================  =====  ===========  ==============  ======  ==========
+level  clock                         release  buffers by cell                                                                gates  levels       leaf loads      sinks   mW
+=====  ============================  =======  =============================================================================  =====  ===========  ==============  ======  ==========
+chain  ``clk_core``                  2.0      58 BUFx12, 45 BUFx8, 16 BUFx4 (119)                                            16     5 (4-5)      10 / 26.1 / 43  2165    1.088
+chain  ``clk_core``                  2.1      25 BUFx12, 97 BUFx8, 43 BUFx4 (165)                                            21     4-5 (3-5)    4 / 16.6 / 32   1925    1.017
+chain  ``rx_fclk``                   2.0      5 BUFx12, 18 BUFx8 (23)                                                        0      3 (3)        7 / 17.6 / 22   317     0.100
+chain  ``rx_fclk``                   2.1      16 BUFx12 (16)                                                                 0      3 (3)        7 / 24.4 / 27   317     0.095
+top    ``clk_core``                  2.0      2 BUFx16f, 164 BUFx12f, 26 BUFx8, 6 BUFx6f, 50 BUFx4, 1 BUFx2 (249)            18     4-12 (4-12)  1 / 17.3 / 41   1956    2.082
+top    ``clk_core``                  2.1      2 BUFx16f, 124 BUFx12f, 89 BUFx8, 5 BUFx6f, 112 BUFx4, 2 BUFx3, 2 BUFx2 (336)  67     4-12 (4-11)  1 / 11.8 / 35   1967    1.861
+top    ``cfg_clk``                   2.0      7 BUFx12f (7)                                                                  0      3 (3)        13 / 17.8 / 25  89      0.021
+top    ``cfg_clk``                   2.1      2 BUFx12f, 8 BUFx8 (10)                                                        0      3 (3)        4 / 11.1 / 16   89      0.023
+top    ``rx_fclk0`` to ``rx_fclk3``  both     1 BUFx4 each                                                                   0      1 (1)        1 / 1 / 1       1 each  0.002 each
+=====  ============================  =======  =============================================================================  =====  ===========  ==============  ======  ==========
+
+The traced cells sum to 1.188 and 1.112 mW in the chain and to 2.109 and
+1.891 mW in the top (2.0 and 2.1), the clock-tree figures of the power report
+to within 0.01%. The top's leaf loads include 37 nets of one sink each, which
+are the leads to the 33 SRAM clock pins and the four chains' ``clk_core``
+pins in both releases.
+
+The gates reduced the load of the top's ungated tree. In 2.1, 1,545 of the
+1,930 flops on the top's ``clk_core`` sit behind a gate (2.0: 568 of 1,919), and
+the flop leaf nets outside the gates carry 4 to 21 sinks, 9.0 on average, on
+43 nets (2.0: 14 to 41, 29.4, on 46 nets). That part of the tree kept nearly
+as many buffers (211 against 202) but with smaller cells: 88 BUFx12f against
+130, with 41 BUFx8 and 71 BUFx4 in place of 15 and 48. The 49 new gates
+brought 75 buffers of their own behind them, so the top's tree grew from 249
+to 336 buffers while its BUFx12f fell from 164 to 124 (171 to 126 with
+``cfg_clk``) and its power from 2.082 to 1.861 mW. Its levels are
+unchanged at 4 to 12, and the deepest buffer path is one shorter.
+
+In the chain, the ``clk_core`` buffers became smaller and more numerous. Of
+the 46 added buffers, 9 sit behind the five new gates (101 flops), 11 are
+ahead of the gates, and 26 are behind the sixteen gates that 2.0 already
+had. Those sixteen gates drive fewer flops than in 2.0 (1,687 against
+1,935), yet their flops are spread over 97 leaf nets instead of 72. Every
+leaf net behind a gate now carries 6 to 32 sinks, 17.0 on average (2.0: 10 to
+43, 26.9, with 18 nets above 32), so the rise in the count comes mostly from
+smaller leaf clusters and only in part from the new gated branches. BUFx12
+fell from 58 to 25, BUFx8 rose from 45 to 97 and BUFx4 from 16 to 43. The
+tree's power fell from 1.088 to 1.017 mW and its levels from 5 to 4 or 5.
+The chain's ungated ``rx_fclk`` tree went the other way, to 16 BUFx12 from 5
+BUFx12 and 18 BUFx8 with larger leaf loads, and the top's ungated ``cfg_clk``
+tree to 10 buffers, 8 of them BUFx8, from 7 BUFx12f. The reports do not
+show why the trees were clustered differently.
+
 Lanes
 -----
 
