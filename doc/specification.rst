@@ -1678,6 +1678,14 @@ transient of the error, and runs with streams within this specification
 reached 5 (Bampton-SPC function record, Mutant 22). It is a listed limit of
 release 1.1.
 
+The model checker proves the bound for chain 3 of the delay lines of
+releases 2.0 and 2.1 (run f1, ``make d21-formal-lag`` and ``make
+d21-formal-lag21``). In place of the rate loop it assumes the envelope
+that the argument above gives the reference: at most 46 quarter samples
+ahead of one sample a slot, and at most 22 samples behind the slowest fixed
+rate, with instants 3 to 5 edges apart. It models 2.1's clock gates as the
+library cell. The proof for all four chains at once has not completed.
+
 Steering across resets and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
