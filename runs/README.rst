@@ -178,6 +178,8 @@ p1   the chain's size recovery on the r28 build: 0.084 mW a chain     `release_2
      saved by the project's power run
 f1   lag bound proven for chain 3 of 2.0's and 2.1's delay lines;     `release_21.rst`_
      four chains open after 30 minutes
+f2   four-chain lag proofs given 150 minutes, stopped after 87        `release_21.rst`_
+     without converging
 c1   clock trees of 2.0 and 2.1 traced from the ports: buffers by     `release_21.rst`_
      size, gates, levels, leaf loads and clock power
 ===  ===============================================================  =====================

@@ -363,6 +363,14 @@ passes the clock ungated, missed that fault over 48 steps.
        assertions open, frame 36
      - time-out
 
+Run f2 gave the four open runs 150 minutes each (``D21_FORMAL_TIMEOUT=9000``)
+and stopped them after 87, when they had stopped converging. Both
+k-induction runs were still waiting for the solver in their induction step
+after an hour. Property-directed reachability had proven 12 of 24
+properties on 2.0 (frame 30), all in its first minute, and 41 of 57 on 2.1
+(frame 48), the last of them 53 minutes in. The lag sums and the bound
+remain open on both.
+
 The proofs of 2.1's chain 3 and its failing case run in CI.
 
 Hand-off views
@@ -574,5 +582,5 @@ Still open
 - The lag bound's proof covers chain 3 of the delay lines of 2.0 and 2.1,
   with the rate loop's envelope assumed. The four-chain proofs did not
   complete in 30 minutes, by k-induction or by property-directed
-  reachability (run f1).
+  reachability (run f1), nor in 87 minutes (run f2).
 - The lanes are within the aim by 0.1 and 1.2 ps at its two edges.
