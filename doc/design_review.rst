@@ -550,7 +550,7 @@ review of release 2.0, S1 to S4, are taken up in the same release.
      - ``make d21-formal-lag`` and ``make d21-formal-lag21`` (run f1):
        proven by k-induction for chain 3 of the delay lines of 2.0 and 2.1,
        with the rate loop's envelope assumed and 2.1's gates modelled as the
-       library cell; open for the four chains after 30 minutes
+       library cell; open for the four chains after 87 minutes (run f2)
    * - S4
      - The chain clocks 2,482 flops through 16 gates, and clocking is 62% of
        its power.
