@@ -458,7 +458,9 @@ Address ``reg_addr[11:0] = {chain[11:10], sram[9:7], word[6:1], half[0]}``.
      - 0
 
 Bits not listed read 0. Any other address reads 0 and ignores writes, without an
-error. ``CTRL.clear`` reads 1 while a clear runs and 0 otherwise, and bit 3
+error. ``CTRL.clear`` reads 1 from the edge after the decode of the write that
+starts a clear, through the wait for the slots already started and the 64
+write cycles, and 0 from the edge after the last SRAM write. Bit 3 of ``CTRL``
 reads 0. The registers of ``sram`` 7 are reset by ``core_rst_n``, and so are
 ``SCRATCH``, ``STEER``, ``FREQ``, ``LOOP`` and ``LOST``. ``DROPS`` is kept in
 the receive domain and reads 0 while the receive side of the chain is in
@@ -469,14 +471,17 @@ Rules of the registers:
 * A weight read or write while ``CTRL.enable`` is 1 or a clear runs is refused:
   a write is dropped, a read returns 0 and ``STATUS.access_error`` is set. The
   transfer still completes.
-* A ``DELAY`` write while enabled, or of a value outside 16 to 989, is
-  dropped and sets ``STATUS.access_error``. Releases 1.0 and 1.1 accept values
-  up to 1,000 (Bampton-SPC specification, Sizes and margins, Delay range).
+* A ``DELAY`` write takes its value from bits ``[9:0]`` and ignores bits
+  ``[31:10]`` (``32'h464`` is taken as 100). It is dropped and sets
+  ``STATUS.access_error`` while enabled or when that value lies outside
+  16 to 989. Releases 1.0 and 1.1 accept values up to 1,000 (Bampton-SPC
+  specification, Sizes and margins, Delay range).
 * Writing ``CTRL`` with clear = 1 and enable = 0 starts a clear, which writes
   zero to every weight word of every SRAM of the chain (64 cycles, all SRAMs in
   parallel). Writing clear = 1 together with enable = 1 is an access error, and
   the write is dropped.
-* ``STATUS.dropped`` is set whenever ``DROPS`` increases.
+* ``STATUS.dropped`` is set whenever ``DROPS`` increases. A core reset clears
+  it, and an increase of ``DROPS`` during the core reset does not set it.
 * ``STEER`` and ``LOST`` writes take effect at the transfer's decode in
   ``clk_core``, and reads of ``FREQ``, ``LOOP`` and ``LOST`` return the value
   at the decode. Writes to ``FREQ`` and ``LOOP`` are ignored.

@@ -242,7 +242,9 @@ when the FIFO holds a single word and the stream stops, or a reset empties the
 FIFO. A reset that empties the FIFO cancels every outstanding claim.
 
 A word can be claimed at the first slot boundary at least 4 ``clk_core`` edges
-after the first edge that follows its write. The write pointer passes two
+after the first edge that follows its write. The word is written at the third
+rising edge of ``rx_fclk<c>`` after the falling edge that captures its UI3,
+five half periods (about 5.1 ns) later. The write pointer passes two
 synchronizer stages and one further register, and the occupancy is registered
 once more.
 
@@ -313,7 +315,9 @@ Arithmetic
      - 0 to 15
 
 The window is ``win[0..TAPS+1]`` with ``win[0]`` the newest sample taken. At a
-take the window shifts by one and ``win[0]`` receives ``ref_sample``.
+take the window shifts by one and ``win[0]`` receives ``ref_sample``. The
+window keeps its entries while the chain is disabled or stopped, and only the
+core reset clears it.
 
 The filter of slot m uses the weights read in slot m for ``set_m`` and the
 window as it stands after the take of slot m::
@@ -532,11 +536,12 @@ presented as 0.
 
 * While the chain is disabled or stopped, the staging tracks the target
   ``P - D``. The first take after enabling, or after a stop, at edge A gets
-  ``q_0 = P - D`` with ``P`` as sampled at edge A - 4.
+  ``q_0 = P - D`` with ``P`` as sampled at edge A - 4, the value that a
+  register clocked at that edge captures (``P`` after edge A - 5).
 * After take k, ``q_(k+1) = q_k + 1 + s``. With
-  ``L = (P - D) - (q_k + 1)`` and ``P`` as sampled at edge A - 1, ``s`` is +1
-  (one sample skipped) when ``L > 2``, -1 (one sample repeated) when
-  ``L < -2`` and 0 otherwise. The staging applies it at A + 1.
+  ``L = (P - D) - (q_k + 1)`` and ``P`` as sampled at edge A - 1 (``P`` after
+  edge A - 2), ``s`` is +1 (one sample skipped) when ``L > 2``, -1 (one sample
+  repeated) when ``L < -2`` and 0 otherwise. The staging applies it at A + 1.
 * Every ``s`` other than 0 is a slip. ``ref_slip`` is high in the cycle after
   A + 1, and the chain's ``SLIPS`` register counts it at A + 2.
 * A lost word found by the take monitor at edge E moves the index on by one
@@ -1614,7 +1619,7 @@ enabled, with gaps of at most 17 slots, the lag of the next take is::
 
    L_(k+1) = L_k + dP_k - n_k - s_k + r_(k+1)
 
-where ``dP_k`` counts the instants between edges A_k - 3 and A_(k+1) - 3 and
+where ``dP_k`` counts the instants found at edges A_k - 3 to A_(k+1) - 4 and
 ``r_(k+1)`` is 1 when the gap held a regular slot. A gap of 17 slots (the
 16th empty slot stops the chain and a take follows four edges later) keeps the
 old index and obeys the same rule. A longer gap or a new enable restarts the
