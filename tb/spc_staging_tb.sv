@@ -1,0 +1,1026 @@
+module spc_staging_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import spc_tb_pkg::*;
+
+  localparam int TAPS = spc_pkg::TAPS;
+  localparam int CHAINS = 4;
+  localparam int CYCLES = 1 << 18;
+  localparam int SAMPLES = 1 << 16;
+  localparam int WORDS = 1 << 16;
+  localparam real RESET_NS = 32.0;
+  localparam real WATCHDOG_NS = 150_000.0;
+  localparam int FAST_KP = 0;
+  localparam int FAST_KI = 3;
+  localparam int PERIOD_SLOTS = 59;
+  localparam int LATE_LIMIT = 58;
+  localparam real INSTANT_TOLERANCE_NS = 1.0;
+  localparam int DELAY_WRITTEN = 784;
+
+  // clocks and resets
+  real core_period = 1.0;
+  real cfg_period = 4.0;
+
+  logic clk_core = 0;
+  logic cfg_clk = 0;
+  logic [CHAINS-1:0] rx_fclk = '0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic [CHAINS-1:0] rx_rst_n = '0;
+
+  logic [5:0] rx_data [CHAINS];
+  logic [CHAINS-1:0] rx_frame = '0;
+  logic [3:0] agc_set [CHAINS] = '{default: '0};
+  logic agg_in = 0;
+
+  wire [15:0] out_i [CHAINS];
+  wire [15:0] out_q [CHAINS];
+  wire [CHAINS-1:0] out_valid;
+
+  wire reg_req;
+  wire reg_we;
+  wire [11:0] reg_addr;
+  wire [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  // the scan ports differ in width between releases and stay idle here
+  spc_top dut (
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .rx_fclk0   (rx_fclk[0]),
+    .rx_fclk1   (rx_fclk[1]),
+    .rx_fclk2   (rx_fclk[2]),
+    .rx_fclk3   (rx_fclk[3]),
+    .rx_rst_n0  (rx_rst_n[0]),
+    .rx_rst_n1  (rx_rst_n[1]),
+    .rx_rst_n2  (rx_rst_n[2]),
+    .rx_rst_n3  (rx_rst_n[3]),
+    .rx_data0   (rx_data[0]),
+    .rx_data1   (rx_data[1]),
+    .rx_data2   (rx_data[2]),
+    .rx_data3   (rx_data[3]),
+    .rx_frame0  (rx_frame[0]),
+    .rx_frame1  (rx_frame[1]),
+    .rx_frame2  (rx_frame[2]),
+    .rx_frame3  (rx_frame[3]),
+    .out_i0     (out_i[0]),
+    .out_i1     (out_i[1]),
+    .out_i2     (out_i[2]),
+    .out_i3     (out_i[3]),
+    .out_q0     (out_q[0]),
+    .out_q1     (out_q[1]),
+    .out_q2     (out_q[2]),
+    .out_q3     (out_q[3]),
+    .out_valid0 (out_valid[0]),
+    .out_valid1 (out_valid[1]),
+    .out_valid2 (out_valid[2]),
+    .out_valid3 (out_valid[3]),
+    .agc_set0   (agc_set[0]),
+    .agc_set1   (agc_set[1]),
+    .agc_set2   (agc_set[2]),
+    .agc_set3   (agc_set[3]),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .agg_in     (agg_in),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    ('0),
+    .scan_out   ()
+  );
+
+  spc_reg_master master (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // errors
+  int errors = 0;
+  bit verbose = $test$plusargs("verbose");
+  string test_name = "run_hold";
+  int seed = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("%0t ERROR %s", $realtime, text);
+  endfunction
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      #(cfg_period / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Random aggressor bits, so that neighbouring reference samples rarely agree and a reference
+  // one sample away from the right one shows in almost every output.
+  initial begin
+    #0.3;
+    forever begin
+      #1.37;
+      agg_in = 1'($urandom);
+    end
+  end
+
+  // Receive streams on a grid of word slots at the nominal rate. Word k of chain c carries k on
+  // I and 0 on Q. A dropped word keeps its place on the grid with rx_frame low in its UI0, so
+  // it is never written.
+  real rx_ui = RX_NOMINAL_NS / 2.0;
+  realtime rx_origin [CHAINS] = '{0.113, 0.701, 1.431, 2.303};
+  longint send_from [CHAINS] = '{default: 0};
+  longint send_until [CHAINS] = '{default: 0};
+  bit drop [CHAINS][WORDS];
+  longint word_now [CHAINS] = '{default: 0};
+  int dropped [CHAINS] = '{default: 0};
+
+  function automatic realtime word_time(int c, longint k);
+    return rx_origin[c] + 4.0 * k * rx_ui;
+  endfunction
+
+  function automatic bit word_sent(int c, longint k);
+    return k >= send_from[c] && (send_until[c] < 0 || k < send_until[c]);
+  endfunction
+
+  task automatic send_word(int c, longint k, logic [23:0] word, bit framed);
+    realtime start;
+    for (int ui = 0; ui < 4; ui++) begin
+      start = word_time(c, k) + ui * rx_ui;
+      #(start - $realtime);
+      rx_frame[c] = framed && ui == 0;
+      rx_data[c] = word[23 - 6 * ui -: 6];
+      #(start + rx_ui / 2.0 - $realtime);
+      rx_fclk[c] = ~rx_fclk[c];
+    end
+  endtask
+
+  for (genvar c = 0; c < CHAINS; c++) begin : g_rx
+    initial begin
+      longint k;
+      bit framed;
+      rx_data[c] = '0;
+      k = 0;
+      forever begin
+        word_now[c] = k;
+        framed = word_sent(c, k) && !drop[c][k % WORDS];
+        if (word_sent(c, k) && drop[c][k % WORDS]) dropped[c]++;
+        drop[c][k % WORDS] = 0;
+        send_word(c, k, framed ? {k[11:0], 12'd0} : 24'($urandom), framed);
+        k++;
+      end
+    end
+  end
+
+  // stream control: words from the next one on, or none after the next one
+  task automatic stream_start(int c, longint from = -1);
+    send_from[c] = from < 0 ? word_now[c] + 1 : from;
+    send_until[c] = -1;
+  endtask
+
+  task automatic stream_pause(int c);
+    send_until[c] = word_now[c] + 1;
+  endtask
+
+  // clk_core edges, the reference as the generator forms it, and the takes of each chain
+  longint cycle = 0;
+  realtime edge_time [CYCLES];
+  longint produced [CYCLES];
+  bit took [CHAINS][CYCLES];
+  int ref_value [SAMPLES];
+  realtime ref_time [SAMPLES];
+  longint ref_count = 0;
+  bit counting = 0;
+
+  function automatic realtime edge_at(longint x);
+    return edge_time[cycle % CYCLES] + (x - cycle) * core_period;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    edge_time[cycle % CYCLES] = $realtime;
+  end
+
+  // Every sample is stored under its index from reset, with its instant: the phase of the
+  // accumulator after the edge that found it, two edges before the strobe.
+  always @(negedge clk_core) begin
+    int x;
+    x = int'(cycle % CYCLES);
+    if (counting && dut.sample_strobe === 1'b1) begin
+      ref_value[ref_count % SAMPLES] = int'($signed(dut.sample));
+      ref_time[ref_count % SAMPLES] = edge_time[x] - (2.0 + dut.sample_phase / 768.0) * core_period;
+      ref_count++;
+      if (ref_count[9:0] !== dut.sample_count) fail($sformatf("sample count %0d, the bench counted %0d", dut.sample_count, ref_count));
+    end
+    produced[x] = ref_count;
+    for (int c = 0; c < CHAINS; c++) took[c][x] = dut.ref_take[c] === 1'b1;
+    for (int c = 0; c < CHAINS && counting; c++) slot_step(c);
+  end
+
+  // Slots as the outputs show them. Each output names its word on I, and its Q is minus the
+  // reference sample that its take presented (one weight of 64 on tap 0, Q half).
+  typedef struct packed {
+    longint slot;
+    longint sample;
+    longint index;
+    int value;
+    bit start;
+    bit [4:0] fits;
+  } take_record;
+
+  typedef struct packed {
+    longint first;
+    int length;
+  } run_record;
+
+  take_record records [CHAINS][$];
+  run_record runs [CHAINS][$];
+  longint cancelled [CHAINS][$];
+
+  bit origin_known [CHAINS] = '{default: 0};
+  longint origin [CHAINS];
+  int delay [CHAINS] = '{default: 64};
+  bit live [CHAINS] = '{default: 0};
+  bit start_due [CHAINS] = '{default: 0};
+  int idle [CHAINS] = '{default: 0};
+  longint idle_first [CHAINS];
+  longint offset [CHAINS] = '{default: 0};
+  longint last_sample [CHAINS] = '{default: -1};
+  int outputs [CHAINS] = '{default: 0};
+  int starts [CHAINS] = '{default: 0};
+
+  // pairing judged at every output unless the run has opened a window for it
+  bit strict [CHAINS] = '{default: 1};
+  int mispaired [CHAINS] = '{default: 0};
+
+  // claim latency of each chain, as an interval learned from its outputs
+  bit calibrate [CHAINS] = '{default: 0};
+  real latency_low [CHAINS] = '{default: -1.0e9};
+  real latency_high [CHAINS] = '{default: 1.0e9};
+  int calibrated [CHAINS] = '{default: 0};
+
+  function automatic string pairing_text(bit [4:0] fits);
+    if (fits[3] && fits[1]) return "the reference one sample before or after its own";
+    if (fits[3]) return "the reference one sample after its own";
+    if (fits[1]) return "the reference one sample before its own";
+    if (fits[4]) return "the reference two samples after its own";
+    if (fits[0]) return "the reference two samples before its own";
+    return "a reference not within two samples of its own";
+  endfunction
+
+  function automatic bit [4:0] fits_at(longint index, int value);
+    bit [4:0] fits;
+    longint q;
+    for (int d = -2; d <= 2; d++) begin
+      q = index + d;
+      fits[d + 2] = q >= 0 && q < ref_count && q >= ref_count - SAMPLES && ref_value[q % SAMPLES] == value;
+    end
+    return fits;
+  endfunction
+
+  function automatic void close_idle(int c);
+    run_record run;
+    if (idle[c] == 0) return;
+    run.first = idle_first[c];
+    run.length = idle[c];
+    runs[c].push_back(run);
+    idle[c] = 0;
+  endfunction
+
+  function automatic void carried(int c, longint a, logic [15:0] oi, logic [15:0] oq);
+    take_record entry;
+    longint base;
+    longint n;
+    real phase;
+
+    if (oi[3:0] != 0 || $isunknown({oi, oq})) begin
+      fail($sformatf("chain %0d: output %h %h at slot %0d names no word", c, oi, oq, a));
+      return;
+    end
+    base = word_now[c] - 1;
+    n = base - ((base - longint'(oi[15:4])) & 4095);
+    if (n <= last_sample[c]) fail($sformatf("chain %0d: word %0d output after word %0d", c, n, last_sample[c]));
+    close_idle(c);
+
+    // a start takes q_0 = P - D with P as staged at edge A - 4, which holds P after edge A - 5
+    entry.start = start_due[c];
+    if (start_due[c]) begin
+      offset[c] = produced[(a - 5) % CYCLES] - delay[c] - n;
+      start_due[c] = 0;
+      starts[c]++;
+    end
+    entry.slot = a;
+    entry.sample = n;
+    entry.index = n + offset[c];
+    entry.value = -int'($signed(oq));
+    entry.fits = fits_at(entry.index, entry.value);
+    records[c].push_back(entry);
+
+    if (!entry.fits[2] && strict[c]) begin
+      mispaired[c]++;
+      if (mispaired[c] <= 3) begin
+        fail($sformatf("chain %0d: word %0d at slot %0d took %s (own index %0d)", c, n, a, pairing_text(entry.fits), entry.index));
+      end
+    end
+
+    // the word is claimed at the first slot at least the latency after its UI0
+    if (calibrate[c]) begin
+      phase = edge_at(a) - word_time(c, n);
+      if (phase - 4.0 * core_period > latency_low[c]) latency_low[c] = phase - 4.0 * core_period;
+      if (phase < latency_high[c]) latency_high[c] = phase;
+      calibrated[c]++;
+      if (latency_low[c] >= latency_high[c]) begin
+        fail($sformatf("chain %0d: claims follow no single latency (%0.3f to %0.3f ns)", c, latency_low[c], latency_high[c]));
+        calibrate[c] = 0;
+      end
+    end
+
+    last_sample[c] = n;
+    outputs[c]++;
+    live[c] = 1;
+  endfunction
+
+  function automatic void slot_step(int c);
+    longint a;
+    bit valid;
+    a = cycle - OUT_EDGE;
+    valid = out_valid[c] === 1'b1;
+    if (!origin_known[c]) begin
+      if (!valid) return;
+      origin[c] = a;
+      origin_known[c] = 1;
+    end
+    if ((a - origin[c]) % SLOT != 0) begin
+      if (valid) fail($sformatf("chain %0d: output at slot %0d is off the slot grid", c, a));
+      return;
+    end
+
+    if (valid) begin
+      if (!took[c][a % CYCLES]) fail($sformatf("chain %0d: output of slot %0d without a take", c, a));
+      carried(c, a, out_i[c], out_q[c]);
+    end else if (took[c][a % CYCLES]) begin
+      // a claim that a reset cancelled took its reference
+      close_idle(c);
+      cancelled[c].push_back(a);
+      live[c] = 1;
+    end else if (live[c]) begin
+      if (idle[c] == 0) idle_first[c] = a;
+      idle[c]++;
+      if (idle[c] == STOP_RUN) start_due[c] = 1;
+    end
+  endfunction
+
+  // slot prediction from the claim latency: the slot that word k of chain c is claimed in
+  function automatic longint claim_slot(int c, longint k, real latency);
+    real t;
+    longint slots;
+    t = word_time(c, k) + latency - edge_at(origin[c]);
+    slots = longint'($ceil(t / (SLOT * core_period)));
+    return origin[c] + SLOT * slots;
+  endfunction
+
+  function automatic bit claim_certain(int c, longint k);
+    return claim_slot(c, k, latency_low[c] + 0.001) == claim_slot(c, k, latency_high[c]);
+  endfunction
+
+  function automatic longint predicted_slot(int c, longint k);
+    return claim_slot(c, k, (latency_low[c] + latency_high[c]) / 2.0);
+  endfunction
+
+  // the first word whose claim is due after slot a
+  function automatic longint word_after(int c, longint a);
+    longint k;
+    k = longint'($floor((edge_at(a) - latency_high[c] - rx_origin[c]) / (4.0 * rx_ui))) - 2;
+    while (predicted_slot(c, k) <= a) k++;
+    return k;
+  endfunction
+
+  // the first regular empty slot after slot a of a stream without gaps
+  function automatic longint regular_after(int c, longint a);
+    longint k;
+    k = word_after(c, a);
+    if (predicted_slot(c, k) > a + SLOT) return a + SLOT;
+    while (predicted_slot(c, k + 1) == predicted_slot(c, k) + SLOT) k++;
+    return predicted_slot(c, k) + SLOT;
+  endfunction
+
+  // a regular slot at least lead slots ahead whose predecessor lies one period before it,
+  // and so does that one's (gaps is 1 or 2), with certain claims of every word around it
+  function automatic longint aim_regular(int c, int lead, int gaps);
+    longint r [3];
+    longint k;
+    bit good;
+    r[0] = regular_after(c, cycle + SLOT * lead - SLOT * PERIOD_SLOTS * gaps);
+    for (int tries = 0; tries < 200; tries++) begin
+      r[1] = regular_after(c, r[0]);
+      r[2] = gaps == 2 ? regular_after(c, r[1]) : r[1];
+      good = r[1] - r[0] == SLOT * PERIOD_SLOTS && r[2] - r[1] == (gaps == 2 ? SLOT * PERIOD_SLOTS : 0)
+             && r[2] > cycle + SLOT * lead;
+      k = word_after(c, r[2] - SLOT * 24);
+      for (int i = 0; i < 36 && good; i++) good = claim_certain(c, k + i);
+      if (good) return r[2];
+      r[0] = r[1];
+    end
+    fail($sformatf("chain %0d: no regular slot found to aim at", c));
+    return -1;
+  endfunction
+
+  // the words that a stream without gaps would have claimed in slots from .. to (inclusive)
+  task automatic drop_claimed(int c, longint from, longint to, output int count);
+    longint k;
+    k = word_after(c, from - SLOT);
+    count = 0;
+    while (predicted_slot(c, k) <= to) begin
+      if (k <= word_now[c] + 1) fail($sformatf("chain %0d: word %0d aimed at too late", c, k));
+      drop[c][k % WORDS] = 1;
+      count++;
+      k++;
+    end
+  endtask
+
+  // register access
+  task automatic reg_write(int addr, logic [31:0] value);
+    master.write(12'(addr), value);
+  endtask
+
+  task automatic reg_read(int addr, output logic [31:0] value);
+    master.read(12'(addr), value);
+  endtask
+
+  task automatic reg_expect(int addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    master.read(12'(addr), value);
+    if (value !== expected) fail($sformatf("%s: read %h at %h, expected %h", what, value, addr, expected));
+  endtask
+
+  task automatic read_count(logic [11:0] addr, output int count);
+    logic [31:0] value;
+    reg_read(addr, value);
+    count = int'(value[15:0]);
+  endtask
+
+  task automatic wait_core(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_slot(longint a);
+    while (cycle < a) @(posedge clk_core);
+  endtask
+
+  task automatic wait_outputs(int c, int count);
+    realtime limit;
+    limit = $realtime + 20_000.0;
+    while (outputs[c] < count && $realtime < limit) wait_core(16);
+    if (outputs[c] < count) fail($sformatf("chain %0d: %0d outputs, %0d expected", c, outputs[c], count));
+  endtask
+
+  // chain control; the first output may come before the acknowledge of an enable
+  task automatic set_enable(int c, bit enable);
+    if (enable) begin
+      start_due[c] = 1;
+      reg_write(ctrl_address(c), ctrl_word(1, 0, 0, 0));
+    end else begin
+      reg_write(ctrl_address(c), ctrl_word(0, 0, 0, 0));
+      wait_core(4 * SLOT + OUT_EDGE);
+      close_idle(c);
+      live[c] = 0;
+      start_due[c] = 0;
+    end
+  endtask
+
+  task automatic set_delay(int c, int value);
+    reg_write(delay_address(c), value);
+    delay[c] = value;
+  endtask
+
+  task automatic clear_weights(int c);
+    logic [31:0] value;
+    int polls;
+    reg_write(ctrl_address(c), ctrl_word(0, 0, 1, 0));
+    polls = 0;
+    do begin
+      reg_read(ctrl_address(c), value);
+      polls++;
+    end while (value[2] === 1'b1 && polls < 50);
+    if (value[2] !== 1'b0) fail($sformatf("chain %0d: CTRL.clear still %b after %0d reads", c, value[2], polls));
+  endtask
+
+  // reset, then every chain cleared with the reference on Q, enabled and receiving
+  task automatic bring_up(int delay_step);
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    rx_rst_n = '0;
+    wait_core(6);
+    $asserton;
+    #(RESET_NS + 2.0);
+    cfg_rst_n = 1;
+    #0.9;
+    rx_rst_n = '1;
+    #1.3;
+    core_rst_n = 1;
+    wait_core(3);
+    counting = 1;
+    for (int c = 0; c < CHAINS; c++) begin
+      clear_weights(c);
+      reg_write(weight_address(c, TAPS, 0, 0, 1), 32'd64 << 16);
+      set_delay(c, 64 + delay_step * c);
+    end
+    while (ref_count < 64 + delay_step * CHAINS + 100) wait_core(16);
+    for (int c = 0; c < CHAINS; c++) begin
+      set_enable(c, 1);
+      calibrate[c] = 1;
+      stream_start(c);
+    end
+    for (int c = 0; c < CHAINS; c++) wait_outputs(c, 300);
+  endtask
+
+  // words lost and claims cancelled between the outputs around slots from .. to
+  task automatic missing_words(int c, longint from, longint to, output int missing, output int claims);
+    take_record earlier;
+    take_record later;
+    bit found;
+    earlier = '0;
+    later = '0;
+    found = 0;
+    for (int i = 0; i < records[c].size(); i++) begin
+      if (records[c][i].slot < from) earlier = records[c][i];
+      else if (records[c][i].slot > to && !found) begin
+        later = records[c][i];
+        found = 1;
+      end
+    end
+    claims = 0;
+    for (int i = 0; i < cancelled[c].size(); i++) if (cancelled[c][i] > earlier.slot && cancelled[c][i] < later.slot) claims++;
+    missing = found ? int'(later.sample - earlier.sample - 1) : -1;
+  endtask
+
+  // the run of empty slots that starts within the slots from .. to
+  function automatic int run_at(int c, longint from, longint to, output run_record found);
+    int count;
+    count = 0;
+    for (int i = 0; i < runs[c].size(); i++) begin
+      if (runs[c][i].first >= from && runs[c][i].first <= to) begin
+        if (count == 0) found = runs[c][i];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic expect_count(string what, int c, int got, int expected);
+    if (got != expected) fail($sformatf("chain %0d: %s %0d, expected %0d", c, what, got, expected));
+  endtask
+
+  task automatic expect_slips(int slips [CHAINS], string what);
+    int now;
+    for (int c = 0; c < CHAINS; c++) begin
+      read_count(slips_address(c), now);
+      if (now != slips[c]) fail($sformatf("chain %0d: SLIPS %0d %s, was %0d", c, now, what, slips[c]));
+    end
+  endtask
+
+  task automatic read_slips(output int slips [CHAINS]);
+    for (int c = 0; c < CHAINS; c++) read_count(slips_address(c), slips[c]);
+  endtask
+
+  task automatic pairing_summary();
+    int right;
+    for (int c = 0; c < CHAINS; c++) begin
+      right = 0;
+      for (int i = 0; i < records[c].size(); i++) right += records[c][i].fits[2];
+      $display("chain %0d: %0d outputs, %0d with their own reference, %0d mispaired, %0d starts, %0d words dropped", c,
+               records[c].size(), right, mispaired[c], starts[c], dropped[c]);
+    end
+  endtask
+
+  // runs
+
+  // 13 words lost just before a regular slot R whose two predecessors came 59 slots apart, so
+  // that slots R - 13 to R are empty and R is the regular one among them
+  task automatic test_run_hold();
+    int c;
+    int count;
+    int lost_before;
+    int lost_after;
+    int slips [CHAINS];
+    longint regular;
+    longint next_regular;
+    run_record run;
+    c = 0;
+    bring_up(0);
+    read_slips(slips);
+    read_count(lost_address(c), lost_before);
+    regular = aim_regular(c, 60, 2);
+    drop_claimed(c, regular - SLOT * 13, regular - SLOT, count);
+    $display("chain %0d: %0d words dropped before regular slot %0d", c, count, regular);
+    expect_count("words aimed before the regular slot", c, count, 13);
+    wait_slot(regular + SLOT * (2 * PERIOD_SLOTS + 20) + OUT_EDGE);
+    read_count(lost_address(c), lost_after);
+
+    if (run_at(c, regular - SLOT * 20, regular, run) != 1) begin
+      fail($sformatf("chain %0d: no single run of empty slots before slot %0d", c, regular));
+    end else begin
+      $display("chain %0d: empty slots %0d to %0d (%0d), regular slot %0d", c, run.first, run.first + SLOT * (run.length - 1),
+               run.length, regular);
+      if (run.first != regular - SLOT * 13 || run.length != 14) fail($sformatf("chain %0d: aim missed", c));
+    end
+    next_regular = regular_after(c, regular);
+    if (run_at(c, regular + SLOT, next_regular, run) != 1 || run.first != next_regular || run.length != 1) begin
+      fail($sformatf("chain %0d: the next regular slot %0d is not a lone empty slot", c, next_regular));
+    end
+    $display("chain %0d: LOST %0d to %0d", c, lost_before, lost_after);
+    $display("FIGURE lost_words %0d", lost_after - lost_before);
+    expect_count("LOST rose by", c, lost_after - lost_before, 13);
+    expect_slips(slips, "across the lost words");
+  endtask
+
+  // A receive reset of 32 ns, started a few slots before chain 1's next regular slot, so that
+  // the words it loses leave a run of empty slots around that slot. LOST must count exactly
+  // the words that left an empty slot, and the pairing must hold.
+  task automatic test_receive_reset();
+    int c;
+    int leads [6] = '{10, 11, 12, 10, 11, 12};
+    int held;
+    bit holds;
+    int missing;
+    int claims;
+    int lost_before;
+    int lost_after;
+    int slips [CHAINS];
+    longint regular;
+    run_record run;
+    c = 1;
+    bring_up(40);
+    read_slips(slips);
+    held = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      read_count(lost_address(c), lost_before);
+      regular = regular_after(c, cycle + SLOT * (leads[attempt] + 30));
+      calibrate[c] = 0;
+      wait_slot(regular - SLOT * leads[attempt]);
+      #(0.3 * core_period);
+      rx_rst_n[c] = 0;
+      #(RESET_NS);
+      rx_rst_n[c] = 1;
+      wait_slot(regular + SLOT * 100);
+      read_count(lost_address(c), lost_after);
+
+      if (run_at(c, regular - SLOT * (leads[attempt] + 4), regular + SLOT * 20, run) != 1) begin
+        fail($sformatf("chain %0d: no single run of empty slots around the receive reset before slot %0d", c, regular));
+        continue;
+      end
+      missing_words(c, run.first, run.first + SLOT * (run.length - 1), missing, claims);
+      $display("chain %0d: reset %0d slots before regular slot %0d: %0d empty slots from slot %0d, %0d words missing, %0d claims cancelled, LOST +%0d",
+               c, leads[attempt], regular, run.length, run.first, missing, claims, lost_after - lost_before);
+      if (run.length >= STOP_RUN) fail($sformatf("chain %0d: the receive reset stopped the chain", c));
+      holds = run.first <= regular && regular < run.first + SLOT * run.length;
+      if (holds && regular != run.first) held++;
+      if (run.length - (missing - claims) != holds) begin
+        fail($sformatf("chain %0d: %0d empty slots for %0d lost words", c, run.length, missing - claims));
+      end
+      expect_count("LOST rose by", c, lost_after - lost_before, missing - claims);
+    end
+    $display("chain %0d: %0d of 6 receive resets left a run holding the regular slot after its first slot", c, held);
+    $display("FIGURE held_runs %0d", held);
+    if (held < 3) fail($sformatf("chain %0d: only %0d receive resets left a run holding the regular slot", c, held));
+    expect_slips(slips, "across the receive resets");
+  endtask
+
+  // The reference instant of each chain against its own words: the mean of the instant of the
+  // paired reference sample less the word's UI0 over the outputs in the slots from .. to.
+  function automatic real instant_lead(int c, longint from, longint to, output int count);
+    real sum;
+    sum = 0.0;
+    count = 0;
+    for (int i = 0; i < records[c].size(); i++) begin
+      if (records[c][i].slot >= from && records[c][i].slot <= to) begin
+        sum += ref_time[records[c][i].index % SAMPLES] - word_time(c, records[c][i].sample);
+        count++;
+      end
+    end
+    return count == 0 ? 0.0 : sum / count;
+  endfunction
+
+  // the offset of chain c, taken again from the values of its outputs since slot from
+  task automatic realign(int c, longint from);
+    int hits [5];
+    int total;
+    int best;
+    foreach (hits[d]) hits[d] = 0;
+    total = 0;
+    for (int i = 0; i < records[c].size(); i++) begin
+      if (records[c][i].slot >= from) begin
+        for (int d = 0; d < 5; d++) hits[d] += records[c][i].fits[d];
+        total++;
+      end
+    end
+    best = 2;
+    for (int d = 0; d < 5; d++) if (hits[d] > hits[best]) best = d;
+    if (total < 32 || hits[best] != total) begin
+      fail($sformatf("chain %0d: no single pairing over %0d outputs after lock", c, total));
+    end else if (best != 2) begin
+      $display("chain %0d: pairing moved by %0d before lock", c, best - 2);
+    end
+    offset[c] += best - 2;
+    strict[c] = 1;
+  endtask
+
+  // The source, chain 0, loses runs of 12 words just before a regular slot while the loop is
+  // locked at kp 0, ki 3. The other chains' reference instants must stay where they were.
+  task automatic test_source();
+    int count;
+    int lost_before;
+    int lost_after;
+    int slips [CHAINS];
+    int samples;
+    real instant_before [CHAINS];
+    real instant_after [CHAINS];
+    real shift;
+    real moved;
+    realtime start;
+    logic [31:0] value;
+    longint regular;
+    longint mark;
+    run_record run;
+    bring_up(40);
+    for (int c = 0; c < CHAINS; c++) strict[c] = 0;
+    reg_write(steer_address(), steer_word(1, FAST_KP, FAST_KI));
+    start = $realtime;
+    do begin
+      #500.0;
+      reg_read(loop_address(), value);
+    end while (value[4] !== 1'b1 && $realtime - start < 60_000.0);
+    if (value !== loop_word(0, 1, 0, 1)) begin
+      fail($sformatf("LOOP %h, no lock on chain 0 within %0.0f ns", value, $realtime - start));
+      return;
+    end
+    $display("lock on chain 0 %0.1f us after STEER was written", ($realtime - start) / 1000.0);
+    mark = cycle;
+    wait_core(2000);
+    for (int c = 0; c < CHAINS; c++) realign(c, mark);
+    read_slips(slips);
+    read_count(lost_address(0), lost_before);
+    mark = cycle;
+    wait_core(2000);
+    for (int c = 1; c < CHAINS; c++) instant_before[c] = instant_lead(c, mark, cycle, samples);
+
+    for (int round = 0; round < 3; round++) begin
+      regular = aim_regular(0, 40, 1);
+      drop_claimed(0, regular - SLOT * 12, regular - SLOT, count);
+      expect_count("words aimed before the regular slot", 0, count, 12);
+      wait_slot(regular + SLOT * 40);
+      if (run_at(0, regular - SLOT * 20, regular, run) != 1 || run.first != regular - SLOT * 12 || run.length != 13) begin
+        fail($sformatf("chain 0: aim missed at regular slot %0d", regular));
+      end
+      wait_core(1500);
+    end
+    wait_core(6000);
+    mark = cycle;
+    wait_core(2000);
+    read_count(lost_address(0), lost_after);
+    $display("chain 0: LOST %0d to %0d over three runs of 12 lost words", lost_before, lost_after);
+    expect_count("LOST rose by", 0, lost_after - lost_before, 36);
+    moved = 0.0;
+    for (int c = 1; c < CHAINS; c++) begin
+      instant_after[c] = instant_lead(c, mark, cycle, samples);
+      shift = instant_after[c] - instant_before[c];
+      $display("chain %0d: reference instant %0.3f ns from its words before the lost words, %0.3f ns after (%0d outputs)",
+               c, instant_before[c], instant_after[c], samples);
+      if (shift > moved || -shift > moved) moved = shift > 0.0 ? shift : -shift;
+      if (shift > INSTANT_TOLERANCE_NS || shift < -INSTANT_TOLERANCE_NS) begin
+        fail($sformatf("chain %0d: reference instant moved by %0.3f ns against its own words", c, shift));
+      end
+    end
+    $display("FIGURE instant_move_ns %0.3f", moved);
+    reg_read(loop_address(), value);
+    if (value[3:0] !== loop_word(0, 1, 0, 0)) fail($sformatf("LOOP %h after the lost words, chain 0 no longer steered", value));
+    expect_slips(slips, "across the source's lost words");
+  endtask
+
+  // 17 words missing from slot R - 14 on, with regular slot R among them, so that the chain
+  // stops at R + 1 and the next word restarts it at R + 4. The word after that (slot R + 5) is
+  // lost within 31 slots of the last take, so the reference is kept.
+  task automatic test_restart();
+    int c;
+    int count;
+    int lost_before;
+    int lost_after;
+    int slips [CHAINS];
+    int first_starts;
+    longint regular;
+    run_record run;
+    c = 1;
+    bring_up(40);
+    read_slips(slips);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      read_count(lost_address(c), lost_before);
+      first_starts = starts[c];
+      regular = aim_regular(c, 60, 1);
+      drop_claimed(c, regular - SLOT * 14, regular - SLOT, count);
+      expect_count("words aimed before the regular slot", c, count, 14);
+      drop_claimed(c, regular + SLOT, regular + SLOT * 3, count);
+      expect_count("words aimed after the regular slot", c, count, 3);
+      drop_claimed(c, regular + SLOT * 5, regular + SLOT * 5, count);
+      expect_count("words aimed after the restart", c, count, 1);
+      wait_slot(regular + SLOT * (2 * PERIOD_SLOTS + 20) + OUT_EDGE);
+      read_count(lost_address(c), lost_after);
+
+      if (run_at(c, regular - SLOT * 20, regular, run) != 1 || run.first != regular - SLOT * 14 || run.length != 18) begin
+        fail($sformatf("chain %0d: aim missed, no run of 18 empty slots from slot %0d", c, regular - SLOT * 14));
+      end
+      if (run_at(c, regular + SLOT * 5, regular + SLOT * 5, run) != 1 || run.length != 1) begin
+        fail($sformatf("chain %0d: slot %0d not a lone empty slot", c, regular + SLOT * 5));
+      end
+      if (starts[c] != first_starts + 1) fail($sformatf("chain %0d: %0d restarts, one expected", c, starts[c] - first_starts));
+      for (int i = 0; i < records[c].size(); i++) begin
+        if (records[c][i].start && records[c][i].slot > regular && records[c][i].slot != regular + SLOT * 4) begin
+          fail($sformatf("chain %0d: restart at slot %0d, expected slot %0d", c, records[c][i].slot, regular + SLOT * 4));
+        end
+      end
+
+      // the stopped run counts its 16 empty slots less the regular one, and R + 5 one more
+      $display("chain %0d: stop and restart around regular slot %0d, LOST %0d to %0d", c, regular, lost_before, lost_after);
+      expect_count("LOST rose by", c, lost_after - lost_before, 16);
+    end
+    expect_slips(slips, "across the restarts");
+  endtask
+
+  // Chain 2 is enabled while its stream pauses, and the stream starts again three slots after
+  // a regular slot. A word is lost right after the start, and in a second round 20 slots after
+  // it. The index may move late, but at the next regular slot at the latest, within 58 slots
+  // of the start.
+  task automatic test_enable();
+    int c;
+    int positions [2] = '{1, 20};
+    int lost_before;
+    int lost_after;
+    int slips [CHAINS];
+    int behind;
+    int late;
+    longint regular;
+    longint next_regular;
+    longint first;
+    longint start_slot;
+    longint last_behind;
+    longint correction;
+    take_record entry;
+    run_record run;
+    c = 2;
+    bring_up(40);
+    read_slips(slips);
+    for (int round = 0; round < 2; round++) begin
+      set_enable(c, 0);
+      stream_pause(c);
+      wait_core(200);
+      read_count(lost_address(c), lost_before);
+      strict[c] = 0;
+      set_enable(c, 1);
+
+      // the stream starts with the word claimed three slots after a regular slot
+      regular = regular_after(c, cycle + SLOT * 60);
+      first = word_after(c, regular + SLOT * 2);
+      start_slot = predicted_slot(c, first);
+      next_regular = regular_after(c, start_slot);
+      drop[c][(first + positions[round]) % WORDS] = 1;
+      stream_start(c, first);
+      wait_slot(next_regular + SLOT * (PERIOD_SLOTS + 20) + OUT_EDGE);
+      read_count(lost_address(c), lost_after);
+
+      if (next_regular - start_slot < SLOT * 53 || next_regular - start_slot > SLOT * LATE_LIMIT) begin
+        fail($sformatf("chain %0d: aim missed, regular slot %0d slots after the start", c, (next_regular - start_slot) / SLOT));
+      end
+      if (run_at(c, start_slot, start_slot + SLOT * positions[round], run) != 1 || run.first != start_slot + SLOT * positions[round]
+          || run.length != 1) begin
+        fail($sformatf("chain %0d: slot %0d not a lone empty slot", c, start_slot + SLOT * positions[round]));
+      end
+      if (run_at(c, next_regular - SLOT, next_regular, run) != 1 || run.first != next_regular || run.length != 1) begin
+        fail($sformatf("chain %0d: regular slot %0d not a lone empty slot", c, next_regular));
+      end
+
+      behind = 0;
+      late = 0;
+      last_behind = -1;
+      for (int i = 0; i < records[c].size(); i++) begin
+        entry = records[c][i];
+        if (entry.slot < start_slot) continue;
+        if (entry.slot == start_slot && (!entry.start || entry.sample != first)) begin
+          fail($sformatf("chain %0d: slot %0d did not start with word %0d", c, start_slot, first));
+        end
+        if (entry.fits[2]) continue;
+        if (!entry.fits[1]) begin
+          fail($sformatf("chain %0d: word %0d at slot %0d took %s", c, entry.sample, entry.slot, pairing_text(entry.fits)));
+        end else begin
+          behind++;
+          last_behind = entry.slot;
+        end
+      end
+
+      // the index moves at the first empty slot after the last output one sample behind
+      correction = start_slot;
+      if (last_behind >= 0) begin
+        correction = -1;
+        for (int i = 0; i < runs[c].size() && correction < 0; i++) if (runs[c][i].first > last_behind) correction = runs[c][i].first;
+      end
+      late = correction < 0 ? -1 : int'((correction - start_slot) / SLOT);
+      $display("chain %0d: start at slot %0d, word lost %0d slots later, regular slot %0d slots after the start; %0d outputs one sample behind, %s",
+               c, start_slot, positions[round], (next_regular - start_slot) / SLOT, behind,
+               correction < 0 ? "the index did not move" : $sformatf("the index moved %0d slots after the start", late));
+      $display("FIGURE late_slots_%0d %0d", positions[round], late);
+      if (correction < 0) begin
+        fail($sformatf("chain %0d: outputs one sample behind up to %0d slots after the start", c, (last_behind - start_slot) / SLOT));
+      end else if (late > LATE_LIMIT || correction > next_regular) begin
+        fail($sformatf("chain %0d: the index moved %0d slots after the start, after the regular slot or later than %0d", c, late,
+                       LATE_LIMIT));
+      end
+      expect_count("LOST rose by", c, lost_after - lost_before, 1);
+      strict[c] = 1;
+    end
+    expect_slips(slips, "across the enables");
+  endtask
+
+  // Chain 0 is disabled, its DELAY written to 784 and the chain enabled again while chains
+  // 1 to 3 keep taking. No assertion of the design may fail.
+  task automatic test_delay_write();
+    int earlier [CHAINS];
+    logic [31:0] value;
+    bring_up(0);
+    while (ref_count < 1100) wait_core(64);
+    for (int c = 0; c < CHAINS; c++) earlier[c] = outputs[c];
+    set_enable(0, 0);
+    set_delay(0, DELAY_WRITTEN);
+    set_enable(0, 1);
+    wait_core(3000);
+    reg_expect(delay_address(0), DELAY_WRITTEN, "DELAY of chain 0");
+    reg_read(status_address(0), value);
+    if (value[1] !== 1'b0) fail($sformatf("chain 0: STATUS %h, access error after the DELAY write", value));
+    for (int c = 1; c < CHAINS; c++) begin
+      $display("chain %0d: %0d outputs across the DELAY write of chain 0", c, outputs[c] - earlier[c]);
+      if (outputs[c] - earlier[c] < 700) fail($sformatf("chain %0d: %0d outputs across the DELAY write", c, outputs[c] - earlier[c]));
+    end
+    if (starts[0] != 2) fail($sformatf("chain 0: %0d starts, two expected", starts[0]));
+  endtask
+
+  // test selection and watchdog; the design's assertions judge nothing before reset
+  initial begin
+    $assertoff;
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "run_hold": test_run_hold();
+      "receive_reset": test_receive_reset();
+      "source": test_source();
+      "restart": test_restart();
+      "enable": test_enable();
+      "delay_write": test_delay_write();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    pairing_summary();
+    for (int c = 0; c < CHAINS; c++) begin
+      if (mispaired[c] > 0) fail($sformatf("chain %0d: %0d outputs took a reference other than their own", c, mispaired[c]));
+      if (verbose) begin
+        $display("chain %0d: claim latency %0.3f to %0.3f ns from %0d outputs", c, latency_low[c], latency_high[c], calibrated[c]);
+      end
+    end
+    errors += master.errors;
+    $display("%s: %0d errors, %0d register transfers, outputs %0d %0d %0d %0d", test_name, errors, master.transfers,
+             outputs[0], outputs[1], outputs[2], outputs[3]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, WATCHDOG_NS));
+    finish_run();
+  end
+
+endmodule
