@@ -562,16 +562,21 @@ Requests that meet
        the words around a receive reset)
      - the chain finds one empty slot more than the sample rate gives.
        ``LOST`` counts it, and the staging moves on by one sample at the next
-       edge, without a slip, so the pairing stays right. A lost word in the
-       last 6 or 7 slots before a regular empty slot is taken as the regular
-       one, and the regular slot that follows is counted instead.
+       edge, without a slip, so the pairing stays right. Every word of a run
+       of lost words is counted, wherever the regular empty slot falls in the
+       run. A lost word in the last 6 or 7 slots before a regular empty slot
+       is taken as the regular one, and the regular slot that follows is
+       counted instead. After a start without a reference, a lost word ahead
+       of the first regular slot is counted when that slot comes, up to 58
+       slots later (Bampton-SPC specification, Lost words).
    * - stream pause while the chain runs
-     - shorter than 16 slots: every empty slot after the first counts as a
-       lost word and moves the staging on by one sample, and so does the
-       first when fewer than 52 slots have passed since the last regular one.
-       At 16 empty slots in a row the chain stops. The staging then tracks
-       ``P - D`` again, and the next take restarts at ``q_0 = P - D`` as after
-       an enable.
+     - shorter than 16 slots: every empty slot counts as a lost word and
+       moves the staging on by one sample, except the slot at which 52 slots
+       have passed since the last regular one, which is taken as the regular
+       slot of the pause. At 16 empty slots in a row the chain stops. The
+       staging then tracks ``P - D`` again, and the next take restarts at
+       ``q_0 = P - D`` as after an enable. A take within 31 slots of the last
+       one keeps the take monitor's reference.
    * - ``STEER.enable`` written 0 while the loop runs
      - idle at the next edge. ``FREQ`` holds, so the reference keeps the rate
        it had, and ``LOOP.lock`` falls. From release 1.1, ``FREQ`` takes

@@ -562,7 +562,7 @@ A chain claims no slot for a word that never reached its FIFO, so a lost word
 shows as one more empty slot than the sample rate gives. The monitor of each
 chain classifies every empty slot while the chain runs. A chain runs from its
 first take after enabling until it is disabled or stopped. Its slot boundaries
-fall 4, 8 and up to 64 edges after its last take.
+fall 4, 8 and up to 124 edges after its last take.
 
 .. list-table:: Take monitor of chain c
    :header-rows: 1
@@ -575,25 +575,50 @@ fall 4, 8 and up to 64 edges after its last take.
    * - ``run``
      - empty slots since the last take (0 to 16)
    * - ``space``
-     - slots taken or lost since the last regular empty slot, saturating at
-       63, and set to 63 at reset, while the chain is disabled and at a stop
+     - slots since the last regular empty slot, saturating at 63. The value
+       63 also stands for no reference: at reset, while the chain is disabled,
+       and once the chain has been stopped until ``gap`` reaches 127
    * - ``running``
      - set at a take, cleared while disabled and at a stop
+   * - ``fresh``
+     - set by a take that starts the chain while ``space`` is 63, cleared at
+       the next empty slot and while disabled
+   * - ``early``
+     - set when the empty slot that clears ``fresh`` comes within 7 slots of
+       the start, cleared at the next regular slot and while disabled
+   * - ``check``
+     - set by a regular slot that counts a late lost word, cleared at the
+       next regular slot and while disabled
 
-An empty slot is found at an edge without a take at which ``gap + 1`` (its
-value before the edge) is a multiple of 4 from 4 to 64, while the chain runs.
-It is regular when ``run`` is 0 and ``space`` is at least 52, and ``space``
-becomes 0. Otherwise it is a lost word, for which ``lost`` is high for one
-edge and ``space`` counts up. Every empty slot adds one to ``run``, and at the
-16th the chain is stopped, with ``space`` set to 63. A take sets ``run`` to 0
-and adds one to ``space``. A disabled chain makes no takes, and its monitor
-holds ``space`` at 63 and ``run`` at 0, so the first empty slot after a start
-is regular.
+A slot boundary is an edge without a take at which ``gap + 1`` (its value
+before the edge) is a multiple of 4 from 4 to 124, while the chain is enabled.
+While the chain runs, a boundary is an empty slot. The empty slot is regular
+when ``fresh`` is set or ``space`` is at least 52, wherever it falls in its
+run, and ``space`` becomes 0. Otherwise it is a lost word, for which ``lost``
+is high for one edge and ``space`` counts up. Three cases differ:
+
+* The slot that clears ``fresh`` sets ``early`` when it comes at a ``space``
+  of 6 or less, within 7 slots of the start.
+* A regular slot at a ``space`` of 52 to 56 while ``early`` is set also counts
+  as a lost word and sets ``check``. The early slot is then taken to have been
+  a lost word, and this one the regular slot of the first period after the
+  start.
+* An empty slot at a ``space`` of 13 or less while ``check`` is set is
+  regular. Regular slots never come that close, so the slot that set
+  ``check`` was a lost word after all, and it has been counted in place of the
+  early slot.
+
+Every empty slot adds one to ``run``, and at the 16th the chain is stopped.
+While the chain is stopped, a boundary adds one to ``space``, so a take within
+31 slots of the last one restarts the chain with its reference kept. A take
+sets ``run`` to 0 and adds one to ``space``, except a take that starts the
+chain while ``space`` is 63, which sets ``space`` to 0 and ``fresh``.
 
 ``LOST`` counts the lost words of the chain (16 bits, saturating, cleared by
-any write). A stream that stops leaves 16 empty slots before the stop, and the
-last 15 of them, or all 16 when the first falls within 52 slots of a regular
-one, are counted as lost words.
+any write). A stream that stops leaves 16 empty slots before the stop. All 16
+are counted as lost words, less one when ``space`` reaches 52 among them.
+Words lost while the chain is stopped are not counted, because the staging
+restarts at ``P - D``.
 
 Slips
 ~~~~~
@@ -1436,10 +1461,39 @@ Lost words
 
 Over +/-200 ppm regular empty slots come 58 to 60 slots apart, so ``space`` is
 57 to 59 at a regular empty slot, and the threshold of 52 leaves 5 slots of
-margin. A lost word adds one empty slot. When it falls at ``space`` of 52 or
-more, within the last 6 or 7 slots before a regular one, it is taken as the
+margin. A lost word adds one empty slot. A run of empty slots that holds a
+regular one reaches a ``space`` of 52 at exactly one of its slots, wherever
+the regular slot lies in the run, so the index moves on by exactly the lost
+words of the run before the next take. A lost word that falls at ``space`` of
+52 or more, within the last 6 or 7 slots before a regular one, is taken as the
 regular one, and the true regular slot that follows is counted as the lost
 word. The count is right and the index moves on up to 7 slots late.
+
+A stop keeps the reference until 31 slots after the last take, which covers
+the 16 empty slots of the stop and a restart within 15 slots of it, so a lost
+word after such a restart is counted at its own slot. A start without a
+reference, after enabling or after a longer stop, takes its first empty slot
+as regular. The true regular slot of the first period comes at most 59 slots
+after the start, because the one before it came before the start. A lost word
+ahead of it is found when that slot comes: as a lost word when the first
+empty slot came 7 or more slots after the start, since ``space`` is then
+below 52, and by the ``early`` rule when it came sooner, since the true
+regular slot then follows it by 53 to 57 slots, fewer than two regular slots
+can lie apart. The index then moves on up to 58 slots late, and the pairing
+is right from there on.
+
+When the early slot was the true regular one and a lost word follows it by 53
+to 57 slots, that word is taken for the regular slot and counts the early
+slot as lost, and the true regular slot, which comes at most 7 slots later,
+takes it back (``check``). The index is then one sample ahead for up to 7
+slots.
+
+One case remains in which the pairing stays one sample off until the chain is
+disabled or stopped. A chain starts one slot after a regular slot, the word
+after its first take is lost, and the true regular slot comes 60 slots after
+the last one, which needs a receive clock more than about 15 ppm fast. The
+lost word's slot and the true regular slot are then 58 slots apart, as two
+regular slots can be at a slow clock, and the monitor takes both as regular.
 
 The rule holds for receive clocks down to about 2,300 ppm slow, where regular
 empty slots come 52 slots apart. A slower stream (the testbench runs one 0.5%
@@ -1612,8 +1666,9 @@ alone, so it holds at any offset between the receive clocks and in release
 1.1, whose held ``F`` keeps the range of ``F``.
 
 Let take k of a chain come at edge A_k, n_k slots after take k - 1, with
-``L_k`` the lag that decides it and ``s_k`` its step. A regular empty slot can
-only be the first empty slot after a take, and every other empty slot moves
+``L_k`` the lag that decides it and ``s_k`` its step. A gap holds at most one
+regular empty slot that leaves the index where it is, because ``space`` stays
+below 52 for the rest of the gap after one, and every other empty slot moves
 the index on by one sample before the next take. While the chain stays
 enabled, with gaps of at most 17 slots, the lag of the next take is::
 

@@ -46,6 +46,14 @@ FAST_GAINS = (0, 3)
 SPACE_LIMIT = 63
 REGULAR_SPACE = 52
 STOP_RUN = 16
+# slot boundaries seen after a take; the first regular slot after a start
+# within EARLY_SPACE + 1 slots may be a lost word, counted at the next regular
+# slot when that comes at a space of LATE_SPACE or less, and taken back by an
+# empty slot at a space of CHECK_SPACE or less after that one
+BOUNDARY_SLOTS = 31
+EARLY_SPACE = 6
+LATE_SPACE = 56
+CHECK_SPACE = 13
 LOST_LIMIT = 0xFFFF
 
 # loop states
@@ -234,6 +242,9 @@ class SteeringBlock:
         self.space = [SPACE_LIMIT] * self.chains
         self.run_length = [0] * self.chains
         self.stopped = [1] * self.chains
+        self.fresh = [0] * self.chains
+        self.early = [0] * self.chains
+        self.check = [0] * self.chains
         self.lost = [0] * self.chains
         self.lost_count = [0] * self.chains
 
@@ -292,6 +303,9 @@ class SteeringBlock:
         space = list(self.space)
         run_length = list(self.run_length)
         stopped = list(self.stopped)
+        fresh = list(self.fresh)
+        early = list(self.early)
+        check = list(self.check)
         lost = list(self.lost)
 
         selected = self.selected
@@ -370,20 +384,42 @@ class SteeringBlock:
                 if not (enabled >> c) & 1:
                     space[c] = SPACE_LIMIT
                     run_length[c] = 0
+                    fresh[c] = 0
+                    early[c] = 0
+                    check[c] = 0
                     if not stopped[c]:
                         events["stop"].append((n, c))
                     stopped[c] = 1
                 elif (taken >> c) & 1:
                     snapshots[c] = (old_stage_count, old_stage_phase)
                     last_take[c] = n
-                    space[c] = min(space[c] + 1, SPACE_LIMIT)
+                    if stopped[c] and space[c] == SPACE_LIMIT:
+                        space[c] = 0
+                        fresh[c] = 1
+                        early[c] = 0
+                        check[c] = 0
+                    else:
+                        space[c] = min(space[c] + 1, SPACE_LIMIT)
                     run_length[c] = 0
                     stopped[c] = 0
-                elif not stopped[c]:
+                elif last_take[c] is not None:
                     gap = n - last_take[c]
-                    if gap & 3 == 0 and 4 <= gap <= 4 * STOP_RUN:
-                        if run_length[c] == 0 and space[c] >= REGULAR_SPACE:
+                    boundary = gap & 3 == 0 and 4 <= gap <= 4 * BOUNDARY_SLOTS
+                    if boundary and not stopped[c]:
+                        if fresh[c]:
                             events["regular"].append((n, c, space[c]))
+                            fresh[c] = 0
+                            early[c] = 1 if space[c] <= EARLY_SPACE else 0
+                            space[c] = 0
+                        elif space[c] >= REGULAR_SPACE or (check[c] and space[c] <= CHECK_SPACE):
+                            events["regular"].append((n, c, space[c]))
+                            late = not check[c] and early[c] and REGULAR_SPACE <= space[c] <= LATE_SPACE
+                            if late:
+                                lost[c] = 1
+                                events["lost"].append((n, c))
+                                self.lost_count[c] = min(self.lost_count[c] + 1, LOST_LIMIT)
+                            check[c] = 1 if late else 0
+                            early[c] = 0
                             space[c] = 0
                         else:
                             lost[c] = 1
@@ -393,8 +429,11 @@ class SteeringBlock:
                         run_length[c] += 1
                         if run_length[c] == STOP_RUN:
                             stopped[c] = 1
-                            space[c] = SPACE_LIMIT
                             events["stop"].append((n, c))
+                    elif boundary:
+                        space[c] = min(space[c] + 1, SPACE_LIMIT)
+                    elif stopped[c] and gap == 4 * BOUNDARY_SLOTS + 3:
+                        space[c] = SPACE_LIMIT
 
             # rate loop, from the registers before the edge; the loop captures
             # the source's stage register at its take and registers its lost word
@@ -504,6 +543,9 @@ class SteeringBlock:
         self.space = space
         self.run_length = run_length
         self.stopped = stopped
+        self.fresh = fresh
+        self.early = early
+        self.check = check
         self.lost = lost
         self.selected = selected
         self.selected_lost = selected_lost

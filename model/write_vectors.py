@@ -76,12 +76,25 @@ def write_chain_slots(path, taps, slots, seed):
                 out.write(f"final {weight_set} {tap} {wi} {wq}\n")
 
 
-def stream_takes(ppm, start, count, drop=()):
+def stream_slots(ppm, start, count):
     period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
-    slots = spc.claim_slots(start + period * np.arange(count, dtype=np.float64))
+    return spc.claim_slots(start + period * np.arange(count, dtype=np.float64))
+
+
+def stream_takes(ppm, start, count, drop=()):
+    slots = stream_slots(ppm, start, count)
     keep = np.ones(count, dtype=bool)
     keep[list(drop)] = False
     return spc.take_edges(slots[keep])
+
+
+def regular_word(ppm, start, count, after):
+    """Index of the last word before the first regular empty slot after word 'after'."""
+    slots = stream_slots(ppm, start, count)
+    k = after
+    while slots[k + 1] - slots[k] != 2:
+        k += 1
+    return k
 
 
 def write_rate_loop(path, edges, seed):
@@ -96,14 +109,29 @@ def write_rate_loop(path, edges, seed):
     ppm = 120.0
     count = int(edges / 4.0) + 64
     starts = rng.uniform(40.0, 60.0, 4)
-    takes = [stream_takes(ppm, starts[0], count, drop=[10850]),
-             stream_takes(ppm, starts[1], count),
-             stream_takes(ppm, starts[2], count, drop=[2000, 2001, 5000]),
-             stream_takes(ppm, starts[3], 2400)]
+    # lost words: runs that end at a regular empty slot (13 words on chain 2,
+    # 12 on the locked source), a run of 17 across one that stops chain 2 with
+    # a lost word just after its restart, a lost word just after chain 0's
+    # start, whose regular slot comes 58 slots later, and a lost word 55 slots
+    # after chain 3's start, which came one slot before a regular one
+    run_a = regular_word(ppm, starts[2], count, 1500)
+    run_b = regular_word(ppm, starts[2], count, 3500)
+    locked = regular_word(ppm, starts[1], count, 4500)
+    takes0 = stream_takes(ppm, starts[0], count)
+    first0 = regular_word(ppm, starts[0], count, int(np.searchsorted(takes0, 26700))) + 1
+    first3 = regular_word(ppm, starts[3], count, 200)
+    drop0 = [first0 + 1, 10850]
+    drop1 = list(range(locked - 11, locked + 1))
+    drop2 = list(range(run_a - 12, run_a + 1)) + list(range(run_b - 13, run_b + 4)) + [run_b + 5, 5000]
+    drop3 = [first3 + 54]
+    takes = [stream_takes(ppm, starts[0], count, drop=drop0),
+             stream_takes(ppm, starts[1], count, drop=drop1),
+             stream_takes(ppm, starts[2], count, drop=drop2),
+             stream_takes(ppm, starts[3], 2400, drop=drop3)]
     enable = np.zeros(edges, dtype=np.int64)
     enable[30:] |= 0b0110
-    enable[1000:] |= 0b1000
-    enable[27000:] |= 0b0001
+    enable[int(stream_takes(ppm, starts[3], count)[first3]) - 2:] |= 0b1000
+    enable[int(takes0[first0]) - 2:] |= 0b0001
     enable[30000:] &= ~0b0010
     take = np.zeros(edges, dtype=np.int64)
     for c, edge in enumerate(takes):

@@ -135,9 +135,18 @@ package spc_tb_pkg;
   // outcome at the pins is open (doubt set) count in slack as well.
   class take_monitor;
 
+    localparam int EARLY_SPACE = 6;
+    localparam int LATE_SPACE = 56;
+    localparam int CHECK_SPACE = 13;
+    localparam int REFERENCE_SLOTS = 31;
+
     bit running;
+    bit fresh;
+    bit early;
+    bit check;
     int run;
     int space;
+    int idle;
     int lost;
     int slack;
     int stops;
@@ -152,8 +161,12 @@ package spc_tb_pkg;
 
     function void reset();
       running = 0;
+      fresh = 0;
+      early = 0;
+      check = 0;
       run = 0;
       space = SPACE_LIMIT;
+      idle = 0;
     endfunction
 
     function void clear_count();
@@ -161,10 +174,19 @@ package spc_tb_pkg;
       slack = 0;
     endfunction
 
+    // a start without a reference looks for the regular slot afresh
     function void take();
+      if (!running && space == SPACE_LIMIT) begin
+        fresh = 1;
+        early = 0;
+        check = 0;
+        space = 0;
+      end else if (space < SPACE_LIMIT) begin
+        space++;
+      end
       running = 1;
       run = 0;
-      if (space < SPACE_LIMIT) space++;
+      idle = 0;
     endfunction
 
     // returns 1 for a lost word; stopped tells that this slot stopped the chain
@@ -172,19 +194,39 @@ package spc_tb_pkg;
       bit word_lost;
       word_lost = 0;
       stopped = 0;
-      if (!running) return 0;
-      if (run == 0 && space >= REGULAR_SPACE) begin
+      idle++;
+
+      // a stopped chain keeps its reference for 31 slots after its last take
+      if (!running) begin
+        if (space < SPACE_LIMIT) space++;
+        if (idle >= REFERENCE_SLOTS) space = SPACE_LIMIT;
+        return 0;
+      end
+
+      // The first empty slot after a fresh start is taken as regular. Within 7 slots of the
+      // start it may have been a lost word, which a regular slot fewer than 58 slots later then
+      // shows. An empty slot within 14 slots after that one shows that it was a lost word itself.
+      if (fresh) begin
+        early = space <= EARLY_SPACE;
+        space = 0;
+        fresh = 0;
+      end else if (space >= REGULAR_SPACE || (check && space <= CHECK_SPACE)) begin
+        word_lost = !check && early && space <= LATE_SPACE;
+        check = word_lost;
+        early = 0;
         space = 0;
       end else begin
         word_lost = 1;
+        space++;
+      end
+
+      if (word_lost) begin
         lost++;
         if (doubt) slack++;
-        if (space < SPACE_LIMIT) space++;
       end
       run++;
       if (run == STOP_RUN) begin
         running = 0;
-        space = SPACE_LIMIT;
         stops++;
         stopped = 1;
       end

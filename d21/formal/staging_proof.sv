@@ -66,11 +66,13 @@ module staging_proof #(
 
     assign on_path = locked_seen && u_env.u_line.gen_stage[c].enabled;
 
-    // one regular slot a gap adds a sample to the lag
+    // one regular slot a gap adds a sample to the lag; a regular slot that
+    // also counts a late lost word moves the index like a lost word
     always_ff @(posedge clk) begin
       if (u_env.rst || ref_take[c] || !u_env.u_line.gen_stage[c].enabled) begin
         regular_seen <= 1'b0;
-      end else if (u_env.u_line.gen_stage[c].empty_slot && u_env.u_line.gen_stage[c].regular) begin
+      end else if (u_env.u_line.gen_stage[c].empty_slot && u_env.u_line.gen_stage[c].regular
+                   && !u_env.u_line.gen_stage[c].late_lost) begin
         regular_seen <= 1'b1;
       end
     end
@@ -84,6 +86,16 @@ module staging_proof #(
                     && !u_env.u_line.gen_stage[c].gap[6]));
         run_bounded: assert (u_env.u_line.gen_stage[c].run <= 5'd16);
         regular_once: assert (!regular_seen || (u_env.u_line.gen_stage[c].run != 5'd0));
+
+        // after a regular slot space stays below 52 for the rest of the gap,
+        // and a fresh start has seen no empty slot yet
+        regular_space: assert (!regular_seen || !u_env.u_line.gen_stage[c].running
+                || (u_env.u_line.gen_stage[c].space <= 6'(u_env.u_line.gen_stage[c].run) + 6'd6));
+        fresh_first: assert (!u_env.u_line.gen_stage[c].fresh
+                || (u_env.u_line.gen_stage[c].running && (u_env.u_line.gen_stage[c].run == 5'd0)
+                    && !u_env.u_line.gen_stage[c].early && !u_env.u_line.gen_stage[c].check));
+        check_alone: assert (!u_env.u_line.gen_stage[c].check
+                || (!u_env.u_line.gen_stage[c].early && !regular_seen));
 
         // lag sums at the decision
         if (decision && on_path) begin

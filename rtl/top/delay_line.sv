@@ -163,8 +163,13 @@ module delay_line (
     logic [5:0]       space;
     logic [5:0]       space_next;
     logic             running;
+    logic             fresh;
+    logic             early;
+    logic             check;
+    logic             boundary;
     logic             empty_slot;
     logic             regular;
+    logic             late_lost;
     logic             lost;
     logic [15:0]      lost_total;
     logic [7:0]       head;
@@ -275,11 +280,18 @@ module delay_line (
     end
 
     // take monitor
-    // a slot boundary falls 4, 8 .. 64 edges after the last take; one
-    // without a take is regular when it is the first of its run and 52 or
-    // more slots from the last regular one, and a lost word otherwise
-    assign empty_slot = enabled & running & ~ref_take[c] & (gap[1:0] == 2'd3) & ~gap[6];
-    assign regular = (run == 5'd0) & (space >= 6'd52);
+    // slot boundaries fall 4, 8 .. 124 edges after the last take. an empty
+    // slot is regular when space reaches 52, wherever it falls in its run, and
+    // a lost word otherwise. a stop keeps space counting on the boundaries, so
+    // a restart within 31 slots keeps the reference; a start without one takes
+    // its first empty slot as regular. when that slot came within 7 slots of
+    // the start it may have been a lost word: the next regular slot within 57
+    // slots of it then counts it late, and an empty slot within 14 slots after
+    // that one takes it back as regular
+    assign boundary = enabled & ~ref_take[c] & (gap[1:0] == 2'd3) & (gap != 7'd127);
+    assign empty_slot = boundary & running;
+    assign regular = fresh | (space >= 6'd52) | (check & (space <= 6'd13));
+    assign late_lost = ~fresh & ~check & early & (space >= 6'd52) & (space <= 6'd56);
     assign space_next = (space == 6'd63) ? space : space + 6'd1;
 
     always_ff @(posedge clk) begin
@@ -288,14 +300,24 @@ module delay_line (
         run     <= '0;
         space   <= '1;
         running <= 1'b0;
+        fresh   <= 1'b0;
+        early   <= 1'b0;
+        check   <= 1'b0;
         lost    <= 1'b0;
       end else begin
-        lost <= empty_slot & ~regular;
+        lost <= empty_slot & (~regular | late_lost);
         if (ref_take[c]) begin
           gap     <= '0;
           run     <= '0;
-          space   <= space_next;
           running <= 1'b1;
+          if (!running && space == 6'd63) begin
+            space <= '0;
+            fresh <= 1'b1;
+            early <= 1'b0;
+            check <= 1'b0;
+          end else begin
+            space <= space_next;
+          end
         end else begin
           if (gap != 7'd127) begin
             gap <= gap + 7'd1;
@@ -304,16 +326,29 @@ module delay_line (
             run     <= '0;
             space   <= '1;
             running <= 1'b0;
+            fresh   <= 1'b0;
+            early   <= 1'b0;
+            check   <= 1'b0;
           end else if (empty_slot) begin
             run <= run + 5'd1;
             if (run == 5'd15) begin
-              space   <= '1;
               running <= 1'b0;
+            end
+            if (fresh) begin
+              fresh <= 1'b0;
+              early <= (space <= 6'd6);
+              space <= '0;
             end else if (regular) begin
+              early <= 1'b0;
+              check <= late_lost;
               space <= '0;
             end else begin
               space <= space_next;
             end
+          end else if (boundary) begin
+            space <= space_next;
+          end else if (!running && gap == 7'd126) begin
+            space <= '1;
           end
         end
       end
@@ -429,11 +464,19 @@ module delay_line (
     assign ref_sample[c] = shown_sample;
     assign ref_slip[c] = slip;
 
-    // the word of every taken sample must have been in place when it was shown
+    // the word of every taken sample must have been in place when it was shown.
+    // the simulator gives $past inside a generate loop the first chain's
+    // value, so the check reads a register of its own
+    logic [1:0] loaded_seen;
+
     assign loaded = ~flush & (ahead != 8'd0);
 
+    always_ff @(posedge clk) begin
+      loaded_seen <= {loaded_seen[0], loaded};
+    end
+
     taken_word_loaded: assert property (
-      @(posedge clk) disable iff (rst) ref_take[c] |-> $past(loaded, 2)
+      @(posedge clk) disable iff (rst) ref_take[c] |-> loaded_seen[1]
     );
   end
 
