@@ -54,9 +54,10 @@ is recorded with it. The changes after that freeze, all in the top level, are:
 
 The RTL is frozen again at commit eeb7398. The outline did not change.
 
-Release 1.0 is the design of commit e34396d. Later changes are made as ECOs
-on its routed top: the RTL change is a patch that the build applies to a copy
-of the released sources, and the released RTL stays as it is.
+Release 1.0 is the design of commit e34396d. Releases 1.1 and 1.2 were made
+as ECOs on its routed top: each RTL change is a patch that the build applies
+to a copy of the sources. A change that every release needs is made in the
+sources themselves.
 
 .. list-table:: Changes after release 1.0
    :header-rows: 1
@@ -90,12 +91,33 @@ of the released sources, and the released RTL stays as it is.
    * - release 1.2: a metal-only ECO of the routed top of release 1.1, on its
        spare cells, with the chain's layout unchanged
      - the chain's layout, shared by the four instances, has no spare cells
+   * - the sources of every release: the take monitor finds the regular slot
+       wherever it falls in a run of empty slots, keeps its reference across
+       a stop, and checks the first regular slot after a start without one
+       (commit 788e52f; Take monitor, Lost words)
+     - the staging bench of commit 1caac41: a run of lost words that held
+       the regular slot, a receive reset of the minimum length, the locked
+       source with such runs, and a lost word after a restart or an enable
+       each moved the pairing of reference and samples by one sample for good
+   * - the sources of releases 1.0 to 1.2: the delay line's assertion
+       ``taken_word_loaded`` reads a register of its own, as in release 2.0
+       (commit 788e52f); no netlist changes
+     - the staging bench's run ``delay_write``: with ``DELAY`` written to one
+       chain while the others take, the assertion failed in chains 1 to 3 in
+       the simulator of sign-off's bench, which gives ``$past`` inside a
+       generate loop the first chain's value
+   * - release 1.2: its top laid out anew from its sources by the flow of
+       release 1.0, around the chain of release 1.0, in place of the ECOs
+     - the take monitor's change reaches the top's base layers (four chains,
+       12 new flops). Releases 1.0 and 1.1, which are no longer delivered,
+       keep the layouts and ECO scripts of commit 9222f91
 
 The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
 351f471. Its ports and outline are those of release 1.0. The RTL change of
 release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
 touches only the top's register port. It is frozen at commit cf0b930. Its
-ports and outline are those of release 1.0.
+ports and outline are those of release 1.0. The sources, and with them the RTL
+of releases 1.2, 2.0 and 2.1, are frozen again at commit 788e52f.
 
 Release 2.0 is a derivative at ``TAPS = 16`` with 17 SRAMs, on new base
 layers at both levels. What it changes, and its freeze, are given in Release
@@ -2086,8 +2108,10 @@ own. Releases 1.0 to 1.2 are unchanged and are still built beside it.
        lane 21 ps from its neighbours
 
 The RTL of release 2.0 (``d16/rtl.patch``, applied after the patches of
-releases 1.1 and 1.2) is frozen at commit 697646e, and its outline and layout
-settings at commit 081c0e5.
+releases 1.1 and 1.2) was frozen at commit 697646e and takes the take
+monitor of the sources from commit 788e52f (table Changes after release 1.0,
+at the start of this specification). Its outline and layout settings are
+frozen at commit 081c0e5.
 
 Staging assertions
 ~~~~~~~~~~~~~~~~~~
@@ -2269,8 +2293,9 @@ release 2.0) was frozen at commit aa285fe and changed once after, at commit
 9e917ca: the merged product registers of the filter lanes, for the power
 that the layout of trial t4 reported (the chain at 7.356 mW against 7.449,
 with setup at SS of +19.1 ps against +15.9) and with the lockstep bench
-passing. Its outline is that of release 2.0, and its pins and layout
-settings are frozen at commit a07b1f2, which puts every signal pin where the
+passing. It takes the take monitor of the sources from commit 788e52f, with
+the monitor's registers behind their clock gate. Its outline is that of
+release 2.0, and its pins and layout settings are frozen at commit a07b1f2, which puts every signal pin where the
 floorplans of release 2.0 put it and moves the lanes further ahead of
 ``rx_fclk`` (release record of 2.1, trials t5 and t6).
 
