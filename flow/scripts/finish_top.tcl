@@ -10,7 +10,11 @@ set_propagated_clock [all_clocks]
 # checks of the finished layout
 check_placement
 check_supplies
-puts "final: router markers [count_markers $::env(STAGE_DIR)/drc.rpt]"
+set markers [count_markers $::env(STAGE_DIR)/drc.rpt]
+puts "final: router markers $markers"
+if {$markers > 0} {
+  flow_fail "$markers router markers, see $::env(STAGE_DIR)/drc.rpt"
+}
 
 write_stage $::env(STAGE_DIR) final
 

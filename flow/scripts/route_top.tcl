@@ -87,7 +87,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-puts "route: router markers [count_markers $::env(STAGE_DIR)/drc.rpt]"
+set markers [count_markers $::env(STAGE_DIR)/drc.rpt]
+puts "route: router markers $markers"
+if {$markers > 0} {
+  flow_fail "$markers router markers, see $::env(STAGE_DIR)/drc.rpt"
+}
 
 # The database is written before extraction, which drops the router's patches.
 write_stage $::env(STAGE_DIR) route
