@@ -1,5 +1,6 @@
-# The project's own checks of the placed layout. Each one is also run once on
-# a damaged copy in build/checks_selftest, where it must fail.
+# The project's own checks: the placement check of both placed levels and the
+# shift simulation of their final netlists. Each one is also run once on a
+# damaged copy in build/checks_selftest, where it must fail.
 
 .PHONY: checks checks-selftest
 checks: check-place scan-shift
@@ -32,9 +33,48 @@ checks-selftest: $(BUILD)/spc_chain/place/place.def $(BUILD)/spc_top/place/place
 		$(SELFTEST)/spc_chain/place/place.def $(SELFTEST)/spc_chain/place/scan_chains.txt
 	! python3 scripts/check_place.py --build $(SELFTEST) --level chain
 	cp $(BUILD)/spc_chain/place/place.def $(SELFTEST)/spc_chain/place/
-	@echo "one chain link cut: the shift simulation must fail"
+	@echo "one chain link cut: the shift simulation of the placed netlist must fail"
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(BUILD)/spc_chain/place/netlist.v > $(SELFTEST)/spc_chain/place/netlist.v
-	python3 scripts/scan_shift.py --build $(SELFTEST) --level spc_chain
+	python3 scripts/scan_shift.py --build $(SELFTEST) --level spc_chain --placed
 	! $(SIM) -f $(SELFTEST)/scan_shift/spc_chain/files.f > $(SELFTEST)/scan_shift.log 2>&1
 	grep "^FAIL\|passed," $(SELFTEST)/scan_shift.log
 	@echo "every damaged input was caught"
+
+# The shift simulation of a level runs on three trees that link to the
+# levels' folders. On the untouched final netlists it must pass. With one scan
+# connection of each final netlist cut, at a buffer that the placed netlist
+# does not have, it must fail, for the top both in a chain of its own and in
+# the chains of the spc_chain instances. On the placed netlists of the same
+# tree it must pass, so the cuts are seen in the final netlists alone.
+SCAN_SELFTEST ?= $(BUILD)/flowchecks/scan_shift
+
+.PHONY: scan-shift-selftest scan-shift-selftest-chain scan-shift-selftest-top
+scan-shift-selftest: scan-shift-selftest-chain scan-shift-selftest-top
+
+scan-shift-selftest-chain: SCAN_SELFTEST_LEVELS = spc_chain
+scan-shift-selftest-top: SCAN_SELFTEST_LEVELS = spc_chain spc_top
+
+scan-shift-selftest-chain scan-shift-selftest-top: scan-shift-selftest-%:
+	@rm -rf $(SCAN_SELFTEST)/$* && mkdir -p $(SCAN_SELFTEST)/$*/final
+	@for level in $(SCAN_SELFTEST_LEVELS); do \
+		mkdir -p $(SCAN_SELFTEST)/$*/cut/$$level/final || exit 1; \
+		ln -s $(abspath $(BUILD))/$$level $(SCAN_SELFTEST)/$*/final/$$level; \
+		ln -s $(abspath $(BUILD))/$$level/place $(SCAN_SELFTEST)/$*/cut/$$level/place; \
+		python3 scripts/scan_damage.py $(BUILD)/$$level/final/final.v $(BUILD)/$$level/place/netlist.v \
+			$(SCAN_SELFTEST)/$*/cut/$$level/final/final.v || exit 1; \
+	done
+	@cp -rP $(SCAN_SELFTEST)/$*/cut $(SCAN_SELFTEST)/$*/placed
+	@echo "untouched final netlists: the shift simulation must pass"
+	$(MAKE) --no-print-directory scan-shift-$* BUILD=$(SCAN_SELFTEST)/$*/final
+	@echo "final netlists with scan connections cut: the shift simulation must fail"
+	! $(MAKE) --no-print-directory scan-shift-$* BUILD=$(SCAN_SELFTEST)/$*/cut
+	grep -q "^FAIL scan chain" $(SCAN_SELFTEST)/$*/cut/scan_shift/spc_$*/sim.log
+	@if [ $* = top ]; then \
+		grep -q "^FAIL scan chain .*(u_chain" $(SCAN_SELFTEST)/$*/cut/scan_shift/spc_$*/sim.log || \
+			{ echo "no chain inside the top failed"; exit 1; }; \
+		grep "^FAIL scan chain" $(SCAN_SELFTEST)/$*/cut/scan_shift/spc_$*/sim.log | grep -qv "(u_chain" || \
+			{ echo "none of the top's own chains failed"; exit 1; }; \
+	fi
+	@echo "the same cuts, on the placed netlists: the shift simulation must pass"
+	$(MAKE) --no-print-directory scan-shift-$* BUILD=$(SCAN_SELFTEST)/$*/placed SCAN_SHIFT_ARGS=--placed
+	@echo "scan-shift-selftest-$*: the cuts were seen in the final netlists alone"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a placed level.
+"""Scan shift simulation of a level's final netlist.
 
 Writes a testbench that holds scan_en and scan_mode at 1, runs every clock at
 10 ns and pushes a random pattern into each scan_in port. Each scan_out port
@@ -9,6 +9,10 @@ QN). A bit is set 2.5 ns into a cycle, every clock rises at 5 ns and falls at
 rising-edge flop returns a bit L - 1 cycles later, and one of falling-edge
 flops alone L cycles later. The simulator runs the testbench from the file
 list that this script writes.
+
+A top is simulated with the chain's final netlist inside. The chain lengths
+come from the scan reports of the placed levels. --placed takes the placed
+netlists of both levels instead, for a check before routing.
 """
 
 import argparse
@@ -167,18 +171,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--level", choices=["spc_chain", "spc_top"], required=True)
-    parser.add_argument("--netlist", help="netlist to simulate, default the level's placed netlist")
+    parser.add_argument("--netlist", help="netlist of the level, default its final netlist")
+    parser.add_argument("--chain-netlist", help="netlist of the chains inside the top, default the chain's final netlist")
+    parser.add_argument("--placed", action="store_true", help="the placed netlists by default, for a check before routing")
     parser.add_argument("--out", help="folder for the testbench and file list")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
+    def netlist_of(level):
+        if arguments.placed:
+            return os.path.join(arguments.build, level, "place", "netlist.v")
+        return os.path.join(arguments.build, level, "final", "final.v")
+
     place = os.path.join(arguments.build, arguments.level, "place")
-    netlist = arguments.netlist or os.path.join(place, "netlist.v")
+    netlist = arguments.netlist or netlist_of(arguments.level)
     out = arguments.out or os.path.join(arguments.build, "scan_shift", arguments.level)
     report = os.path.join(place, "scan_chains.txt")
     chain_place = os.path.join(arguments.build, "spc_chain", "place")
-    for path in [netlist, report] + ([os.path.join(chain_place, "netlist.v"), os.path.join(chain_place, "scan_chains.txt")]
-                                     if arguments.level == "spc_top" else []):
+    chain_report = os.path.join(chain_place, "scan_chains.txt")
+    netlists = [netlist]
+    if arguments.level == "spc_top":
+        netlists.append(arguments.chain_netlist or netlist_of("spc_chain"))
+    for path in netlists + [report] + ([chain_report] if arguments.level == "spc_top" else []):
         if not os.path.isfile(path):
             raise SystemExit(f"scan_shift: {path} is missing")
     os.makedirs(out, exist_ok=True)
@@ -188,7 +202,7 @@ def main():
     for port, (domain, length, falling) in chains.items():
         expected[port] = (length if falling == length else length - 1, length % 2 == 1, domain)
     if blocks:
-        inner, _ = read_chains(os.path.join(chain_place, "scan_chains.txt"))
+        inner, _ = read_chains(chain_report)
         for port, (instance, bit) in blocks.items():
             domain, length, falling = inner[bit]
             expected[port] = (length if falling == length else length - 1, length % 2 == 1, f"{instance} {domain}")
@@ -197,9 +211,7 @@ def main():
 
     models = os.path.join(out, "cells.v")
     known = cell_models(models)
-    files = [os.path.abspath(netlist)]
-    if arguments.level == "spc_top":
-        files.append(os.path.abspath(os.path.join(chain_place, "netlist.v")))
+    files = [os.path.abspath(path) for path in netlists]
     used = set()
     for path in files:
         with open(path) as stream:
@@ -224,7 +236,7 @@ def main():
             stream.write(f"-v {os.path.abspath(path)}\n")
         for path in files + [os.path.abspath(bench)]:
             stream.write(f"{path}\n")
-    print(f"scan_shift: {len(expected)} chains, {cycles} cycles, files in {out}/files.f")
+    print(f"scan_shift: {len(expected)} chains, {cycles} cycles, netlists {' '.join(netlists)}, files in {out}/files.f")
     return 0
 
 
