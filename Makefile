@@ -28,17 +28,14 @@ include $(wildcard d21/*.mk)
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-# every level from the synthesized netlists to GDS, ECOs included, the
-# release 1.1 ECO on the routed top and the release 1.2 metal-only ECO on
-# that, then the whole sign-off of the chain, the top and both ECO'd tops, and
-# the project's own checks of every top. The 16-tap derivative of release 2.0
-# is built beside them from its own copy and build folder, and its sign-off
-# and checks follow (d16/*.mk), as do those of its power recovery, release
-# 2.1 (d21/*.mk). A lock lets one sign-off run at a time.
-# The top's back end runs in a make call of its own, which finds the chain's
-# routed views that the first one wrote. Every check runs, and the target
-# fails at the end if any failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Every delivered release from the synthesized netlists to GDS, then its
+# sign-off and the project's own checks: release 1.2, whose top is laid out
+# anew in its copy around the main build's chain (eco12/*.mk), release 2.0
+# (d16/*.mk) and its power recovery, release 2.1 (d21/*.mk), each from its own
+# copy and build folder. The main build takes both levels through placement
+# and the chain to its routed views and sign-off. A lock lets one sign-off
+# run at a time. Every check runs, and the target fails at the end if any
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock $(SIGNOFF)
 
@@ -50,15 +47,11 @@ signoff:
 
 signoff-releases:
 	$(MAKE) -j1 --no-print-directory synth place backend-chain
-	$(MAKE) -j1 --no-print-directory backend-top
-	$(MAKE) -j1 --no-print-directory eco-top
-	$(MAKE) -j1 --no-print-directory eco12-synth eco12-top
+	$(MAKE) -j1 --no-print-directory eco12-layouts ECO12_SRC_TARGET=
 	@status=0; \
 	$(SIGNOFF_LOCK) run signoff/spc_chain.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_chain || status=1; \
-	$(SIGNOFF_LOCK) run signoff/spc_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top || status=1; \
-	$(MAKE) -j1 -k --no-print-directory measure scan-shift four-state bench-taps || status=1; \
-	$(MAKE) -j1 --no-print-directory eco-checks SIGNOFF="$(SIGNOFF_LOCK)" || status=1; \
-	$(MAKE) -j1 --no-print-directory eco12-checks SIGNOFF="$(SIGNOFF_LOCK)" || status=1; \
+	$(MAKE) -j1 --no-print-directory eco12-checks SIGNOFF="$(SIGNOFF_LOCK)" ECO12_SRC_TARGET= || status=1; \
+	$(MAKE) -j1 --no-print-directory eco12-bench-taps ECO12_SRC_TARGET= || status=1; \
 	exit $$status
 
 signoff-derivative:

@@ -24,7 +24,7 @@ eco12-src: eco-src
 # benches of the 1.2 copy, built and run in a folder of their own
 ECO12_BENCH_BUILD = $(abspath $(ECO12_BUILD))
 
-.PHONY: eco12-bench eco12-bench-steer eco12-bench-model eco12-synth
+.PHONY: eco12-bench eco12-bench-steer eco12-bench-model eco12-bench-taps eco12-synth
 eco12-bench: eco12-src
 	$(MAKE) -C $(ECO12_SRC) bench BUILD=$(ECO12_BENCH_BUILD)
 
@@ -33,6 +33,9 @@ eco12-bench-steer: eco12-src
 
 eco12-bench-model: eco12-src
 	$(MAKE) -C $(ECO12_SRC) bench-model BUILD=$(ECO12_BENCH_BUILD)
+
+eco12-bench-taps: $(ECO12_SRC_TARGET)
+	$(MAKE) -C $(ECO12_SRC) bench-taps BUILD=$(ECO12_BENCH_BUILD)
 
 ECO12_SYNTH := $(ECO12_BUILD)/spc_top/synth/synth.v
 

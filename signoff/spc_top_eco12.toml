@@ -1,7 +1,8 @@
-# Release 1.2 of the top: a metal-only ECO of the routed top of release 1.1
-# (make eco12-top; eco12/backend.mk). The same locked limits, modes, macros,
-# crossings and inserted scan as the 1.1 configuration, with the 1.2 copy's
-# design description and the ECO's outputs.
+# Release 1.2 of the top, laid out anew in the copy made by make eco12-src
+# with the base flow (make eco12-layouts; eco12/backend.mk), around the chain
+# of release 1.0. The same locked limits, modes, macros, crossings and
+# inserted scan as release 1.0, with the copy's design description and
+# layout.
 include = "signoff/spc_top.limits.toml"
 design = "build/eco12/design.json"
 
@@ -12,39 +13,11 @@ chain_gds = "build/spc_chain/views/spc_chain.gds"
 chain_slow = "build/spc_chain/views/spc_chain_slow.lib"
 chain_typical = "build/spc_chain/views/spc_chain_typical.lib"
 chain_fast = "build/spc_chain/views/spc_chain_fast.lib"
-# the ECO's stages (make eco12-top), elsewhere for trials
-eco12_top = "build/eco12/spc_top"
 
-# files.synth is the 1.2 netlist, synthesized in the 1.2 copy (make eco12-synth)
 [files]
 synth = "build/eco12/build/spc_top/synth/synth.v"
-def = "$eco12_top/final/final.def"
-gds = "$eco12_top/final/final.gds"
-
-# Every cell of 1.1, its spares and fill included, stays the same cell in the
-# same place: only wires, vias and connections change. The clock tree keeps
-# its cells and places, and its sinks but for the registers that the ECO hangs
-# on other clk_core leaves (listed, written by eco12/scripts/frozen_rehung.py
-# from build/eco12/spc_top/edit/rehung.txt). The start is 1.1's routed DEF.
-[frozen]
-start = "build/eco/spc_top/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "metal-only ECO of release 1.2 on the routed 1.1 top: spare gates wired for the delay-range check and for hold delay, loads and clock sinks moved between existing nets, scan chains re-stitched; the exceptions are registers moved to other clk_core leaves, to bring the late leaves that 1.1 loaded back towards their 1.0 arrival"
-except = [
-  # rehung: begin
-  "u_rate_loop.correction[0]$_SDFF_PP0_", "u_rate_loop.rate[0]$_DFF_P_", "u_rate_loop.window_total[40]$_DFFE_PP_",
-  "u_rate_loop.rounded[22]$_DFFE_PP_", "u_rate_loop.rounded[21]$_DFFE_PP_", "u_rate_loop.window_total[39]$_DFFE_PP_",
-  "u_rate_loop.rounded[23]$_DFFE_PP_", "u_rate_loop.window_total[37]$_DFFE_PP_", "u_rate_loop.rounded[24]$_DFFE_PP_",
-  "u_rate_loop.rate[8]$_DFF_P_", "u_rate_loop.rounded[26]$_DFFE_PP_", "u_rate_loop.window_total[32]$_DFFE_PP_",
-  "u_rate_loop.rate[5]$_DFF_P_", "u_reg_port.steer_hold_fast$_DFFE_PP_", "u_rate_loop.rounded[25]$_DFFE_PP_",
-  "u_rate_loop.rate[4]$_DFF_P_", "u_rate_loop.window_total[35]$_DFFE_PP_", "u_rate_loop.rate[3]$_DFF_P_",
-  "u_rate_loop.rounded[27]$_DFFE_PP_", "u_rate_loop.window_total[31]$_DFFE_PP_", "u_rate_loop.rate[18]$_DFF_P_",
-  "u_rate_loop.window_total[29]$_DFFE_PP_", "u_rate_loop.rate[9]$_DFF_P_", "u_rate_loop.rounded[28]$_DFFE_PP_",
-  "u_rate_loop.window_total[38]$_DFFE_PP_", "u_rate_loop.rate[19]$_DFF_P_", "u_rate_loop.window_total[13]$_DFFE_PP_",
-  "u_rate_loop.window_sum[14]$_SDFF_PP0_", "u_rate_loop.rounded[30]$_DFFE_PP_", "u_rate_loop.rate[20]$_DFF_P_",
-  "u_rate_loop.rate[2]$_DFF_P_", "u_rate_loop.window_sum[15]$_SDFF_PP0_",
-  # rehung: end
-]
+def = "build/eco12/build/spc_top/final/final.def"
+gds = "build/eco12/build/spc_top/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -72,7 +45,7 @@ lib = { slow = "$chain_slow", typical = "$chain_typical", fast = "$chain_fast" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; scan_out is tied low in the RTL; the 1.1 registers are scan flops stitched into a clk_core chain by the 1.1 ECO, and 1.2 re-stitches the three clk_core chains to equal lengths"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; scan_out is tied low in the RTL; the clk_core flops, the registers that 1.1 added among them, are shared out over the three clk_core chains within one flop"
 
 # resets
 [[crossing]]
@@ -114,7 +87,7 @@ reason = "held write, address and data registers, and the read data, stable whil
 # bench of the 1.2 copy, which checks HOLD and the held F through the registers.
 # Its bit-exact reference of the averager (tb/spc_held_check.sv) reads the
 # rate loop by hierarchical name and is left out, because the mutant harness
-# flattens the design; make eco-bench-steer runs the bench with it.
+# flattens the design; make eco12-bench-steer runs the bench with it.
 [[extra_bench]]
 top = "spc_steer_tb"
 files = ["build/eco12/src/tb/spc_tb_pkg.sv", "build/eco12/src/tb/spc_reg_master.sv", "build/eco12/src/tb/spc_steer_tb.sv"]
@@ -122,23 +95,3 @@ timescale = "1ns/1ps"
 plusargs = ["+test=lock +ppm=200", "+test=lock +ppm=-100", "+test=past +ppm=800", "+test=source +ppm=100",
             "+test=lost +ppm=-150", "+test=hold +ppm=100", "+test=unlocked +ppm=150", "+test=settling +ppm=-200",
             "+test=registers +ppm=50"]
-
-# the ECO's own figures (from the frozen check): metal only
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
