@@ -15,13 +15,15 @@ ECO12_MAKE = $(MAKE) -C $(ECO12_SRC) --no-print-directory BUILD=$(abspath $(ECO1
 	FLOW_THREADS=$(ECO12_THREADS) CHAIN_BACKEND_THREADS=$(ECO12_THREADS) TOP_THREADS=$(ECO12_THREADS) \
 	-o $(ECO12_CHAIN)/place/place.def -o $(ECO12_CHAIN)/views/spc_chain.gds
 
-# sources of the chain, which must be the main tree's for its chain to stand in
+# sources of the chain, which must be the main tree's for its chain to stand in,
+# but for the top's own files that eco12/flow.patch changes (its pins)
 ECO12_CHAIN_SOURCES := $(wildcard rtl/*.sv) rtl/common rtl/chain flow tools
+ECO12_TOP_FILES := $(sort $(notdir $(shell sed -n 's|^diff -ruN a/flow/\([^ ]*\) .*|\1|p' eco12/flow.patch)) pins)
 
 .PHONY: eco12-chain-sources eco12-layouts
 eco12-chain-sources:
 	@for path in $(ECO12_CHAIN_SOURCES); do \
-		diff -rq $$path $(ECO12_SRC)/$$path || \
+		diff -rq $(addprefix -x ,$(ECO12_TOP_FILES)) $$path $(ECO12_SRC)/$$path || \
 			{ echo "eco12-chain-sources: $(ECO12_SRC)/$$path differs, so $(CHAIN_BUILD) is not the chain of 1.2"; exit 1; }; \
 	done
 	@echo "eco12-chain-sources: $(ECO12_SRC) has the chain sources of $(CHAIN_BUILD)"
