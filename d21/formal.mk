@@ -5,7 +5,8 @@
 # sample data, which the count of its gates checks.
 D21_FORMAL_LINE ?= $(D16_SRC)/rtl/top/delay_line.sv
 D21_FORMAL_DIR = $(BUILD)/d21/formal
-D21_FORMAL_TIMEOUT ?= 1800
+# 2.0's chain-3 proof took 45 minutes on the mended take monitor
+D21_FORMAL_TIMEOUT ?= 5400
 D21_FORMAL_GATES = 3
 
 # Release 2.1 gates the staging registers themselves, so its runs model the
