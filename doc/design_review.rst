@@ -547,10 +547,11 @@ review of release 2.0, S1 to S4, are taken up in the same release.
      - medium
      - A formal proof of the bound with a model checker, and a proof that
        does not complete stays open with the depth it reached.
-     - ``make d21-formal-lag`` and ``make d21-formal-lag21`` (run f1):
-       proven by k-induction for chain 3 of the delay lines of 2.0 and 2.1,
-       with the rate loop's envelope assumed and 2.1's gates modelled as the
-       library cell; open for the four chains after 87 minutes (run f2)
+     - ``make d21-formal-lag`` and ``make d21-formal-lag21`` (run f1, and
+       runs f3 and f4 on the mended take monitor of T1): proven by
+       k-induction for chain 3 of the delay lines of 2.0 and 2.1, with the
+       rate loop's envelope assumed and 2.1's gates modelled as the library
+       cell; open for the four chains after 87 minutes (run f2)
    * - S4
      - The chain clocks 2,482 flops through 16 gates, and clocking is 62% of
        its power.
@@ -558,3 +559,47 @@ review of release 2.0, S1 to S4, are taken up in the same release.
      - The gating plan above, and the narrower registers of the lanes.
      - sign-off's power check of ``spc_chain21`` and ``spc_top21`` (r28);
        the aim of 29.5 mW is missed
+
+After the releases: the take monitor
+------------------------------------
+
+A review of the staging's take monitor against the interface's rows on lost
+words and receive resets found two faults in every delivered release. Both
+are fixed in the sources, and with them in releases 1.2, 2.0 and 2.1
+(Bampton-SPC specification, table Changes after release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - A run of lost words that holds the regular empty slot after its first
+       slot, which a receive reset of the minimum length or a short stream
+       pause gives, counts one lost word too many, and a lost word just after
+       a start or a restart is taken for the regular slot. The pairing of
+       reference and samples then stays one sample off with no slip, and on
+       the loop's source the error moves the reference of every chain.
+     - high
+     - A regular slot is the one at which ``space`` reaches 52, wherever it
+       falls in its run; a stop keeps the reference for 31 slots after the
+       last take; the first regular slot within 7 slots of a start without a
+       reference is checked by the next one (``early``, ``check``). One case
+       of a single lost word stays open and is listed (Lost words).
+     - ``make bench-staging`` on the sources and the 1.2, 2.0 and 2.1 copies
+       (six runs, all failing before the change), the rate-loop vectors of
+       the reference model, ``make d21-formal-lag21``
+   * - T2
+     - ``taken_word_loaded`` of releases 1.0 to 1.2 fails in chains 1 to 3
+       when one chain's ``DELAY`` is written while the others take, because
+       the simulator gives ``$past`` inside a generate loop the first
+       chain's value.
+     - medium
+     - The assertion reads a register of its own, as in release 2.0. No
+       netlist changes.
+     - ``make bench-staging`` (run ``delay_write``) on the sources and the
+       1.2 copy

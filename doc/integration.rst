@@ -562,7 +562,7 @@ pins are counted in the ``clk_core`` insertion above.
 Spare cells (release 1.1)
 -------------------------
 
-The ECO of release 1.1 leaves 30 groups of spare cells in the top's free
+The ECO of release 1.1, which is no longer delivered, left 30 groups of spare cells in the top's free
 rows for later metal-only changes. A group holds one scan flop
 (``SDFHx1``), two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx2`` and one
 ``AO22x1``, all RVT, and one ``TIELOx1`` that drives every input of the
@@ -585,17 +585,20 @@ cell with its master and place.
 Release 1.2
 -----------
 
-Release 1.2 keeps the ports, pins, outline, base layers and timing views'
-interfaces of release 1.1 and changes only metal. The integrator sees two
-differences. A ``DELAY`` write above 989 is refused (see Known limits). The
-top's ``clk_core`` scan chains ``scan_in/out[24]`` to ``[26]`` hold 640, 640
-and 639 flops, with chain 25 no longer the long one, so a test program sized
-for 1.1 must shift 640 cycles on each. Of the 270 spare cells of 1.1, 1.2
-used 32 (22 for the delay-range check, 10 as hold delay), and
-``spc_top_spares.txt`` of the 1.2 hand-off marks each cell with its use or as
-free: 50 NAND2, 46 NOR2, 55 inverters, 27 AO22, 30 scan flops and the 30
-tie-low cells remain. Few spares are left near the rate loop, where the
-hold delay took them. The chip should keep the power budget of release 1.1.
+Release 1.2 keeps the ports, pins, outline, power grid and chain of release
+1.0, and its top is laid out anew from its own sources, which carry the
+held-frequency averager of 1.1, the delay range of 1.2 and the mended take
+monitor (Bampton-SPC specification, table Changes after release 1.0). Every
+signal pin is placed from a table of release 1.0's top, so a chip built with
+the views of 1.1 or of the metal-only 1.2 takes the new views in their
+place. The integrator sees three differences from release 1.1. A ``DELAY``
+write above 989 is refused (see Known limits). The top's ``clk_core`` scan
+chains ``scan_in/out[24]`` to ``[26]`` hold 644, 644 and 643 flops, so a
+test program must shift 644 cycles on each. The new layout holds no spare
+cells: the spare groups of 1.1 (above) and the list of the spares that the
+metal-only 1.2 used belong to the earlier layouts, so a later metal-only
+change of 1.2 needs a layout with spares first. The chip should keep the
+power budget of release 1.1.
 
 Release 2.0
 -----------

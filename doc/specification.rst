@@ -1761,8 +1761,8 @@ reached 5 (Bampton-SPC function record, Mutant 22). It is a listed limit of
 release 1.1.
 
 The model checker proves the bound for chain 3 of the delay lines of
-releases 2.0 and 2.1 (run f1, ``make d21-formal-lag`` and ``make
-d21-formal-lag21``). In place of the rate loop it assumes the envelope
+releases 2.0 and 2.1, with the take monitor of Take monitor (runs f3 and f4,
+``make d21-formal-lag`` and ``make d21-formal-lag21``). In place of the rate loop it assumes the envelope
 that the argument above gives the reference: at most 46 quarter samples
 ahead of one sample a slot, and at most 22 samples behind the slowest fixed
 rate, with instants 3 to 5 edges apart. It models 2.1's clock gates as the
