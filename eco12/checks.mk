@@ -1,7 +1,7 @@
 # Checks of release 1.2 beside its sign-off, each by the release's own target
 # run in the copy on the release's build folder, whose chain is the main
 # build's (eco12/backend.mk)
-.PHONY: eco12-signoff eco12-measure eco12-scan-shift eco12-four-state eco12-equiv eco12-checks eco12-handoff
+.PHONY: eco12-signoff eco12-measure eco12-scan-shift eco12-four-state eco12-equiv eco12-checks eco12-handoff eco12-picture
 eco12-signoff:
 	$(SIGNOFF) run signoff/spc_top_eco12.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/spc_top_eco12
 
@@ -48,3 +48,10 @@ eco12-handoff:
 		--handoff $(ECO12_HANDOFF_TREE)/handoff --build $(ECO12_HANDOFF_TREE) --commit $(handoff_hash) \
 		--sources $(ECO12_HANDOFF_TREE)/handoff/source --out $(ECO12_HANDOFF_TREE)/handoff/manifest.txt
 	$(MAKE) --no-print-directory handoff-check BUILD=$(ECO12_HANDOFF_TREE)
+
+# pictures of the 1.2 top, the large one and the README's small one
+eco12-picture: $(ECO12_SRC_TARGET)
+	$(ECO12_MAKE) picture-stage DESIGN_NAME=spc_top PICTURE_DEF=$(abspath $(ECO12_LAYOUT))/final/final.def \
+		EXTRA_LEFS=$(abspath $(CHAIN_BUILD))/views/spc_chain.lef PICTURE_PNG=$(abspath runs)/spc_top_eco12_final.png
+	$(ECO12_MAKE) picture-stage DESIGN_NAME=spc_top PICTURE_DEF=$(abspath $(ECO12_LAYOUT))/final/final.def \
+		EXTRA_LEFS=$(abspath $(CHAIN_BUILD))/views/spc_chain.lef PICTURE_WIDTH=720 PICTURE_PNG=$(abspath runs)/spc_top_small.png
