@@ -84,6 +84,12 @@ r28    ch16   sign-off, PASS         +0.018      0           +0.016    0        
 r28    top16  sign-off, PASS         +0.034      0           +0.015    0         0    2,077 um2, 46% [1]_
 r28    ch21   sign-off, OPEN         +0.013      0           +0.016    0         0    2,153 um2, 57%
 r28    top21  sign-off, OPEN         +0.020      0           +0.015    0         0    2,167 um2, 46% [1]_
+r30    chain  sign-off, PASS         +0.004      0           +0.013    0         0    2,683 um2, 58%
+r30    eco12  sign-off, PASS         +0.010      0           +0.011    0         0    26,981 um2, 51%
+r30    ch16   sign-off, PASS         +0.018      0           +0.016    0         0    2,191 um2, 58%
+r30    top16  sign-off, PASS         +0.031      0           +0.015    0         0    2,090 um2, 46% [1]_
+r30    ch21   sign-off, OPEN         +0.013      0           +0.016    0         0    2,153 um2, 57%
+r30    top21  sign-off, OPEN         +0.041      0           +0.014    0         0    2,160 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 .. [1] The top's share counts its macros, as for release 1.0.
@@ -182,6 +188,17 @@ f2   four-chain lag proofs given 150 minutes, stopped after 87        `release_2
      without converging
 c1   clock trees of 2.0 and 2.1 traced from the ports: buffers by     `release_21.rst`_
      size, gates, levels, leaf loads and clock power
+k1   staging bench on the sources of 1caac41 and 788e52f: 6 runs       `take_monitor.rst`_
+     fail before the take monitor change, 6 pass after
+f3   lag bound on the mended monitor: 2.1 chain 3 proven (6 min),      `take_monitor.rst`_
+     2.0 chain 3 undecided after 30 min
+f4   2.0 chain 3 with 3 hours allowed: proven in 45 min                `take_monitor.rst`_
+r29  make signoff of 6377268, tops of 1.2, 2.0 and 2.1 anew: stopped   `take_monitor.rst`_
+     once CI showed the pin placer had moved 1.2's and 2.0's pins
+r30  clean rebuild of 1ae203a, pins of 1.2 and 2.0 from tables: PASS   `take_monitor.rst`_
+     at 1.2 and 2.0, OPEN at 2.1 on its power goals
+h5   hand-off views of 1.2, 2.0 and 2.1 on the r30 build (8cf527e):    `take_monitor.rst`_
+     every Liberty check passes, 2.1's pins as 2.0's
 ===  ===============================================================  =====================
 
 Current placement
@@ -247,3 +264,4 @@ Pictures of both levels: ``spc_chain_place.png`` and ``spc_top_place.png``.
 .. _handoff.rst: handoff.rst
 .. _release.rst: release.rst
 .. _release_21.rst: release_21.rst
+.. _take_monitor.rst: take_monitor.rst

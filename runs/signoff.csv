@@ -66,35 +66,35 @@ spc_top,wire_length_um,226292
 spc_top16,bench_cancellation_db,41.1
 spc_top16,bench_msps_min,245.733
 spc_top16,bench_spur_db,-67
-spc_top16,cell_area_um2,2076.72
+spc_top16,cell_area_um2,2089.94
 spc_top16,core_area_um2,49488.1
 spc_top16,die_area_um2,50661.8
 spc_top16,excepted_endpoints,368
 spc_top16,exceptions,17
-spc_top16,hold_slack_ns,0.014675
+spc_top16,hold_slack_ns,0.015254
 spc_top16,max_delays_ns,30.5345
 spc_top16,period_ns,1
-spc_top16,power_mw,153.157
-spc_top16,setup_slack_ns,0.040926
-spc_top16,synth_cells,7911
-spc_top16,timed_endpoints,15680
-spc_top16,wire_length_um,228667
+spc_top16,power_mw,153.131
+spc_top16,setup_slack_ns,0.035917
+spc_top16,synth_cells,7999
+spc_top16,timed_endpoints,15728
+spc_top16,wire_length_um,231831
 spc_top21,bench_cancellation_db,41.1
 spc_top21,bench_msps_min,245.733
 spc_top21,bench_spur_db,-67
-spc_top21,cell_area_um2,2166.7
+spc_top21,cell_area_um2,2160.2
 spc_top21,core_area_um2,49488.1
 spc_top21,die_area_um2,50661.8
 spc_top21,excepted_endpoints,368
 spc_top21,exceptions,17
-spc_top21,hold_slack_ns,0.014196
+spc_top21,hold_slack_ns,0.012511
 spc_top21,max_delays_ns,30.5345
 spc_top21,period_ns,1
-spc_top21,power_mw,150.782
-spc_top21,setup_slack_ns,0.022054
-spc_top21,synth_cells,7969
-spc_top21,timed_endpoints,15822
-spc_top21,wire_length_um,229400
+spc_top21,power_mw,150.636
+spc_top21,setup_slack_ns,0.043627
+spc_top21,synth_cells,8146
+spc_top21,timed_endpoints,15870
+spc_top21,wire_length_um,228207
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6
@@ -114,16 +114,16 @@ spc_top_eco,wire_length_um,240254
 spc_top_eco12,bench_cancellation_db,39.8
 spc_top_eco12,bench_msps_min,245.733
 spc_top_eco12,bench_spur_db,-61.6
-spc_top_eco12,cell_area_um2,2151.37
+spc_top_eco12,cell_area_um2,2161.76
 spc_top_eco12,core_area_um2,52836.2
 spc_top_eco12,die_area_um2,54032.2
 spc_top_eco12,excepted_endpoints,368
 spc_top_eco12,exceptions,17
-spc_top_eco12,hold_slack_ns,0.008986
+spc_top_eco12,hold_slack_ns,0.010219
 spc_top_eco12,max_delays_ns,30.5345
 spc_top_eco12,period_ns,1
-spc_top_eco12,power_mw,182.177
-spc_top_eco12,setup_slack_ns,0.005724
-spc_top_eco12,synth_cells,7827
-spc_top_eco12,timed_endpoints,17326
-spc_top_eco12,wire_length_um,242026
+spc_top_eco12,power_mw,182.172
+spc_top_eco12,setup_slack_ns,0.011913
+spc_top_eco12,synth_cells,8013
+spc_top_eco12,timed_endpoints,17374
+spc_top_eco12,wire_length_um,257825

@@ -1,5 +1,5 @@
-Take monitor: lost words around the regular slot and after a start
-===================================================================
+Take monitor, and the checks of the flow and CI
+================================================
 
 The take monitor of each chain's staging took an empty slot as regular only
 when it was the first of its run, and the first empty slot after any start
@@ -103,3 +103,155 @@ f4, 2.0 chain 3, 3 hours allowed           proven by k-induction in 45 minutes (
 Before the invariants named the new registers, both k-induction runs failed
 in the induction step on states that no run reaches, with ``fresh``,
 ``early`` and ``check`` set together.
+
+Layouts and sign-off
+--------------------
+
+The change adds ``fresh``, ``early`` and ``check`` to each chain's monitor,
+12 flops at every top, and leaves the chains alone. The tops of 1.2, 2.0 and
+2.1 were laid out anew. Release 1.2's top, until then a metal-only ECO of
+1.1's routed top, is now laid out by the flow of release 1.0 from the 1.2
+copy, around the main build's chain (``make eco12-layouts``).
+
+Run r29, ``make signoff`` of commit 6377268, was stopped once CI showed that
+the pin placer had put 174 pins of the new 2.0 top elsewhere than r26 had,
+so that 2.1, which keeps 2.0's pins from a table, no longer matched it; 170
+pins of the new 1.2 top had moved from 1.0's as well. From commit 1ae203a
+the 1.2 and 2.0 tops place every signal pin from a table of their released
+floorplans, as 2.1 did: 1.0's top, made by ``make synth place`` at commit
+9222f91 and ``d21/scripts/pin_table.py`` (``eco12/flow.patch``), and 2.0's
+table that 2.1 already held (``d16/flow.patch``). The first layout of 1.2
+without the table had flat setup at SS of -8.7 ps before the take monitor's
+change and +11.9 ps after it.
+
+Run r30, a clean ``make signoff`` of commit 1ae203a from an empty build
+folder (about 80 minutes beside CI), gave:
+
+==================  ==================  ==========================================================
+configuration       verdict             notes
+==================  ==================  ==========================================================
+``spc_chain``       PASS, 27 checks     figures as r28
+``spc_top_eco12``   PASS, 29 checks     setup +11.9 ps SS, hold +10.2 ps FF, drop 0.42%,
+                                        182.2 mW
+``spc_chain16``     PASS, 27 checks     figures as r28
+``spc_top16``       PASS, 29 checks     setup +35.9 ps, hold +15.3 ps, 153.1 mW
+``spc_chain21``     OPEN, 26 passed     ``power_mw`` 7.406 mW against 6.2 (listed), figures as r28
+``spc_top21``       OPEN, 27 passed     ``power_mw`` 150.6 mW against 145.8 and ``levels`` (listed)
+==================  ==================  ==========================================================
+
+Every project measurement of the three tops passed (slack, lanes, clock,
+Gray pointers, SLVT share, floorplan), as did the scan shift of the final
+netlists (1.2: 6 of 6 chain and 28 of 28 top chains; 2.0 and 2.1 the same
+counts with 29 top chains), the four-state runs, the register runs, the
+proofs of the routed netlists against the RTL (EQUIVALENT at every level),
+the staging assertions of 2.0 and 2.1 seen to fire (3 of 3 forced cases
+each), 2.1's gating cases (46 of 46), the lockstep bench (35 of 35) and the
+pin comparison of 2.1 against 2.0.
+``make signoff`` failed only on 2.1's logic power, 34.38 mW against 29.5
+(34.52 in r28), which stays open.
+
+.. list-table:: Flat figures of r30 (``make measure`` of each release)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 2.0
+     - 2.1
+   * - setup, func SS (ps)
+     - +16.7
+     - +24.2
+     - +18.3
+   * - hold, FF, both modes (ps)
+     - +11.3
+     - +15.5
+     - +13.3
+   * - ``clk_core`` insertion (ps)
+     - 362.8 to 439.2
+     - 335.0 to 413.0
+     - 351.3 to 426.8
+   * - ``clk_core`` skew (ps)
+     - 76.4
+     - 78.0
+     - 75.5
+   * - lane offset, data minus clock (ps)
+     - -28.2 to -8.2
+     - -31.0 to -1.3
+     - -50.0 to -12.3
+   * - Gray pointer skew (ps)
+     - 20.2
+     - 13.1
+     - 6.1
+   * - ``clk_core`` scan chains of the top
+     - 644, 644, 643
+     - 483, 483, 483, 482
+     - 486, 486, 485, 485
+
+The hand-off views of the three releases, written on the r30 build at
+commit 8cf527e (run h5: ``make eco12-handoff``, ``d16-handoff`` and
+``d21-handoff``), hold 24, 26 and 26 files by their manifests, and every arc
+of each top's Liberty lies within 10 ps or 5% of flat timing at SS, TT and
+FF, with each self-test catching its damaged arc. The 2.1 top's LEF has its
+330 pins and outline as 2.0's.
+
+Mutants
+-------
+
+Sign-off's mutant check passed at every level of r30. Two survivors touch
+the new logic, and neither can change an output:
+
+* ``'~fresh & ~check'`` stuck at 1 in ``late_lost`` of chain 0 (1.2: 103,
+  2.0: 104). ``early`` is never set together with ``fresh`` or ``check``:
+  the slot that sets ``early`` clears ``fresh``, a fresh start clears
+  ``early`` and ``check``, and ``check`` is set only by a regular slot, which
+  clears ``early``. The lag-bound proof holds both as invariants
+  (``fresh_first``, ``check_alone``) for chain 3, whose logic is that of
+  chain 0, so the term is 1 whenever ``early`` is.
+* ``enabled`` stuck at 0 in the disable branch of chain 1's ``check``
+  (2.1: 99). ``check`` acts only on an empty slot of a running chain, and the
+  first take after a disable finds ``space`` at 63 and clears ``check``.
+
+The other survivors are those of r26 and r28 under new numbers (1.2: 22 and
+23; 2.0: 12, 22 and 23 at the top, 9 and 107 in the chain; 2.1: 23, 24, 26
+and 104 at the top, 9, 10, 104 and 108 in the chain, with 2 and 12 of the
+chain hung).
+
+Checks of the flow and CI
+-------------------------
+
+The top's route and finish stages stop on any router marker, before they
+write their database, as the chain's finish does. ``make markers-selftest``
+runs both stages' marker lines on a report with one marker and on an empty
+one: on the scripts of commit 65ca649 both went on past the marker, and from
+e4a0d39 both stop on it and go on with none. Every top of r30 was routed
+with 0 markers.
+
+The scan shift reads the final netlists of each level, and a top's run the
+chain's final netlist inside it. ``make scan-shift-selftest`` cuts one scan
+connection at a hold buffer that only the final netlist has, in each level:
+the shift passes on the untouched final netlists, fails on the cut ones and
+passes on the placed netlists with the same cuts, which the script of
+65ca649 read. On the r30 build:
+
+=======  ========================  ===========================================
+release  untouched final           cut final netlists
+=======  ========================  ===========================================
+1.2      chain 6 of 6, top 28      chain: chain 5 fails (114 of 200 bits); top:
+         of 28                     chains 5, 11, 17 and 23 inside the chains
+                                   and the top's 24 fail
+2.0      chain 6 of 6, top 29      chain 4 fails; top: 4, 10, 16, 22 and 25
+         of 29
+2.1      chain 6 of 6, top 29      chain 4 fails; top: 4, 10, 16, 22 and 26
+         of 29
+=======  ========================  ===========================================
+
+CI (``make ci``) now also runs the early sign-off of both placed levels of
+2.0 and 2.1 and of the placed 1.2 top, the equivalence of the placed chains
+of 2.0 and 2.1 with their RTL, and ``make ci-levels-selftest``, in which a
+reset stage misnamed in 2.0's chain constraints and a request synchronizer
+misnamed in 2.1's top constraints fail the early run, and a changed 2.1
+chain RTL fails the equivalence (NOT-EQUIVALENT). Two gaps remain: the
+sign-off of the 2.0 and 2.1 chains reads the crossings file of the sources'
+flow folder, which their patches do not change today, and the early run does
+not judge a configuration's ``[[crossing]]`` entries, which only the whole
+sign-off checks. CI of commit 1ae203a passed 57 of 57 steps in 63 minutes
+beside r30.
