@@ -199,6 +199,10 @@ r30  clean rebuild of 1ae203a, pins of 1.2 and 2.0 from tables: PASS   `take_mon
      at 1.2 and 2.0, OPEN at 2.1 on its power goals
 h5   hand-off views of 1.2, 2.0 and 2.1 on the r30 build (8cf527e):    `take_monitor.rst`_
      every Liberty check passes, 2.1's pins as 2.0's
+r31  clean rebuild of 4d07b94 on a new machine: verdicts of r30,       `take_monitor.rst`_
+     ``runs/signoff.csv`` unchanged
+rl1  release runs of the six delivered levels on the r31 build: PASS   `take_monitor.rst`_
+     at 1.2 and 2.0, FAIL at 2.1 on its power goals alone
 ===  ===============================================================  =====================
 
 Current placement

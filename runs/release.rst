@@ -197,3 +197,16 @@ function checks of r28 (``runs/release_21.rst``, Function) and, in the chain,
 18: a bit of the SRAM select of a register access, the kind of 2.0's 17,
 which the weight read-back bench catches as an extra bench, and extra
 benches do not count at a release.
+
+Releases 1.2, 2.0 and 2.1 on run r31
+------------------------------------
+
+The take monitor's change of commit 788e52f laid the tops of all three
+releases out anew, so every delivered level had its release run again on
+the build of r31, a clean ``make signoff`` of commit 4d07b94 whose sign-off
+figures equal those of r30 (``runs/take_monitor.rst``, Rebuild r31 and the
+release runs). 1.2 and 2.0 passed at both levels (30 checks at each top, 28
+at each chain), and 2.1 failed at both on its ``power_mw`` goals alone, and at
+the top on the level check that its open chain leaves open. Every run passed
+``lock`` and ``record``. The sections above stay the records of the layouts
+before the change.

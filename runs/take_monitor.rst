@@ -255,3 +255,55 @@ flow folder, which their patches do not change today, and the early run does
 not judge a configuration's ``[[crossing]]`` entries, which only the whole
 sign-off checks. CI of commit 1ae203a passed 57 of 57 steps in 63 minutes
 beside r30.
+
+Rebuild r31 and the release runs
+--------------------------------
+
+Run r31 is a clean ``make signoff SIGNOFF_ARGS=--record`` of commit 4d07b94,
+which adds only records and documents to 1ae203a, from an empty build folder
+on a new machine (84 minutes beside CI). It gave the verdicts of r30 at every
+level, and ``--record`` wrote ``runs/signoff.csv`` byte for byte as r30 had
+left it, so every recorded sign-off figure is r30's. ``make signoff`` again
+failed only on 2.1's logic power (``make d21-power``: 34.380 mW against
+29.5). CI of 4d07b94 on a clean clone with an empty HOME passed 57 of 57
+steps in 66 minutes beside r31.
+
+The release runs of sign-off read the r31 build from the same checkout, with
+the locked limits beside it, one level at a time, the tops first::
+
+  signoff run signoff/spc_top_eco12.toml --release --out build/release/spc_top_eco12
+  signoff run signoff/spc_top16.toml --release --out build/release/spc_top16
+  signoff run signoff/spc_top21.toml --release --out build/release/spc_top21
+  signoff run signoff/spc_chain.toml --release --out build/release/spc_chain
+  signoff run signoff/spc_chain16.toml --release --out build/release/spc_chain16
+  signoff run signoff/spc_chain21.toml --release --out build/release/spc_chain21
+
+::
+
+  SIGNOFF PASS spc_top_eco12: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS spc_top16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL spc_top21 (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS spc_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spc_chain16: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL spc_chain21 (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The runs took 5 to 13 minutes each. Every run passed ``lock`` and
+``record`` (18 of 18 items). Release 2.1 failed on its ``power_mw`` goals
+alone, which are open (7.406 mW against 6.2 and 150.64 mW against 145.8), and
+its top also on the level check, which reads the chain's open sign-off. With
+the design's own testbench alone:
+
+=========  ===================  ==================  ========  ========  ===================
+level      lines                branches            mutants   control   survivors
+=========  ===================  ==================  ========  ========  ===================
+1.2 top    97.2% (909 of 935)   96.6% (368 of 381)  28 of 30  19 of 20  22, 23, 103
+2.0 top    97.2% (910 of 936)   96.6% (368 of 381)  27 of 30  19 of 20  12, 22, 23, 104
+2.1 top    97.0% (977 of 1007)  93.0% (386 of 415)  27 of 30  18 of 20  23, 24, 26, 99, 104
+1.2 chain  100% (408 of 408)    99.4% (155 of 156)  29 of 30  19 of 20  9, 107
+2.0 chain  100% (408 of 408)    99.4% (155 of 156)  28 of 30  19 of 20  9, 17, 107
+2.1 chain  100% (441 of 441)    98.3% (173 of 176)  27 of 30  18 of 20  9, 10, 18, 104, 108
+=========  ===================  ==================  ========  ========  ===================
+
+The tops' survivors are those of r30's function checks (Mutants, above). The
+chains' figures and survivors are those of their release runs on r21, r26
+and r28 (``runs/release.rst``), as their layouts are.
