@@ -1516,6 +1516,10 @@ after its first take is lost, and the true regular slot comes 60 slots after
 the last one, which needs a receive clock more than about 15 ppm fast. The
 lost word's slot and the true regular slot are then 58 slots apart, as two
 regular slots can be at a slow clock, and the monitor takes both as regular.
+The empty slots alone tell the two apart only at a later spacing of 58 or 60
+slots, which near the nominal ratio can be any number of slots away. How long
+the start word waited in the FIFO before its claim would tell them apart at
+once, but only the chain sees that, and the chain has no output for it.
 
 The rule holds for receive clocks down to about 2,300 ppm slow, where regular
 empty slots come 52 slots apart. A slower stream (the testbench runs one 0.5%
