@@ -12,10 +12,15 @@ module spc_staging_tb;
   localparam int WORDS = 1 << 16;
   localparam real RESET_NS = 32.0;
   localparam real WATCHDOG_NS = 150_000.0;
+  localparam real LONG_WATCHDOG_NS = 600_000.0;
   localparam int FAST_KP = 0;
   localparam int FAST_KI = 3;
   localparam int PERIOD_SLOTS = 59;
   localparam int LATE_LIMIT = 58;
+  localparam int CORRECTION_LIMIT = 42;
+  localparam int WAITED_LEAST = 17;
+  localparam int PLAIN_GREATEST = 44;
+  localparam int SETTLED_SLOTS = 300;
   localparam real INSTANT_TOLERANCE_NS = 1.0;
   localparam int DELAY_WRITTEN = 784;
 
@@ -112,6 +117,7 @@ module spc_staging_tb;
   int errors = 0;
   bit verbose = $test$plusargs("verbose");
   string test_name = "run_hold";
+  realtime watchdog_ns = WATCHDOG_NS;
   int seed = 1;
 
   function automatic void fail(string text);
@@ -148,17 +154,28 @@ module spc_staging_tb;
 
   // Receive streams on a grid of word slots at the nominal rate. Word k of chain c carries k on
   // I and 0 on Q. A dropped word keeps its place on the grid with rx_frame low in its UI0, so
-  // it is never written.
-  real rx_ui = RX_NOMINAL_NS / 2.0;
+  // it is never written. A run may change a chain's rate while its stream pauses, and words
+  // from rx_first on then follow the new UI.
+  real rx_ui [CHAINS] = '{default: RX_NOMINAL_NS / 2.0};
   realtime rx_origin [CHAINS] = '{0.113, 0.701, 1.431, 2.303};
+  longint rx_first [CHAINS] = '{default: 0};
+  real rx_ui_before [CHAINS] = '{default: RX_NOMINAL_NS / 2.0};
+  realtime rx_origin_before [CHAINS] = '{0.113, 0.701, 1.431, 2.303};
+  longint rx_first_before [CHAINS] = '{default: 0};
+  real rx_ppm [CHAINS] = '{default: 0.0};
   longint send_from [CHAINS] = '{default: 0};
   longint send_until [CHAINS] = '{default: 0};
   bit drop [CHAINS][WORDS];
   longint word_now [CHAINS] = '{default: 0};
   int dropped [CHAINS] = '{default: 0};
 
+  function automatic real word_ui(int c, longint k);
+    return k < rx_first[c] ? rx_ui_before[c] : rx_ui[c];
+  endfunction
+
   function automatic realtime word_time(int c, longint k);
-    return rx_origin[c] + 4.0 * k * rx_ui;
+    if (k < rx_first[c]) return rx_origin_before[c] + 4.0 * (k - rx_first_before[c]) * rx_ui_before[c];
+    return rx_origin[c] + 4.0 * (k - rx_first[c]) * rx_ui[c];
   endfunction
 
   function automatic bit word_sent(int c, longint k);
@@ -168,11 +185,11 @@ module spc_staging_tb;
   task automatic send_word(int c, longint k, logic [23:0] word, bit framed);
     realtime start;
     for (int ui = 0; ui < 4; ui++) begin
-      start = word_time(c, k) + ui * rx_ui;
+      start = word_time(c, k) + ui * word_ui(c, k);
       #(start - $realtime);
       rx_frame[c] = framed && ui == 0;
       rx_data[c] = word[23 - 6 * ui -: 6];
-      #(start + rx_ui / 2.0 - $realtime);
+      #(start + word_ui(c, k) / 2.0 - $realtime);
       rx_fclk[c] = ~rx_fclk[c];
     end
   endtask
@@ -209,10 +226,24 @@ module spc_staging_tb;
   realtime edge_time [CYCLES];
   longint produced [CYCLES];
   bit took [CHAINS][CYCLES];
+  bit waited [CHAINS][CYCLES];
   int ref_value [SAMPLES];
   realtime ref_time [SAMPLES];
   longint ref_count = 0;
   bit counting = 0;
+
+  // ref_waited of each chain, where the tree's chain has the pin (the make file defines
+  // REF_WAITED then); a chain without it behaves as if the pin were low
+  bit waited_inverted = $test$plusargs("waited_inverted");
+  wire [CHAINS-1:0] ref_waited;
+
+`ifdef REF_WAITED
+  assign ref_waited = {dut.u_chain3.ref_waited, dut.u_chain2.ref_waited, dut.u_chain1.ref_waited, dut.u_chain0.ref_waited};
+  localparam bit WAITED_PIN = 1;
+`else
+  assign ref_waited = '0;
+  localparam bit WAITED_PIN = 0;
+`endif
 
   function automatic realtime edge_at(longint x);
     return edge_time[cycle % CYCLES] + (x - cycle) * core_period;
@@ -235,7 +266,10 @@ module spc_staging_tb;
       if (ref_count[9:0] !== dut.sample_count) fail($sformatf("sample count %0d, the bench counted %0d", dut.sample_count, ref_count));
     end
     produced[x] = ref_count;
-    for (int c = 0; c < CHAINS; c++) took[c][x] = dut.ref_take[c] === 1'b1;
+    for (int c = 0; c < CHAINS; c++) begin
+      took[c][x] = dut.ref_take[c] === 1'b1;
+      waited[c][x] = (ref_waited[c] === 1'b1) ^ waited_inverted;
+    end
     for (int c = 0; c < CHAINS && counting; c++) slot_step(c);
   end
 
@@ -247,6 +281,7 @@ module spc_staging_tb;
     longint index;
     int value;
     bit start;
+    bit waited;
     bit [4:0] fits;
   } take_record;
 
@@ -258,6 +293,14 @@ module spc_staging_tb;
   take_record records [CHAINS][$];
   run_record runs [CHAINS][$];
   longint cancelled [CHAINS][$];
+  take_monitor monitor [CHAINS];
+
+  initial begin
+    for (int c = 0; c < CHAINS; c++) begin
+      monitor[c] = new();
+      monitor[c].sees_waited = 1;
+    end
+  end
 
   bit origin_known [CHAINS] = '{default: 0};
   longint origin [CHAINS];
@@ -280,6 +323,23 @@ module spc_staging_tb;
   real latency_low [CHAINS] = '{default: -1.0e9};
   real latency_high [CHAINS] = '{default: 1.0e9};
   int calibrated [CHAINS] = '{default: 0};
+
+  // a receive clock ppm faster than nominal from two words ahead on
+  function automatic void set_rate(int c, real ppm);
+    longint k;
+    k = word_now[c] + 2;
+    rx_origin_before[c] = rx_origin[c];
+    rx_first_before[c] = rx_first[c];
+    rx_ui_before[c] = rx_ui[c];
+    rx_origin[c] = word_time(c, k);
+    rx_first[c] = k;
+    rx_ui[c] = RX_NOMINAL_NS / 2.0 / (1.0 + ppm * 1.0e-6);
+    rx_ppm[c] = ppm;
+
+    // part of the claim latency is counted in UIs, so the learned interval opens up again
+    latency_low[c] -= 0.01;
+    latency_high[c] += 0.01;
+  endfunction
 
   function automatic string pairing_text(bit [4:0] fits);
     if (fits[3] && fits[1]) return "the reference one sample before or after its own";
@@ -332,6 +392,7 @@ module spc_staging_tb;
       starts[c]++;
     end
     entry.slot = a;
+    entry.waited = waited[c][a % CYCLES];
     entry.sample = n;
     entry.index = n + offset[c];
     entry.value = -int'($signed(oq));
@@ -365,6 +426,7 @@ module spc_staging_tb;
   function automatic void slot_step(int c);
     longint a;
     bit valid;
+    bit stopped;
     a = cycle - OUT_EDGE;
     valid = out_valid[c] === 1'b1;
     if (!origin_known[c]) begin
@@ -376,6 +438,9 @@ module spc_staging_tb;
       if (valid) fail($sformatf("chain %0d: output at slot %0d is off the slot grid", c, a));
       return;
     end
+
+    if (valid || took[c][a % CYCLES]) monitor[c].take(waited[c][a % CYCLES]);
+    else void'(monitor[c].empty(stopped));
 
     if (valid) begin
       if (!took[c][a % CYCLES]) fail($sformatf("chain %0d: output of slot %0d without a take", c, a));
@@ -412,7 +477,8 @@ module spc_staging_tb;
   // the first word whose claim is due after slot a
   function automatic longint word_after(int c, longint a);
     longint k;
-    k = longint'($floor((edge_at(a) - latency_high[c] - rx_origin[c]) / (4.0 * rx_ui))) - 2;
+    k = rx_first[c] + longint'($floor((edge_at(a) - latency_high[c] - rx_origin[c]) / (4.0 * rx_ui[c]))) - 2;
+    while (k > 0 && predicted_slot(c, k - 1) > a) k--;
     while (predicted_slot(c, k) <= a) k++;
     return k;
   endfunction
@@ -460,18 +526,26 @@ module spc_staging_tb;
     end
   endtask
 
-  // register access
+  // register access, one transfer at a time for chains run side by side
+  bit reg_busy = 0;
+
   task automatic reg_write(int addr, logic [31:0] value);
+    while (reg_busy) @(negedge cfg_clk);
+    reg_busy = 1;
     master.write(12'(addr), value);
+    reg_busy = 0;
   endtask
 
   task automatic reg_read(int addr, output logic [31:0] value);
+    while (reg_busy) @(negedge cfg_clk);
+    reg_busy = 1;
     master.read(12'(addr), value);
+    reg_busy = 0;
   endtask
 
   task automatic reg_expect(int addr, logic [31:0] expected, string what);
     logic [31:0] value;
-    master.read(12'(addr), value);
+    reg_read(addr, value);
     if (value !== expected) fail($sformatf("%s: read %h at %h, expected %h", what, value, addr, expected));
   endtask
 
@@ -982,6 +1056,370 @@ module spc_staging_tb;
     if (starts[0] != 2) fail($sformatf("chain 0: %0d starts, two expected", starts[0]));
   endtask
 
+  // starts without a reference
+
+  int rates_ppm [5] = '{-200, -50, 0, 50, 200};
+  int series_starts [CHAINS] = '{default: 0};
+  int series_waited [CHAINS] = '{default: 0};
+  int series_dropped [CHAINS] = '{default: 0};
+  int series_behind [CHAINS] = '{default: 0};
+  int series_span [CHAINS] = '{default: -1};
+  int waited_least [CHAINS] = '{default: 1000};
+  int waited_greatest [CHAINS] = '{default: -1};
+  int plain_least [CHAINS] = '{default: 1000};
+  int plain_greatest [CHAINS] = '{default: -1};
+
+  function automatic longint later_of(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic string choose(bit which, string chosen, string other);
+    return which ? chosen : other;
+  endfunction
+
+  // Chain c loses its reference: disabled with its stream paused, or stopped by a pause of its
+  // stream. Returns the earliest slot that a start may be aimed at, 40 slots after the last
+  // take for a stop, since the reference is kept for 31 slots.
+  task automatic drop_reference(int c, bit by_disable, output longint earliest);
+    realtime limit;
+    if (by_disable) begin
+      set_enable(c, 0);
+      stream_pause(c);
+      wait_core(100);
+      monitor[c].reset();
+      earliest = cycle;
+    end else begin
+      stream_pause(c);
+      limit = $realtime + 1_000.0;
+      while (!start_due[c] && $realtime < limit) wait_core(SLOT);
+      if (!start_due[c]) fail($sformatf("chain %0d: no stop after its stream paused", c));
+      earliest = records[c][$].slot + SLOT * 40;
+    end
+  endtask
+
+  // A start with word first, judged from the words that the bench dropped. An output may take
+  // the reference one sample before its own only after a lost word, until the next run of
+  // empty slots that holds more slots than dropped words, and for at most CORRECTION_LIMIT
+  // slots after the last lost word ahead of the first such output. Returns the start's slot
+  // and take, the outputs one sample behind, their greatest span from that lost word and the
+  // distance of the first empty slot that no dropped word explains (-1 when it was not found
+  // or shared a run with lost words).
+  task automatic judge_start(int c, longint first, int horizon, output longint start_slot, output bit start_waited,
+                             output int behind, output int span, output int regular);
+    int i;
+    int empties;
+    int missing;
+    int mistakes;
+    longint last_slot;
+    longint last_lost;
+    longint behind_from;
+    take_record previous;
+    take_record entry;
+    behind = 0;
+    span = -1;
+    regular = -1;
+    start_slot = -1;
+    start_waited = 0;
+    mistakes = 0;
+
+    i = records[c].size() - 1;
+    while (i >= 0 && records[c][i].sample > first) i--;
+    if (i < 0 || records[c][i].sample != first || !records[c][i].start) begin
+      fail($sformatf("chain %0d: no start with word %0d", c, first));
+      return;
+    end
+    previous = records[c][i];
+    start_slot = previous.slot;
+    start_waited = previous.waited;
+    last_slot = start_slot + SLOT * horizon;
+    if (!previous.fits[2]) fail($sformatf("chain %0d: start word %0d at slot %0d took %s", c, first, start_slot, pairing_text(previous.fits)));
+
+    last_lost = -1;
+    behind_from = -1;
+    for (i = i + 1; i < records[c].size() && records[c][i].slot <= last_slot; i++) begin
+      entry = records[c][i];
+      empties = int'((entry.slot - previous.slot) / SLOT) - 1;
+      missing = int'(entry.sample - previous.sample) - 1;
+      if (missing > empties) begin
+        fail($sformatf("chain %0d: %0d words missing in %0d empty slots before slot %0d", c, missing, empties, entry.slot));
+      end else if (empties > missing) begin
+        if (regular == -1) regular = missing == 0 ? int'((previous.slot - start_slot) / SLOT) + 1 : -2;
+        last_lost = -1;
+        behind_from = -1;
+      end else if (missing > 0) begin
+        last_lost = previous.slot + SLOT;
+      end
+
+      if (!entry.fits[2]) begin
+        if (behind_from < 0) behind_from = last_lost;
+        if (entry.fits[1] && behind_from >= 0 && entry.slot - behind_from <= SLOT * CORRECTION_LIMIT) begin
+          behind++;
+          if ((entry.slot - behind_from) / SLOT > span) span = int'((entry.slot - behind_from) / SLOT);
+        end else begin
+          mistakes++;
+          if (mistakes <= 2) begin
+            fail($sformatf("chain %0d: word %0d at slot %0d, %0d slots after the start, took %s%s", c, entry.sample, entry.slot,
+                           (entry.slot - start_slot) / SLOT, pairing_text(entry.fits),
+                           behind_from < 0 ? "" : $sformatf(" %0d slots after a lost word", (entry.slot - behind_from) / SLOT)));
+          end
+        end
+      end
+      previous = entry;
+    end
+    if (previous.slot < last_slot - SLOT * 4) fail($sformatf("chain %0d: outputs end at slot %0d, before slot %0d", c, previous.slot, last_slot));
+    if (mistakes > 2) fail($sformatf("chain %0d: %0d outputs mispaired after the start at slot %0d", c, mistakes, start_slot));
+    if (regular == -2) regular = -1;
+  endtask
+
+  // a regular slot at or after slot from whose successor comes spacing slots later, with certain
+  // claims of the words around both
+  function automatic longint aim_spacing(int c, longint from, int spacing);
+    longint r [2];
+    longint k;
+    bit good;
+    r[0] = regular_after(c, from - SLOT);
+    for (int tries = 0; tries < 400; tries++) begin
+      r[1] = regular_after(c, r[0]);
+      good = r[1] - r[0] == SLOT * spacing;
+      for (int s = 0; s < 2 && good; s++) begin
+        k = word_after(c, r[s] - SLOT * 4);
+        for (int i = 0; i < 8 && good; i++) good = claim_certain(c, k + i);
+      end
+      if (good) return r[0];
+      r[0] = r[1];
+    end
+    fail($sformatf("chain %0d: no regular slot followed by another %0d slots later", c, spacing));
+    return -1;
+  endfunction
+
+  // Chain 2 at +50 ppm, where regular slots come 59 and 60 slots apart, starts without a
+  // reference one slot after a regular slot whose successor comes 60 slots later, so that its
+  // start word waited, and the word after the start word is lost. The lost word's slot and the
+  // next regular slot are then 58 slots apart. Twice after an enable, twice after a stop.
+  task automatic test_start_wait();
+    int c;
+    int lost_before;
+    int lost_after;
+    int counted_before;
+    int slips [CHAINS];
+    int behind;
+    int span;
+    int distance;
+    int behind_total;
+    int waited_total;
+    bit by_disable;
+    bit start_waited;
+    longint earliest;
+    longint regular;
+    longint next_regular;
+    longint first;
+    longint start_slot;
+    run_record run;
+    c = 2;
+    set_rate(c, 50.0);
+    bring_up(40);
+
+    // the word after a regular slot that its successor follows 60 slots later is claimed
+    // within 0.01 ns of its slot edge, so the claim latency must be known closer than that
+    while (latency_high[c] - latency_low[c] > 0.004 && cycle < 60_000) wait_core(1000);
+    for (int i = 0; i < CHAINS; i++) strict[i] = i != c;
+    read_slips(slips);
+    behind_total = 0;
+    waited_total = 0;
+    for (int part = 0; part < 4; part++) begin
+      by_disable = part % 2 == 0;
+      drop_reference(c, by_disable, earliest);
+      read_count(lost_address(c), lost_before);
+      counted_before = monitor[c].lost;
+      if (by_disable) set_enable(c, 1);
+
+      regular = aim_spacing(c, later_of(earliest, cycle + SLOT * 24), PERIOD_SLOTS + 1);
+      if (regular < 0) return;
+      first = word_after(c, regular);
+      next_regular = regular_after(c, regular);
+      drop[c][(first + 1) % WORDS] = 1;
+      stream_start(c, first);
+      wait_slot(regular + SLOT * (PERIOD_SLOTS + CORRECTION_LIMIT + SETTLED_SLOTS + 8) + OUT_EDGE);
+      read_count(lost_address(c), lost_after);
+
+      judge_start(c, first, PERIOD_SLOTS + CORRECTION_LIMIT + SETTLED_SLOTS, start_slot, start_waited, behind, span, distance);
+      $display("chain %0d: start after %s at slot %0d, one slot after regular slot %0d, next regular slot %0d slots later, start word %s; %0d outputs one sample behind, first regular slot %0d slots after the start, LOST +%0d",
+               c, choose(by_disable, "an enable", "a stop"), start_slot, regular, (next_regular - regular) / SLOT,
+               choose(start_waited, "waited", "did not wait"), behind, distance, lost_after - lost_before);
+      if (start_slot != regular + SLOT) fail($sformatf("chain %0d: aim missed, start at slot %0d", c, start_slot));
+      if (run_at(c, regular + SLOT * 2, regular + SLOT * 2, run) != 1 || run.length != 1) begin
+        fail($sformatf("chain %0d: slot %0d not a lone empty slot", c, regular + SLOT * 2));
+      end
+      if (distance != PERIOD_SLOTS) fail($sformatf("chain %0d: first regular slot %0d slots after the start, %0d aimed at", c, distance, PERIOD_SLOTS));
+      if (WAITED_PIN && !start_waited) fail($sformatf("chain %0d: start word at slot %0d did not wait", c, start_slot));
+      if (behind > 0) fail($sformatf("chain %0d: %0d outputs one sample behind after a start that waited", c, behind));
+      expect_count("LOST rose by", c, lost_after - lost_before, 1);
+      expect_count("take monitor counted", c, monitor[c].lost - counted_before, 1);
+      behind_total += behind;
+      waited_total += start_waited;
+    end
+    if (!WAITED_PIN) $display("no ref_waited pin in this tree, every start read as one that did not wait");
+    $display("FIGURE waited_starts %0d", waited_total);
+    $display("FIGURE behind_outputs %0d", behind_total);
+    expect_slips(slips, "across the starts");
+  endtask
+
+  // starts of chain c at random slots, alternating between an enable and a stop, each followed
+  // by lost words at random places within its first 60 slots when lost is set
+  task automatic start_series(int c, int count, bit change_rate, int lost_most);
+    int lost_before;
+    int lost_after;
+    int counted_before;
+    int drops;
+    int offsets [$];
+    int offset_slot;
+    bit fresh;
+    int behind;
+    int span;
+    int distance;
+    bit start_waited;
+    longint earliest;
+    longint first;
+    longint start_slot;
+    int horizon;
+    horizon = lost_most > 0 ? 60 + CORRECTION_LIMIT + SETTLED_SLOTS : 2 * PERIOD_SLOTS;
+    for (int n = 0; n < count; n++) begin
+      drop_reference(c, n % 2 == 0, earliest);
+      if (change_rate) set_rate(c, rates_ppm[(n / 2 + c) % 5]);
+      read_count(lost_address(c), lost_before);
+      counted_before = monitor[c].lost;
+      if (n % 2 == 0) set_enable(c, 1);
+
+      first = word_after(c, later_of(earliest, cycle + SLOT * 24)) + $urandom_range(0, PERIOD_SLOTS - 1);
+      drops = lost_most > 0 ? $urandom_range(1, lost_most) : 0;
+      offsets.delete();
+      while (offsets.size() < drops) begin
+        offset_slot = $urandom_range(1, 58);
+        fresh = 1;
+        foreach (offsets[i]) fresh &= offsets[i] != offset_slot;
+        if (fresh) offsets.push_back(offset_slot);
+      end
+      foreach (offsets[i]) drop[c][(first + offsets[i]) % WORDS] = 1;
+      stream_start(c, first);
+      wait_slot(predicted_slot(c, first) + SLOT * (horizon + 8) + OUT_EDGE);
+      read_count(lost_address(c), lost_after);
+
+      judge_start(c, first, horizon, start_slot, start_waited, behind, span, distance);
+      if (verbose || lost_after - lost_before != drops) begin
+        $display("chain %0d: start %0d at %0d ppm after %s at slot %0d, %s, words %p lost, first regular slot %0d slots after it, %0d outputs behind, LOST +%0d",
+                 c, n, int'(rx_ppm[c]), choose(n % 2 == 0, "an enable", "a stop"), start_slot, choose(start_waited, "waited", "did not wait"),
+                 offsets, distance, behind, lost_after - lost_before);
+      end
+      expect_count("LOST rose by", c, lost_after - lost_before, drops);
+      expect_count("take monitor counted", c, monitor[c].lost - counted_before, drops);
+      series_starts[c]++;
+      series_waited[c] += start_waited;
+      series_dropped[c] += drops;
+      series_behind[c] += behind;
+      if (span > series_span[c]) series_span[c] = span;
+
+      // the premise of the rule, when no word was lost ahead of the first regular slot
+      if (lost_most == 0) begin
+        if (distance < 0) begin
+          fail($sformatf("chain %0d: no regular slot within %0d slots of the start at slot %0d", c, horizon, start_slot));
+        end else if (start_waited) begin
+          if (distance < waited_least[c]) waited_least[c] = distance;
+          if (distance > waited_greatest[c]) waited_greatest[c] = distance;
+          if (distance < WAITED_LEAST) begin
+            fail($sformatf("chain %0d: regular slot %0d slots after a start that waited, at %0d ppm", c, distance, int'(rx_ppm[c])));
+          end
+        end else begin
+          if (distance < plain_least[c]) plain_least[c] = distance;
+          if (distance > plain_greatest[c]) plain_greatest[c] = distance;
+          if (distance > PLAIN_GREATEST) begin
+            fail($sformatf("chain %0d: regular slot %0d slots after a start that did not wait, at %0d ppm", c, distance, int'(rx_ppm[c])));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic int sum_of(int values [CHAINS]);
+    int total;
+    total = 0;
+    foreach (values[c]) total += values[c];
+    return total;
+  endfunction
+
+  // Every chain starts 45 times without a reference at random slots, at -200, -50, 0, +50 and
+  // +200 ppm in turn, each start followed by one to three lost words within its first 60 slots.
+  task automatic test_start_lost();
+    int slips [CHAINS];
+    int span;
+    bring_up(40);
+    for (int c = 0; c < CHAINS; c++) strict[c] = 0;
+    read_slips(slips);
+    fork
+      start_series(0, 45, 1, 3);
+      start_series(1, 45, 1, 3);
+      start_series(2, 45, 1, 3);
+      start_series(3, 45, 1, 3);
+    join
+    span = -1;
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %0d: %0d starts, %0d of them waited, %0d words lost, %0d outputs one sample behind, for at most %0d slots",
+               c, series_starts[c], series_waited[c], series_dropped[c], series_behind[c], series_span[c]);
+      if (series_span[c] > span) span = series_span[c];
+    end
+    $display("FIGURE starts %0d", sum_of(series_starts));
+    $display("FIGURE waited_starts %0d", sum_of(series_waited));
+    $display("FIGURE lost_words %0d", sum_of(series_dropped));
+    $display("FIGURE behind_outputs %0d", sum_of(series_behind));
+    $display("FIGURE behind_span_slots %0d", span);
+    expect_slips(slips, "across the starts");
+  endtask
+
+  // The premise of the rule: over random starts without a reference at -200, 0, +50 and +200 ppm
+  // (chains 0 to 3) and no lost words, the first regular slot comes at least 17 slots after a
+  // start whose word waited, and at most 44 slots after one that did not wait.
+  task automatic test_wait_bound();
+    int slips [CHAINS];
+    int least [2];
+    int greatest [2];
+    int counted [2];
+    if (!WAITED_PIN) fail("no ref_waited pin in this tree, the bound cannot be checked");
+    set_rate(0, -200.0);
+    set_rate(1, 0.0);
+    set_rate(2, 50.0);
+    set_rate(3, 200.0);
+    bring_up(40);
+    for (int c = 0; c < CHAINS; c++) strict[c] = 0;
+    read_slips(slips);
+    fork
+      start_series(0, 64, 0, 0);
+      start_series(1, 64, 0, 0);
+      start_series(2, 64, 0, 0);
+      start_series(3, 64, 0, 0);
+    join
+    least = '{1000, 1000};
+    greatest = '{-1, -1};
+    counted = '{0, 0};
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %0d at %0d ppm: %0d starts waited, regular slot %0d to %0d slots after them; %0d did not, %0d to %0d slots",
+               c, int'(rx_ppm[c]), series_waited[c], waited_least[c], waited_greatest[c], series_starts[c] - series_waited[c],
+               plain_least[c], plain_greatest[c]);
+      counted[1] += series_waited[c];
+      counted[0] += series_starts[c] - series_waited[c];
+      if (waited_least[c] < least[1]) least[1] = waited_least[c];
+      if (waited_greatest[c] > greatest[1]) greatest[1] = waited_greatest[c];
+      if (plain_least[c] < least[0]) least[0] = plain_least[c];
+      if (plain_greatest[c] > greatest[0]) greatest[0] = plain_greatest[c];
+    end
+    if (counted[1] < 20 || counted[0] < 20) fail($sformatf("only %0d starts that waited and %0d that did not", counted[1], counted[0]));
+    $display("FIGURE waited_starts %0d", counted[1]);
+    $display("FIGURE waited_least_slots %0d", least[1]);
+    $display("FIGURE waited_greatest_slots %0d", greatest[1]);
+    $display("FIGURE plain_starts %0d", counted[0]);
+    $display("FIGURE plain_least_slots %0d", least[0]);
+    $display("FIGURE plain_greatest_slots %0d", greatest[0]);
+    expect_slips(slips, "across the starts");
+  endtask
+
   // test selection and watchdog; the design's assertions judge nothing before reset
   initial begin
     $assertoff;
@@ -996,6 +1434,15 @@ module spc_staging_tb;
       "restart": test_restart();
       "enable": test_enable();
       "delay_write": test_delay_write();
+      "start_wait": test_start_wait();
+      "start_lost": begin
+        watchdog_ns = LONG_WATCHDOG_NS;
+        test_start_lost();
+      end
+      "wait_bound": begin
+        watchdog_ns = LONG_WATCHDOG_NS;
+        test_wait_bound();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1018,8 +1465,9 @@ module spc_staging_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, WATCHDOG_NS));
+    #1.0;
+    #(watchdog_ns - 1.0);
+    fail($sformatf("watchdog: %s did not finish in %0.0f ns", test_name, watchdog_ns));
     finish_run();
   end
 

@@ -135,15 +135,12 @@ package spc_tb_pkg;
   // outcome at the pins is open (doubt set) count in slack as well.
   class take_monitor;
 
-    localparam int EARLY_SPACE = 6;
-    localparam int LATE_SPACE = 56;
-    localparam int CHECK_SPACE = 13;
+    localparam int WAITED_SPACE = 36;
+    localparam int WAITED_FIRST = 17;
+    localparam int WAITED_LAST = 59;
     localparam int REFERENCE_SLOTS = 31;
 
     bit running;
-    bit fresh;
-    bit early;
-    bit check;
     int run;
     int space;
     int idle;
@@ -152,21 +149,33 @@ package spc_tb_pkg;
     int stops;
     bit doubt;
 
+    // set by a bench that passes the chain's ref_waited with each take
+    bit sees_waited;
+
+    // the other reading of a start whose wait was not seen, as one that waited: its space, its
+    // count less this reading's, the slack given for it, the slots since the start, and
+    // whether an empty slot came where its regular slot must lie
+    bit other_open;
+    int other_space;
+    int other_lead;
+    int other_slack;
+    int other_age;
+    bit other_placed;
+
     function new();
       reset();
       clear_count();
       stops = 0;
       doubt = 0;
+      sees_waited = 0;
     endfunction
 
     function void reset();
       running = 0;
-      fresh = 0;
-      early = 0;
-      check = 0;
       run = 0;
       space = SPACE_LIMIT;
       idle = 0;
+      other_open = 0;
     endfunction
 
     function void clear_count();
@@ -174,25 +183,35 @@ package spc_tb_pkg;
       slack = 0;
     endfunction
 
-    // a start without a reference looks for the regular slot afresh
-    function void take();
+    // A start without a reference takes its first empty slot as regular, unless its word waited
+    // three cycles or more in the FIFO (ref_waited), which puts the regular slot at least 28
+    // slots away, so an empty slot among its first 16 slots is a lost word. Without sees_waited
+    // a start is read as one that did not wait, and wherever the other reading counts
+    // differently, slack takes up the difference.
+    function void take(bit waited = 0);
       if (!running && space == SPACE_LIMIT) begin
-        fresh = 1;
-        early = 0;
-        check = 0;
-        space = 0;
-      end else if (space < SPACE_LIMIT) begin
-        space++;
+        space = waited ? WAITED_SPACE : REGULAR_SPACE;
+        other_open = !sees_waited;
+        other_space = WAITED_SPACE;
+        other_lead = 0;
+        other_slack = 0;
+        other_age = 0;
+        other_placed = 0;
+      end else begin
+        if (space < SPACE_LIMIT) space++;
+        if (other_space < SPACE_LIMIT) other_space++;
+        other_age++;
       end
       running = 1;
       run = 0;
       idle = 0;
+      settle_other();
     endfunction
 
     // returns 1 for a lost word; stopped tells that this slot stopped the chain
     function bit empty(output bit stopped);
       bit word_lost;
-      word_lost = 0;
+      bit other_lost;
       stopped = 0;
       idle++;
 
@@ -200,30 +219,34 @@ package spc_tb_pkg;
       if (!running) begin
         if (space < SPACE_LIMIT) space++;
         if (idle >= REFERENCE_SLOTS) space = SPACE_LIMIT;
+        if (other_space < SPACE_LIMIT) other_space++;
+        if (idle >= REFERENCE_SLOTS) other_open = 0;
         return 0;
       end
 
-      // The first empty slot after a fresh start is taken as regular. Within 7 slots of the
-      // start it may have been a lost word, which a regular slot fewer than 58 slots later then
-      // shows. An empty slot within 14 slots after that one shows that it was a lost word itself.
-      if (fresh) begin
-        early = space <= EARLY_SPACE;
-        space = 0;
-        fresh = 0;
-      end else if (space >= REGULAR_SPACE || (check && space <= CHECK_SPACE)) begin
-        word_lost = !check && early && space <= LATE_SPACE;
-        check = word_lost;
-        early = 0;
-        space = 0;
-      end else begin
-        word_lost = 1;
-        space++;
-      end
-
+      word_lost = space < REGULAR_SPACE;
       if (word_lost) begin
+        space++;
         lost++;
         if (doubt) slack++;
+      end else begin
+        space = 0;
       end
+
+      if (other_open) begin
+        other_age++;
+        other_placed |= other_age >= WAITED_FIRST && other_age <= WAITED_LAST;
+        other_lost = other_space < REGULAR_SPACE;
+        other_space = other_lost ? other_space + 1 : 0;
+        other_lead += int'(other_lost) - int'(word_lost);
+        if (other_lead > other_slack || -other_lead > other_slack) begin
+          other_slack++;
+          slack++;
+        end
+        if (other_space == space) other_open = 0;
+      end
+      settle_other();
+
       run++;
       if (run == STOP_RUN) begin
         running = 0;
@@ -231,6 +254,15 @@ package spc_tb_pkg;
         stopped = 1;
       end
       return word_lost;
+    endfunction
+
+    // A start that waited has its regular slot 17 to 59 slots after it, at up to +200 ppm. With
+    // no empty slot there the other reading is ruled out, and the slack it took is given back.
+    function void settle_other();
+      if (other_open && other_age >= WAITED_LAST && !other_placed) begin
+        slack = slack > other_slack ? slack - other_slack : 0;
+        other_open = 0;
+      end
     endfunction
 
     // A claim that a receive reset cancels took its reference but gives no output, so its take

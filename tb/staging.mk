@@ -2,7 +2,7 @@
 # a release copy such as build/eco12/src after make eco12-src. The engine and its settings are
 # those of tb/bench.mk, and each tree is built in a folder of its own.
 STAGING_TREE ?= .
-STAGING_RUNS := run_hold receive_reset source restart enable delay_write
+STAGING_RUNS := run_hold receive_reset source restart enable delay_write start_wait start_lost wait_bound
 STAGING_TARGETS := $(addprefix bench-staging-,$(subst _,-,$(STAGING_RUNS)))
 
 STAGING_DIR := $(BUILD)/tb/staging$(if $(filter .,$(STAGING_TREE)),,/$(subst /,_,$(STAGING_TREE)))
@@ -13,6 +13,9 @@ STAGING_FILES := $(STAGING_RTL) $(STAGING_TREE)/rtl/sram_models/fakeregfile_64x6
 	tb/spc_tb_pkg.sv tb/spc_reg_master.sv tb/spc_staging_tb.sv
 STAGING_BINARY := $(STAGING_DIR)/verilated/Vspc_staging_tb
 
+# the bench reads the chains' ref_waited only in a tree whose chain has the pin
+STAGING_DEFINES := $(if $(shell grep -s -l ref_waited $(STAGING_TREE)/rtl/chain/spc_chain.sv),+define+REF_WAITED)
+
 # a tree without the top's RTL is an error, never an empty build
 define staging_tree_check
 	@test -f $(STAGING_TREE)/rtl/top/spc_top.sv || { echo "bench-staging: no RTL of spc_top in $(STAGING_TREE)"; exit 1; }
@@ -21,12 +24,12 @@ endef
 
 $(STAGING_DIR)/files.f: $(STAGING_FILES)
 	$(staging_tree_check)
-	@printf '%s\n' $(STAGING_FILES) > $@
+	@printf '%s\n' $(STAGING_DEFINES) $(STAGING_FILES) > $@
 
 $(STAGING_BINARY): $(STAGING_FILES)
 	$(staging_tree_check)
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		--x-assign unique --x-initial unique --timescale 1ns/1ps \
+		--x-assign unique --x-initial unique --timescale 1ns/1ps $(STAGING_DEFINES) \
 		--top-module spc_staging_tb -Mdir $(STAGING_DIR)/verilated $(STAGING_FILES) \
 		> $(STAGING_DIR)/verilate.log 2>&1 || (grep -m10 -A3 Error $(STAGING_DIR)/verilate.log; exit 1)
 
@@ -57,3 +60,14 @@ bench-staging: $(STAGING_NEEDS)
 
 $(STAGING_TARGETS): bench-staging-%: $(STAGING_NEEDS)
 	$(call staging_runs,$(subst -,_,$*))
+
+# wait_bound with the pin read inverted must fail on its bound
+.PHONY: bench-staging-wait-bound-inverted
+bench-staging-wait-bound-inverted: $(STAGING_NEEDS)
+	@log=$(STAGING_DIR)/wait_bound_inverted.log; \
+	$(call staging_command,wait_bound) +waited_inverted > $$log 2>&1; \
+	if grep -q 'ERROR.*regular slot .* slots after a start that' $$log && grep -q '^BENCH FAIL' $$log; then \
+		echo "PASS  inverted reading caught: $$(grep -m1 'ERROR.*regular slot' $$log)"; \
+	else \
+		echo "FAIL  inverted reading not caught"; exit 1; \
+	fi
