@@ -5,7 +5,7 @@
 # sample data, which the count of its gates checks.
 D21_FORMAL_LINE ?= $(D16_SRC)/rtl/top/delay_line.sv
 D21_FORMAL_DIR = $(BUILD)/d21/formal
-# 2.0's chain-3 proof took 45 minutes on the mended take monitor
+# the chain-3 proofs take about 15 minutes, but 2.0's once needed 45
 D21_FORMAL_TIMEOUT ?= 5400
 D21_FORMAL_GATES = 3
 

@@ -127,6 +127,11 @@ check("slips counted", staging.slips, 2)
 # claims: one word per slot, at the first boundary far enough after the write
 check("claims", spc.claim_slots([0.5, 1.0, 4.2, 30.0]).tolist(), [2, 3, 4, 9])
 check("claims of words written at edges 3 and 4", [spc.claim_slots([3.0]).tolist(), spc.claim_slots([4.0]).tolist()], [[2], [3]])
+written = [0.5, 2.0, 3.0, 4.0, 4.2]
+check("waited of single words", [bool(spc.claim_waited([t], spc.claim_slots([t]))[0]) for t in written],
+      [True, False, False, True, True])
+check("waited of a word held back a slot", spc.claim_waited([2.0, 3.0], spc.claim_slots([2.0, 3.0])).tolist(),
+      [False, True])
 
 # a stream 5.7% slow through a chain at D = 16, from its first take
 stream = spc.Chain()
@@ -206,14 +211,30 @@ def takes_at(ppm, count, start=600.0, drop=()):
     return spc.take_edges(slots[keep]), spc.take_edges(slots[list(drop)])
 
 
-def block_run(edges, take_lists, steer=(), enable=None, levels=None, trace=False, block=None):
-    take = np.zeros(edges, dtype=np.int64)
+def waited_at(ppm, count, start=600.0, drop=()):
+    """Take edges of the words of takes_at that waited before their claim."""
+    period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
+    arrivals = start + period * np.arange(count, dtype=np.float64)
+    slots = spc.claim_slots(arrivals)
+    keep = spc.claim_waited(arrivals, slots)
+    keep[list(drop)] = False
+    return spc.take_edges(slots[keep])
+
+
+def edge_masks(edges, take_lists):
+    mask = np.zeros(edges, dtype=np.int64)
     for c, takes in enumerate(take_lists):
-        take[takes[takes < edges]] |= 1 << c
+        mask[takes[takes < edges]] |= 1 << c
+    return mask
+
+
+def block_run(edges, take_lists, steer=(), enable=None, levels=None, trace=False, block=None, waited_lists=None):
+    take = edge_masks(edges, take_lists)
+    waited = edge_masks(edges, waited_lists) if waited_lists is not None else None
     if enable is None:
         enable = np.full(edges, (1 << len(take_lists)) - 1)
     block = block or spc.SteeringBlock(len(take_lists))
-    return block, block.run(edges, enable, take, levels, steer, trace)
+    return block, block.run(edges, enable, take, levels, steer, trace, waited=waited)
 
 
 # steered generator with F = 0 against the frozen generator
@@ -262,16 +283,60 @@ check("lost words before a stop", [edge for edge, _ in result["events"]["lost"]]
 check("stop after 16 empty slots", result["events"]["stop"], [(104, 0)])
 check("stopped flag", [result["trace"]["stopped"][n] for n in (0, 4, 103, 104)], [1, 0, 0, 1])
 
+# start without a reference: space 52, or 36 when the start word waited, so
+# that a waited start takes empty slots as lost words up to the 16th slot
+for waited, space in ((0, 52), (1, 36)):
+    block, _ = block_run(8, [np.array([4])], waited_lists=[np.array([4] if waited else [], dtype=np.int64)])
+    check(f"space after a start, waited {waited}", block.space, [space])
+for waited, empty, lost_words in ((0, 1, 0), (1, 16, 1), (1, 17, 0)):
+    takes = np.array([4 + 4 * k for k in range(empty)] + [4 + 4 * (empty + 1)])
+    block, result = block_run(int(takes[-1]) + 4, [takes], waited_lists=[takes[:waited]])
+    check(f"first empty slot {empty} slots after a start, waited {waited}",
+          (len(result["events"]["lost"]), len(result["events"]["regular"])), (lost_words, 1 - lost_words))
+for restart, space in ((160, 29), (172, 36)):
+    takes = np.concatenate([np.arange(4, 44, 4), [restart]])
+    block, _ = block_run(restart + 2, [takes], waited_lists=[takes[-1:]])
+    check(f"waited restart {(restart - 40) // 4} slots after the last take", block.space, [space])
+
+# waited words on a stream: those claimed within 28 slots after a regular empty slot
+for ppm in (-200.0, 200.0):
+    period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
+    arrivals = 600.0 + period * np.arange(3000, dtype=np.float64)
+    slots = spc.claim_slots(arrivals)
+    waited = spc.claim_waited(arrivals, slots)
+    after = np.nonzero(np.diff(slots) == 2)[0][1:-1] + 1
+    check(f"words waited up to 28 slots after a regular slot at {ppm:+.0f} ppm",
+          bool(all(waited[k:k + 28].all() for k in after)), True)
+    check(f"words not waited just before a regular slot at {ppm:+.0f} ppm",
+          bool(all(not waited[k - 10:k].any() for k in after)), True)
+
+# a start one slot after a regular slot that the next one follows by 60
+# slots, the word after its first take lost: one lost word, at its own slot
+period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + 200e-6)
+arrivals = 600.0 + period * np.arange(3000, dtype=np.float64)
+slots = spc.claim_slots(arrivals)
+waited = spc.claim_waited(arrivals, slots)
+before = np.nonzero(np.diff(slots) == 2)[0]
+pair = int(np.nonzero(np.diff(slots[before + 1]) == 60)[0][0])
+first = int(before[pair]) + 1
+words = np.arange(first, int(before[pair + 1]) + 10)
+kept = words[words != first + 1]
+takes = spc.take_edges(slots[kept])
+block, result = block_run(int(takes[-1]) + 4, [takes], waited_lists=[spc.take_edges(slots[kept[waited[kept]]])])
+check("start one slot after a regular slot, the next word lost, regular slots 60 apart",
+      (bool(waited[first]), [edge for edge, _ in result["events"]["lost"]]),
+      (True, spc.take_edges(slots[first + 1:first + 2]).tolist()))
+
 # lost words on clean and dropped streams at -200, 0 and +200 ppm
 for ppm in (-200.0, 0.0, 200.0):
     clean, _ = takes_at(ppm, 20000)
-    block, result = block_run(int(clean[-1]) - 8, [clean])
+    block, result = block_run(int(clean[-1]) - 8, [clean], waited_lists=[waited_at(ppm, 20000)])
     spaces = [space for _, _, space in result["events"]["regular"][1:]]
     check(f"no lost word on a clean stream at {ppm:+.0f} ppm", result["events"]["lost"], [])
     check(f"spaces of regular empty slots at {ppm:+.0f} ppm", (min(spaces) >= 57, max(spaces) <= 59), (True, True))
     drops = list(range(500, 19500, 397))
     lossy, dropped = takes_at(ppm, 20000, drop=drops)
-    block, result = block_run(int(clean[-1]) - 8, [lossy])
+    block, result = block_run(int(clean[-1]) - 8, [lossy], waited_lists=[waited_at(ppm, 20000, drop=drops)])
     check(f"one lost word per dropped word at {ppm:+.0f} ppm", len(result["events"]["lost"]), len(drops))
     check(f"lost words at or after their drop at {ppm:+.0f} ppm",
           all(lost >= drop for (lost, _), drop in zip(result["events"]["lost"], dropped.tolist())), True)

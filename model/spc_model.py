@@ -46,14 +46,12 @@ FAST_GAINS = (0, 3)
 SPACE_LIMIT = 63
 REGULAR_SPACE = 52
 STOP_RUN = 16
-# slot boundaries seen after a take; the first regular slot after a start
-# within EARLY_SPACE + 1 slots may be a lost word, counted at the next regular
-# slot when that comes at a space of LATE_SPACE or less, and taken back by an
-# empty slot at a space of CHECK_SPACE or less after that one
+# slot boundaries seen after a take
 BOUNDARY_SLOTS = 31
-EARLY_SPACE = 6
-LATE_SPACE = 56
-CHECK_SPACE = 13
+# space at a start without a reference, lower when the start word waited,
+# because the regular slot is then at least 28 slots away
+START_SPACE = 52
+WAITED_START_SPACE = 36
 LOST_LIMIT = 0xFFFF
 
 # loop states
@@ -68,8 +66,16 @@ CHAIN_GRID_ORIGIN = -1
 # core slot
 SLOT_CYCLES = 4
 GROUPS = 4
-CLAIM_CYCLES = 4
 SET_COUNT = 16
+
+# FIFO claims, in core cycles after the first core edge that samples a write.
+# the count shows the word 3 edges later (second synchronizer flop, gray
+# pointer register, count register)
+VISIBLE_CYCLES = 3
+# the slot decides in the cycle before edge A, and waited reads the count two
+# cycles before that
+CLAIM_CYCLES = VISIBLE_CYCLES + 1
+WAITED_CYCLES = CLAIM_CYCLES + 2
 
 CHAIN_ID = 0x53504301
 
@@ -242,9 +248,6 @@ class SteeringBlock:
         self.space = [SPACE_LIMIT] * self.chains
         self.run_length = [0] * self.chains
         self.stopped = [1] * self.chains
-        self.fresh = [0] * self.chains
-        self.early = [0] * self.chains
-        self.check = [0] * self.chains
         self.lost = [0] * self.chains
         self.lost_count = [0] * self.chains
 
@@ -267,12 +270,13 @@ class SteeringBlock:
         self.takes = 0
         self.set_point = 0
 
-    def run(self, length, enable, take, levels=None, steer=(), trace=False, times=False):
+    def run(self, length, enable, take, levels=None, steer=(), trace=False, times=False, waited=None):
         """Advance length edges from self.edge_index.
 
-        enable, take: arrays of chain masks, one per edge. levels: agg_in
-        levels or None for 0. steer: (edge, STEER word) changes, the word
-        being in effect from that edge on. Returns a dict of arrays: counts
+        enable, take: arrays of chain masks, one per edge. waited: chain masks
+        of the takes whose word waited in the FIFO (ref_waited), or None for
+        none. levels: agg_in levels or None for 0. steer: (edge, STEER word)
+        changes, the word being in effect from that edge on. Returns a dict of arrays: counts
         (P after each edge, not wrapped), instant edges and remainders r, and
         per-edge traces when asked. Events: lost words, regular empty slots with
         their space, stops, state changes and lock decisions.
@@ -281,6 +285,7 @@ class SteeringBlock:
         base = self.edge_index
         enable = enable.tolist() if isinstance(enable, np.ndarray) else enable
         take = take.tolist() if isinstance(take, np.ndarray) else take
+        waited = waited.tolist() if isinstance(waited, np.ndarray) else waited
         levels = levels.tolist() if isinstance(levels, np.ndarray) else levels
         changes = sorted(steer)
         change = 0
@@ -303,9 +308,6 @@ class SteeringBlock:
         space = list(self.space)
         run_length = list(self.run_length)
         stopped = list(self.stopped)
-        fresh = list(self.fresh)
-        early = list(self.early)
-        check = list(self.check)
         lost = list(self.lost)
 
         selected = self.selected
@@ -341,6 +343,7 @@ class SteeringBlock:
                 change += 1
             enabled = int(enable[i])
             taken = int(take[i])
+            start_waited = int(waited[i]) if waited is not None else 0
             level = int(levels[i]) if levels is not None else 0
 
             # generator, with F and corr as registered before the edge
@@ -384,9 +387,6 @@ class SteeringBlock:
                 if not (enabled >> c) & 1:
                     space[c] = SPACE_LIMIT
                     run_length[c] = 0
-                    fresh[c] = 0
-                    early[c] = 0
-                    check[c] = 0
                     if not stopped[c]:
                         events["stop"].append((n, c))
                     stopped[c] = 1
@@ -394,10 +394,7 @@ class SteeringBlock:
                     snapshots[c] = (old_stage_count, old_stage_phase)
                     last_take[c] = n
                     if stopped[c] and space[c] == SPACE_LIMIT:
-                        space[c] = 0
-                        fresh[c] = 1
-                        early[c] = 0
-                        check[c] = 0
+                        space[c] = WAITED_START_SPACE if (start_waited >> c) & 1 else START_SPACE
                     else:
                         space[c] = min(space[c] + 1, SPACE_LIMIT)
                     run_length[c] = 0
@@ -406,20 +403,8 @@ class SteeringBlock:
                     gap = n - last_take[c]
                     boundary = gap & 3 == 0 and 4 <= gap <= 4 * BOUNDARY_SLOTS
                     if boundary and not stopped[c]:
-                        if fresh[c]:
+                        if space[c] >= REGULAR_SPACE:
                             events["regular"].append((n, c, space[c]))
-                            fresh[c] = 0
-                            early[c] = 1 if space[c] <= EARLY_SPACE else 0
-                            space[c] = 0
-                        elif space[c] >= REGULAR_SPACE or (check[c] and space[c] <= CHECK_SPACE):
-                            events["regular"].append((n, c, space[c]))
-                            late = not check[c] and early[c] and REGULAR_SPACE <= space[c] <= LATE_SPACE
-                            if late:
-                                lost[c] = 1
-                                events["lost"].append((n, c))
-                                self.lost_count[c] = min(self.lost_count[c] + 1, LOST_LIMIT)
-                            check[c] = 1 if late else 0
-                            early[c] = 0
                             space[c] = 0
                         else:
                             lost[c] = 1
@@ -543,9 +528,6 @@ class SteeringBlock:
         self.space = space
         self.run_length = run_length
         self.stopped = stopped
-        self.fresh = fresh
-        self.early = early
-        self.check = check
         self.lost = lost
         self.selected = selected
         self.selected_lost = selected_lost
@@ -733,6 +715,17 @@ def claim_slots(arrival_ns, slot_origin=CHAIN_GRID_ORIGIN, claim_cycles=CLAIM_CY
     first = np.maximum(first, 0)
     order = np.arange(len(first), dtype=np.int64)
     return np.maximum.accumulate(first - order) + order
+
+
+def claim_waited(arrival_ns, slots, slot_origin=CHAIN_GRID_ORIGIN):
+    """Whether each word was in the FIFO count in the second cycle of the slot that claims it.
+
+    This is the chain's ref_waited with the take of the word: the word waited
+    three cycles or more before its claim at edge A.
+    """
+    sampled = np.ceil(np.asarray(arrival_ns, dtype=np.float64) - 1e-9)
+    edge_a = slot_origin + SLOT_CYCLES * np.asarray(slots, dtype=np.int64)
+    return edge_a >= sampled + WAITED_CYCLES
 
 
 def produced_by(edge):

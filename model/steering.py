@@ -32,12 +32,22 @@ def take_mask(slot_lists, edges, enable):
     return mask
 
 
-def steer_run(slot_lists, edges, steer, enable=None, levels=None, trace=False, times=False):
+def claims(times):
+    """Claimed slots of a stream's words, and whether each word waited before its claim."""
+    slots = spc.claim_slots(times)
+    return slots, spc.claim_waited(times, slots)
+
+
+def steer_run(slot_lists, edges, steer, enable=None, levels=None, trace=False, times=False, waited_lists=None):
     if enable is None:
         enable = np.full(edges, ALL_CHAINS, dtype=np.uint8)
     take = take_mask(slot_lists, edges, enable)
+    waited = None
+    if waited_lists is not None:
+        waited = take_mask([np.asarray(slots)[np.asarray(bits, dtype=bool)]
+                            for slots, bits in zip(slot_lists, waited_lists)], edges, enable)
     block = spc.SteeringBlock(len(slot_lists))
-    result = block.run(edges, enable, take, levels, steer, trace, times)
+    result = block.run(edges, enable, take, levels, steer, trace, times, waited)
     result["block"] = block
     result["take"] = take
     return result
@@ -91,8 +101,8 @@ def steered_cancellation(rng, freq_mhz, ppm, count, mu, gains, taps=spc.TAPS, ex
     agg_phase = rng.uniform(0, 2 * np.pi)
     levels = cancel.aggressor_levels(freq_mhz, agg_phase, edges)
     streams = [cancel.receive_stream(rng, freq_mhz, agg_phase, count + extra, period) for _ in range(CHAINS)]
-    slots = [spc.claim_slots(times) for times, _, _, _ in streams]
-    result = steer_run(slots, edges, [(0, spc.steer_word(1, *gains))])
+    slots, waited = zip(*[claims(times) for times, _, _, _ in streams])
+    result = steer_run(slots, edges, [(0, spc.steer_word(1, *gains))], waited_lists=waited)
     ref_values = spc.interpolate_at(levels, result["instant_edges"], result["remainders"])
 
     chains = []
@@ -145,8 +155,8 @@ def slip_point(job):
     ppm, steered, count, seed = job
     rng = tone_seed(seed, ppm)
     edges = int(cancel.START_NS + sample_period(ppm) * count) + 64
-    slots = [spc.claim_slots(stream_times(rng, ppm, count + 256)) for _ in range(CHAINS)]
-    result = steer_run(slots, edges, [(0, spc.steer_word(int(steered), *spc.DEFAULT_GAINS))])
+    slots, waited = zip(*[claims(stream_times(rng, ppm, count + 256)) for _ in range(CHAINS)])
+    result = steer_run(slots, edges, [(0, spc.steer_word(int(steered), *spc.DEFAULT_GAINS))], waited_lists=waited)
     lock = first_lock(result)
     rows = []
     for c in range(CHAINS):
@@ -178,8 +188,9 @@ def timing_point(job):
     ppm, gains, count, seed = job
     rng = tone_seed(seed, ppm, gains[0], gains[1])
     edges = int(cancel.START_NS + sample_period(ppm) * count) + 64
-    slots = [spc.claim_slots(stream_times(rng, ppm, count + 256)) for _ in range(CHAINS)]
-    result = steer_run(slots, edges, [(STEER_EDGE, spc.steer_word(1, *gains))], trace=True, times=True)
+    slots, waited = zip(*[claims(stream_times(rng, ppm, count + 256)) for _ in range(CHAINS)])
+    result = steer_run(slots, edges, [(STEER_EDGE, spc.steer_word(1, *gains))], trace=True, times=True,
+                       waited_lists=waited)
     lock = first_lock(result, STEER_EDGE)
     freq = np.array(result["trace"]["freq"][SETTLED_EDGE:])
     instants = result["instant_times"]
@@ -238,11 +249,12 @@ def handover_point(job):
     agg_phase = rng.uniform(0, 2 * np.pi)
     levels = cancel.aggressor_levels(freq_mhz, agg_phase, edges)
     streams = [cancel.receive_stream(rng, freq_mhz, agg_phase, count + 256, period) for _ in range(CHAINS)]
-    slots = [spc.claim_slots(times) for times, _, _, _ in streams]
+    slots, waited = zip(*[claims(times) for times, _, _, _ in streams])
     change = int(cancel.START_NS + period * change_sample)
     enable = np.full(edges, ALL_CHAINS, dtype=np.uint8)
     enable[change:] = ALL_CHAINS & ~1
-    result = steer_run(slots, edges, [(0, spc.steer_word(1, *spc.DEFAULT_GAINS))], enable=enable, times=True)
+    result = steer_run(slots, edges, [(0, spc.steer_word(1, *spc.DEFAULT_GAINS))], enable=enable, times=True,
+                       waited_lists=waited)
     ref_values = spc.interpolate_at(levels, result["instant_edges"], result["remainders"])
 
     # reference offset at the change, from straight lines before it and after the new source runs
@@ -308,12 +320,16 @@ def hold_point(job):
     period = sample_period(ppm)
     count = int((settle - cancel.START_NS) / period) + 2000
     starts = [cancel.START_NS + rng.uniform(0.0, period) for _ in range(CHAINS)]
-    slots = [spc.claim_slots(start + period * np.arange(count, dtype=np.float64)) for start in starts]
+    streams = [claims(start + period * np.arange(count, dtype=np.float64)) for start in starts]
+    slots = [claimed for claimed, _ in streams]
+    waited = [bits for _, bits in streams]
 
     # the source's stream stops at the settle edge and the loop holds with STEER.enable cleared
     slots[0] = slots[0][spc.take_edges(slots[0]) < settle]
+    waited[0] = waited[0][:len(slots[0])]
     edges = settle + 2000
-    result = steer_run(slots, edges, [(0, spc.steer_word(1, *spc.DEFAULT_GAINS)), (settle, spc.steer_word(0, *spc.DEFAULT_GAINS))])
+    result = steer_run(slots, edges, [(0, spc.steer_word(1, *spc.DEFAULT_GAINS)), (settle, spc.steer_word(0, *spc.DEFAULT_GAINS))],
+                       waited_lists=waited)
     block = result["block"]
     held = block.freq
     counts = result["counts"]
@@ -374,9 +390,9 @@ def monitor_point(job):
     period = sample_period(ppm)
     edges = int(cancel.START_NS + period * count) + 64
     times = [stream_times(rng, ppm, count + 256) for _ in range(CHAINS)]
-    clean = [spc.claim_slots(t) for t in times]
+    clean, waited = zip(*[claims(t) for t in times])
     steer = [(0, spc.steer_word(1, *spc.DEFAULT_GAINS))]
-    result = steer_run(clean, edges, steer)
+    result = steer_run(clean, edges, steer, waited_lists=waited)
 
     # the first regular empty slot of a chain sees the space of its enable
     seen = set()
@@ -390,14 +406,16 @@ def monitor_point(job):
     # one word dropped every spacing samples, at a phase that moves through the take pattern
     dropped = []
     slots = []
+    kept_waited = []
     for c in range(CHAINS):
         drop = np.arange(1000 + 7 * c, count - 1000, spacing)
         drop += np.arange(len(drop)) * 3
         keep = np.ones(len(times[c]), dtype=bool)
         keep[drop] = False
         slots.append(clean[c][keep])
+        kept_waited.append(waited[c][keep])
         dropped.append(spc.take_edges(clean[c][drop]))
-    result = steer_run(slots, edges, steer)
+    result = steer_run(slots, edges, steer, waited_lists=kept_waited)
     lost = {c: [edge for edge, chain in result["events"]["lost"] if chain == c] for c in range(CHAINS)}
     drops = sum(len(d) for d in dropped)
     found = sum(len(lost[c]) for c in range(CHAINS))
@@ -429,16 +447,16 @@ def lost_point(job):
     count = int((settle - cancel.START_NS) / period) + spacing * drops + 1000
     edges = int(cancel.START_NS + period * (count - 500))
     times = [stream_times(rng, ppm, count) for _ in range(CHAINS)]
-    clean = [spc.claim_slots(t) for t in times]
+    clean, waited = zip(*[claims(t) for t in times])
     steer = [(0, spc.steer_word(1, *spc.DEFAULT_GAINS))]
-    base = steer_run(clean, edges, steer, times=True)
+    base = steer_run(clean, edges, steer, times=True, waited_lists=waited)
 
     first = int((settle - cancel.START_NS) / period)
     drop = first + spacing * np.arange(drops) + 4 * np.arange(drops)
     keep = np.ones(len(times[0]), dtype=bool)
     keep[drop] = False
-    slots = [clean[0][keep]] + clean[1:]
-    lossy = steer_run(slots, edges, steer, times=True)
+    slots = [clean[0][keep]] + list(clean[1:])
+    lossy = steer_run(slots, edges, steer, times=True, waited_lists=[waited[0][keep]] + list(waited[1:]))
     assert all(source == 0 for _, _, source in lossy["events"]["state"])
 
     size = min(len(base["instant_times"]), len(lossy["instant_times"]))

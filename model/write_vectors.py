@@ -76,25 +76,56 @@ def write_chain_slots(path, taps, slots, seed):
                 out.write(f"final {weight_set} {tap} {wi} {wq}\n")
 
 
-def stream_slots(ppm, start, count):
+def stream_times(ppm, start, count):
     period = spc.PHASE_MODULUS / spc.PHASE_STEP / (1 + ppm * 1e-6)
-    return spc.claim_slots(start + period * np.arange(count, dtype=np.float64))
+    return start + period * np.arange(count, dtype=np.float64)
 
 
-def stream_takes(ppm, start, count, drop=()):
+def stream_slots(ppm, start, count):
+    return spc.claim_slots(stream_times(ppm, start, count))
+
+
+def stream_waited(ppm, start, count):
+    """Per word, whether it waited in the FIFO before its claim (ref_waited with its take)."""
+    times = stream_times(ppm, start, count)
+    return spc.claim_waited(times, spc.claim_slots(times))
+
+
+def stream_takes(ppm, start, count, drop=(), waited=False):
+    """Take edges of a stream's words less the dropped ones, with waited only of words that waited."""
     slots = stream_slots(ppm, start, count)
     keep = np.ones(count, dtype=bool)
     keep[list(drop)] = False
+    if waited:
+        keep &= stream_waited(ppm, start, count)
     return spc.take_edges(slots[keep])
 
 
-def regular_word(ppm, start, count, after):
-    """Index of the last word before the first regular empty slot after word 'after'."""
+def regular_word(ppm, start, count, after, spacing=None):
+    """Index of the last word before the first regular empty slot after word 'after'.
+
+    spacing: only a regular slot that the next one follows by this many slots.
+    """
     slots = stream_slots(ppm, start, count)
     k = after
-    while slots[k + 1] - slots[k] != 2:
-        k += 1
-    return k
+    while True:
+        if slots[k + 1] - slots[k] == 2:
+            following = k + 1
+            while slots[following + 1] - slots[following] != 2:
+                following += 1
+            if spacing is None or slots[following + 1] - slots[k + 1] == spacing:
+                return k
+            k = following
+        else:
+            k += 1
+
+
+def expect_lost(result, chain, low, high, expected):
+    """The lost words of a chain between two edges must be those expected."""
+    found = [edge for edge, c in result["events"]["lost"] if c == chain and low <= edge < high]
+    if found != list(expected):
+        raise SystemExit(f"rate loop vectors: chain {chain} lost words at edges {found}"
+                         f" between {low} and {high}, expected {list(expected)}")
 
 
 def write_rate_loop(path, edges, seed):
@@ -104,40 +135,59 @@ def write_rate_loop(path, edges, seed):
         levels += [int(rng.integers(0, 2))] * int(rng.integers(1, 6))
     levels = np.array(levels[:edges])
 
-    # chains 1 and 2 from the start, chain 3 until its stream stops, chain 0
-    # enabled under source 1, which is then disabled so that chain 0 takes over
+    # chains 1 and 2 from the start, chain 3 until its stream stops and
+    # disabled twice before that, chain 0 enabled under source 1, which is
+    # then disabled so that chain 0 takes over
     ppm = 120.0
     count = int(edges / 4.0) + 64
     starts = rng.uniform(40.0, 60.0, 4)
     # lost words: runs that end at a regular empty slot (13 words on chain 2,
-    # 12 on the locked source), a run of 17 across one that stops chain 2 with
-    # a lost word just after its restart, a lost word just after chain 0's
-    # start, whose regular slot comes 58 slots later, and a lost word 55 slots
-    # after chain 3's start, which came one slot before a regular one
+    # 12 on the locked source), and a run of 17 across one that stops chain 2
+    # with a lost word just after its restart
     run_a = regular_word(ppm, starts[2], count, 1500)
     run_b = regular_word(ppm, starts[2], count, 3500)
     locked = regular_word(ppm, starts[1], count, 4500)
+
+    # starts without a reference. chain 0 starts one slot after a regular
+    # slot that the next one follows by 60 slots, and the word after its
+    # first take is lost. chain 3 starts three times: two slots after a
+    # regular slot, waited, with lost words 5 and 16 slots after the start;
+    # five slots after a regular slot, waited, with a lost word 17 slots after
+    # the start, taken as regular; 40 slots after a regular slot, not waited,
+    # with a lost word 3 slots after the start, taken as regular
     takes0 = stream_takes(ppm, starts[0], count)
-    first0 = regular_word(ppm, starts[0], count, int(np.searchsorted(takes0, 26700))) + 1
-    first3 = regular_word(ppm, starts[3], count, 200)
+    first0 = regular_word(ppm, starts[0], count, int(np.searchsorted(takes0, 26700)), spacing=60) + 1
+    takes3 = stream_takes(ppm, starts[3], count)
+    first3 = [regular_word(ppm, starts[3], count, 200) + 2,
+              regular_word(ppm, starts[3], count, 800) + 5,
+              regular_word(ppm, starts[3], count, 1400) + 40]
+    waited0 = stream_waited(ppm, starts[0], count)
+    waited3 = stream_waited(ppm, starts[3], count)
+    assert waited0[first0] and waited3[first3[0]] and waited3[first3[1]] and not waited3[first3[2]]
+
     drop0 = [first0 + 1, 10850]
     drop1 = list(range(locked - 11, locked + 1))
     drop2 = list(range(run_a - 12, run_a + 1)) + list(range(run_b - 13, run_b + 4)) + [run_b + 5, 5000]
-    drop3 = [first3 + 54]
-    takes = [stream_takes(ppm, starts[0], count, drop=drop0),
-             stream_takes(ppm, starts[1], count, drop=drop1),
-             stream_takes(ppm, starts[2], count, drop=drop2),
-             stream_takes(ppm, starts[3], 2400, drop=drop3)]
+    drop3 = [first3[0] + 5, first3[0] + 16, first3[1] + 17, first3[2] + 3]
+    streams = [(starts[0], count, drop0), (starts[1], count, drop1), (starts[2], count, drop2),
+               (starts[3], 2400, drop3)]
+    takes = [stream_takes(ppm, start, words, drop) for start, words, drop in streams]
+    waited_takes = [stream_takes(ppm, start, words, drop, waited=True) for start, words, drop in streams]
+
     enable = np.zeros(edges, dtype=np.int64)
     enable[30:] |= 0b0110
-    enable[int(stream_takes(ppm, starts[3], count)[first3]) - 2:] |= 0b1000
+    enable[int(takes3[first3[0]]) - 2:] |= 0b1000
+    enable[int(takes3[first3[0] + 300]):int(takes3[first3[1]]) - 2] &= ~0b1000
+    enable[int(takes3[first3[1] + 300]):int(takes3[first3[2]]) - 2] &= ~0b1000
     enable[int(takes0[first0]) - 2:] |= 0b0001
     enable[30000:] &= ~0b0010
     take = np.zeros(edges, dtype=np.int64)
-    for c, edge in enumerate(takes):
-        edge = edge[edge < edges]
-        edge = edge[(enable[edge] >> c) & 1 == 1]
-        take[edge] |= 1 << c
+    waited = np.zeros(edges, dtype=np.int64)
+    for mask, edge_lists in ((take, takes), (waited, waited_takes)):
+        for c, edge in enumerate(edge_lists):
+            edge = edge[edge < edges]
+            edge = edge[(enable[edge] >> c) & 1 == 1]
+            mask[edge] |= 1 << c
 
     fast_kp, fast_ki = spc.FAST_GAINS
     steer = [(100, spc.steer_word(1, fast_kp, fast_ki)),
@@ -145,8 +195,21 @@ def write_rate_loop(path, edges, seed):
              (45000, spc.steer_word(0, fast_kp, fast_ki + 1)),
              (45500, spc.steer_word(1, fast_kp, fast_ki))]
     block = spc.SteeringBlock()
-    result = block.run(edges, enable, take, levels, steer, trace=True)
+    result = block.run(edges, enable, take, levels, steer, trace=True, waited=waited)
     trace = result["trace"]
+
+    # each start's lost words up to its first regular slot, the true regular
+    # slot standing for a lost word that was taken as regular
+    boundary = spc.SLOT_CYCLES
+    next0 = regular_word(ppm, starts[0], count, first0)
+    expect_lost(result, 0, int(takes0[first0]), int(takes0[next0]) + 2 * boundary,
+                [int(takes0[first0 + 1])])
+    next3 = [regular_word(ppm, starts[3], count, first) for first in first3]
+    expect_lost(result, 3, int(takes3[first3[0]]), int(takes3[next3[0]]) + 2 * boundary,
+                [int(takes3[first3[0] + 5]), int(takes3[first3[0] + 16])])
+    for first, last in zip(first3[1:], next3[1:]):
+        expect_lost(result, 3, int(takes3[first]), int(takes3[last]) + 2 * boundary,
+                    [int(takes3[last]) + boundary])
 
     # inputs as seen at each edge, outputs after it
     with open(path, "w") as out:

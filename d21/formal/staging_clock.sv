@@ -13,6 +13,7 @@ module staging_clock #(
   input  logic [3:0]       chain_enable,
   input  logic [3:0][9:0]  ref_delay,
   input  logic [3:0]       ref_take,
+  input  logic [3:0]       ref_waited,
   input  logic [3:0]       lost_clear
 );
 
@@ -30,6 +31,7 @@ module staging_clock #(
     .chain_enable (chain_enable),
     .ref_delay    (ref_delay),
     .ref_take     (ref_take),
+    .ref_waited   (ref_waited),
     .lost_clear   (lost_clear)
   );
 
@@ -37,10 +39,10 @@ module staging_clock #(
   // own step, so that clk_past and inputs_past hold the values of the last
   // step.
   logic         clk_past = 1'b1;
-  logic [104:0] inputs;
-  logic [104:0] inputs_past;
+  logic [108:0] inputs;
+  logic [108:0] inputs_past;
 
-  assign inputs = {instant, sample, sample_phase, ram_rdata, chain_enable, ref_delay, ref_take, lost_clear};
+  assign inputs = {instant, sample, sample_phase, ram_rdata, chain_enable, ref_delay, ref_take, ref_waited, lost_clear};
 
   always_ff @(posedge step) begin
     clk_past    <= clk;

@@ -12,6 +12,7 @@ module staging_env #(
   input  logic [3:0]       chain_enable,
   input  logic [3:0][9:0]  ref_delay,
   input  logic [3:0]       ref_take,
+  input  logic [3:0]       ref_waited,
   input  logic [3:0]       lost_clear
 );
 
@@ -65,6 +66,7 @@ module staging_env #(
     .chain_enable  (chain_enable),
     .ref_delay     (ref_delay),
     .ref_take      (ref_take),
+    .ref_waited    (ref_waited),
     .ref_sample    (),
     .ref_slip      (),
     .chain_enabled (),
@@ -170,6 +172,9 @@ module staging_env #(
       // claim & ctrl_enable (weight_pipe, ref_window; Core slot pipeline)
       assume (!ref_take[c] || (slot_phase[c] == 2'd0));
       assume (!ref_take[c] || (!rst && enable_seen[c]));
+
+      // no rule on ref_waited, because the monitor reads it only at a start
+      // and either start value of space is legal there
 
       // DELAY 16 to 989, written only while the chain is disabled
       // (Delay line and staging; chain_regs delay_error)

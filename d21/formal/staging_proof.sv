@@ -12,6 +12,7 @@ module staging_proof #(
   input  logic [3:0]       chain_enable,
   input  logic [3:0][9:0]  ref_delay,
   input  logic [3:0]       ref_take,
+  input  logic [3:0]       ref_waited,
   input  logic [3:0]       lost_clear
 );
 
@@ -29,6 +30,7 @@ module staging_proof #(
     .chain_enable (chain_enable),
     .ref_delay    (ref_delay),
     .ref_take     (ref_take),
+    .ref_waited   (ref_waited),
     .lost_clear   (lost_clear)
   );
 
@@ -66,13 +68,12 @@ module staging_proof #(
 
     assign on_path = locked_seen && u_env.u_line.gen_stage[c].enabled;
 
-    // one regular slot a gap adds a sample to the lag; a regular slot that
-    // also counts a late lost word moves the index like a lost word
+    // the one regular slot of a gap leaves the index where it is and so
+    // adds a sample to the lag
     always_ff @(posedge clk) begin
       if (u_env.rst || ref_take[c] || !u_env.u_line.gen_stage[c].enabled) begin
         regular_seen <= 1'b0;
-      end else if (u_env.u_line.gen_stage[c].empty_slot && u_env.u_line.gen_stage[c].regular
-                   && !u_env.u_line.gen_stage[c].late_lost) begin
+      end else if (u_env.u_line.gen_stage[c].empty_slot && u_env.u_line.gen_stage[c].regular) begin
         regular_seen <= 1'b1;
       end
     end
@@ -87,15 +88,10 @@ module staging_proof #(
         run_bounded: assert (u_env.u_line.gen_stage[c].run <= 5'd16);
         regular_once: assert (!regular_seen || (u_env.u_line.gen_stage[c].run != 5'd0));
 
-        // after a regular slot space stays below 52 for the rest of the gap,
-        // and a fresh start has seen no empty slot yet
+        // a regular slot clears space, which then counts the later empty
+        // slots of the gap alongside run and so stays below 52
         regular_space: assert (!regular_seen || !u_env.u_line.gen_stage[c].running
-                || (u_env.u_line.gen_stage[c].space <= 6'(u_env.u_line.gen_stage[c].run) + 6'd6));
-        fresh_first: assert (!u_env.u_line.gen_stage[c].fresh
-                || (u_env.u_line.gen_stage[c].running && (u_env.u_line.gen_stage[c].run == 5'd0)
-                    && !u_env.u_line.gen_stage[c].early && !u_env.u_line.gen_stage[c].check));
-        check_alone: assert (!u_env.u_line.gen_stage[c].check
-                || (!u_env.u_line.gen_stage[c].early && !regular_seen));
+                || (u_env.u_line.gen_stage[c].space < 6'(u_env.u_line.gen_stage[c].run)));
 
         // lag sums at the decision
         if (decision && on_path) begin

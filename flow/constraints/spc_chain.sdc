@@ -127,7 +127,7 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_inputs
 set rx_inputs [get_ports {rx_rst_n scan_in[0]}]
 set_input_delay {*}[at_mean_arrival rx_fclk] -max $input_delay $rx_inputs
 set_input_delay {*}[at_mean_arrival rx_fclk] -min 0 $rx_inputs
-set core_outputs [get_ports {ref_take cfg_ack cfg_rdata* chain_enable ref_delay* scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set core_outputs [get_ports {ref_take ref_waited cfg_ack cfg_rdata* chain_enable ref_delay* scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay {*}[at_mean_arrival clk_core] -max $output_delay $core_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_outputs
 set_output_delay {*}[at_mean_arrival rx_fclk] -max $output_delay [get_ports {scan_out[0]}]

@@ -5,8 +5,10 @@ module ref_window #(
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  take,
+  input  logic                  waited,
   input  logic [7:0]            ref_sample,
   output logic                  ref_take,
+  output logic                  ref_waited,
   output logic [(TAPS+2)*12-1:0] window
 );
 
@@ -47,9 +49,11 @@ module ref_window #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_take <= 1'b0;
+      ref_take   <= 1'b0;
+      ref_waited <= 1'b0;
     end else begin
-      ref_take <= take;
+      ref_take   <= take;
+      ref_waited <= take & waited;
     end
   end
 

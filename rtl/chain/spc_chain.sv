@@ -11,6 +11,7 @@ module spc_chain #(
   input  logic [3:0]           agc_set,
   input  logic [7:0]           ref_sample,
   output logic                 ref_take,
+  output logic                 ref_waited,
   output logic [15:0]          out_i,
   output logic [15:0]          out_q,
   output logic                 out_valid,
@@ -133,6 +134,7 @@ module spc_chain #(
 
   // slot control and weight ports
   logic                     take;
+  logic                     waited;
   logic                     sample_load;
   logic [1:0]               phase;
   logic [1:0]               lms_offset;
@@ -156,6 +158,7 @@ module spc_chain #(
     .ctrl_adapt   (ctrl_adapt),
     .ctrl_mu      (ctrl_mu),
     .take         (take),
+    .waited       (waited),
     .pop          (pop),
     .sample_load  (sample_load),
     .phase        (phase),
@@ -193,8 +196,10 @@ module spc_chain #(
     .rst        (core_rst),
     .scan_en    (scan_en),
     .take       (take),
+    .waited     (waited),
     .ref_sample (ref_sample),
     .ref_take   (ref_take),
+    .ref_waited (ref_waited),
     .window     (window)
   );
 

@@ -12,6 +12,7 @@ module weight_pipe #(
   input  logic                      ctrl_adapt,
   input  logic [3:0]                ctrl_mu,
   output logic                      take,
+  output logic                      waited,
   output logic                      pop,
   output logic                      sample_load,
 
@@ -75,6 +76,22 @@ module weight_pipe #(
       claim_prev <= claim_cur;
     end else if (phase == 2'd2) begin
       claim_prev <= 1'b0;
+    end
+  end
+
+  // wait of the word that the next slot claims: an unclaimed word already in
+  // the FIFO in the second cycle of the slot has waited three cycles or more
+  // when the slot claims it. claim_prev is still counted then, because its
+  // word is popped at the end of the third cycle
+  logic [1:0] claimed;
+
+  assign claimed = {1'b0, claim_cur} + {1'b0, claim_prev};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waited <= 1'b0;
+    end else if (phase == 2'd1) begin
+      waited <= fifo_ready & (fifo_count > {2'd0, claimed});
     end
   end
 

@@ -15,6 +15,7 @@ module delay_line (
   input  logic [3:0]       chain_enable,
   input  logic [3:0][9:0]  ref_delay,
   input  logic [3:0]       ref_take,
+  input  logic [3:0]       ref_waited,
   output logic [3:0][7:0]  ref_sample,
   output logic [3:0]       ref_slip,
   output logic [3:0]       chain_enabled,
@@ -163,13 +164,9 @@ module delay_line (
     logic [5:0]       space;
     logic [5:0]       space_next;
     logic             running;
-    logic             fresh;
-    logic             early;
-    logic             check;
     logic             boundary;
     logic             empty_slot;
     logic             regular;
-    logic             late_lost;
     logic             lost;
     logic [15:0]      lost_total;
     logic [7:0]       head;
@@ -283,15 +280,14 @@ module delay_line (
     // slot boundaries fall 4, 8 .. 124 edges after the last take. an empty
     // slot is regular when space reaches 52, wherever it falls in its run, and
     // a lost word otherwise. a stop keeps space counting on the boundaries, so
-    // a restart within 31 slots keeps the reference; a start without one takes
-    // its first empty slot as regular. when that slot came within 7 slots of
-    // the start it may have been a lost word: the next regular slot within 57
-    // slots of it then counts it late, and an empty slot within 14 slots after
-    // that one takes it back as regular
+    // a restart within 31 slots keeps the reference. a start without one sets
+    // space to 52, so that its first empty slot is regular, or to 36 when the
+    // start word waited three cycles or more in the FIFO, since the regular
+    // slot is then at least 28 slots away and an empty slot among the first
+    // 16 after the start is a lost word
     assign boundary = enabled & ~ref_take[c] & (gap[1:0] == 2'd3) & (gap != 7'd127);
     assign empty_slot = boundary & running;
-    assign regular = fresh | (space >= 6'd52) | (check & (space <= 6'd13));
-    assign late_lost = ~fresh & ~check & early & (space >= 6'd52) & (space <= 6'd56);
+    assign regular = (space >= 6'd52);
     assign space_next = (space == 6'd63) ? space : space + 6'd1;
 
     always_ff @(posedge clk) begin
@@ -300,21 +296,15 @@ module delay_line (
         run     <= '0;
         space   <= '1;
         running <= 1'b0;
-        fresh   <= 1'b0;
-        early   <= 1'b0;
-        check   <= 1'b0;
         lost    <= 1'b0;
       end else begin
-        lost <= empty_slot & (~regular | late_lost);
+        lost <= empty_slot & ~regular;
         if (ref_take[c]) begin
           gap     <= '0;
           run     <= '0;
           running <= 1'b1;
           if (!running && space == 6'd63) begin
-            space <= '0;
-            fresh <= 1'b1;
-            early <= 1'b0;
-            check <= 1'b0;
+            space <= ref_waited[c] ? 6'd36 : 6'd52;
           end else begin
             space <= space_next;
           end
@@ -326,21 +316,12 @@ module delay_line (
             run     <= '0;
             space   <= '1;
             running <= 1'b0;
-            fresh   <= 1'b0;
-            early   <= 1'b0;
-            check   <= 1'b0;
           end else if (empty_slot) begin
             run <= run + 5'd1;
             if (run == 5'd15) begin
               running <= 1'b0;
             end
-            if (fresh) begin
-              fresh <= 1'b0;
-              early <= (space <= 6'd6);
-              space <= '0;
-            end else if (regular) begin
-              early <= 1'b0;
-              check <= late_lost;
+            if (regular) begin
               space <= '0;
             end else begin
               space <= space_next;

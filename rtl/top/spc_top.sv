@@ -70,6 +70,7 @@ module spc_top (
   logic [3:0]            chain_enable;
   logic [3:0][9:0]       ref_delay;
   logic [3:0]            ref_take;
+  logic [3:0]            ref_waited;
   logic [3:0][7:0]       ref_sample;
   logic [3:0]            ref_slip;
   logic [3:0]            chain_enabled;
@@ -165,6 +166,7 @@ module spc_top (
     .chain_enable  (chain_enable),
     .ref_delay     (ref_delay),
     .ref_take      (ref_take),
+    .ref_waited    (ref_waited),
     .ref_sample    (ref_sample),
     .ref_slip      (ref_slip),
     .chain_enabled (chain_enabled),
@@ -303,6 +305,7 @@ module spc_top (
     .agc_set      (chain_agc_set[0]),
     .ref_sample   (ref_sample[0]),
     .ref_take     (ref_take[0]),
+    .ref_waited   (ref_waited[0]),
     .out_i        (chain_out_i[0]),
     .out_q        (chain_out_q[0]),
     .out_valid    (chain_out_valid[0]),
@@ -338,6 +341,7 @@ module spc_top (
     .agc_set      (chain_agc_set[1]),
     .ref_sample   (ref_sample[1]),
     .ref_take     (ref_take[1]),
+    .ref_waited   (ref_waited[1]),
     .out_i        (chain_out_i[1]),
     .out_q        (chain_out_q[1]),
     .out_valid    (chain_out_valid[1]),
@@ -373,6 +377,7 @@ module spc_top (
     .agc_set      (chain_agc_set[2]),
     .ref_sample   (ref_sample[2]),
     .ref_take     (ref_take[2]),
+    .ref_waited   (ref_waited[2]),
     .out_i        (chain_out_i[2]),
     .out_q        (chain_out_q[2]),
     .out_valid    (chain_out_valid[2]),
@@ -408,6 +413,7 @@ module spc_top (
     .agc_set      (chain_agc_set[3]),
     .ref_sample   (ref_sample[3]),
     .ref_take     (ref_take[3]),
+    .ref_waited   (ref_waited[3]),
     .out_i        (chain_out_i[3]),
     .out_q        (chain_out_q[3]),
     .out_valid    (chain_out_valid[3]),
