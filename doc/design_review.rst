@@ -589,7 +589,7 @@ are fixed in the sources, and with them in releases 1.2, 2.0 and 2.1
        falls in its run; a stop keeps the reference for 31 slots after the
        last take; the first regular slot within 7 slots of a start without a
        reference is checked by the next one (``early``, ``check``). One case
-       of a single lost word stays open and is listed (Lost words).
+       of a single lost word stayed open, and T3 closes it.
      - ``make bench-staging`` on the sources and the 1.2, 2.0 and 2.1 copies
        (six runs, all failing before the change), the rate-loop vectors of
        the reference model, ``make d21-formal-lag21``
@@ -603,3 +603,64 @@ are fixed in the sources, and with them in releases 1.2, 2.0 and 2.1
        netlist changes.
      - ``make bench-staging`` (run ``delay_write``) on the sources and the
        1.2 copy
+
+
+The wait of the start word
+--------------------------
+
+The open case of T1 needs information that only the chain has. The chain now
+tells the top, with each take, whether the taken word waited three cycles or
+more in its FIFO (``ref_waited``, a new partition pin), and the take monitor
+uses it at a start without a reference in place of ``early`` and ``check``
+(Bampton-SPC specification, Take monitor and Lost words). A new partition
+pin changes the architecture, so the faults of the change and of the case it
+closes are kept here as for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T3
+     - A chain starts without a reference one slot after a regular empty
+       slot, the word after its first take is lost, and the receive clock is
+       fast enough that the next regular slot comes 60 slots after the last.
+       The lost word and the true regular slot lie 58 slots apart, so both
+       are taken as regular, ``LOST`` is one short and the pairing stays one
+       sample off until the chain stops.
+     - high
+     - A start whose word waited three cycles or more lies at least 28 slots
+       before the regular slot, so the empty slots among its first 16 are
+       lost words (``space`` starts at 36). Any other start takes its first
+       empty slot as regular (``space`` starts at 52), and its regular slot
+       comes within 30 slots, before a second one could. The index moves on
+       at most 42 slots late and is never left off.
+     - ``make bench-staging`` runs ``start_wait`` (fails before the change),
+       ``start_lost`` and ``wait_bound`` on the sources and the 1.2, 2.0
+       and 2.1 copies; ``make d21-formal-lag`` and ``d21-formal-lag21``
+   * - T4
+     - The new pin moves pins of the chain: the pin placer follows the
+       netlist, and 2.1 must keep the pins of 2.0.
+     - medium
+     - The chain of 2.0 places every signal pin from a table of its first
+       layout, with ``ref_waited`` two M3 tracks east of ``ref_take``, and
+       2.1 takes the same table. Release 1.2's chain places its pins as
+       before, because no later release keeps them.
+     - ``make d21-pin-tables``, ``d21-pins``; CI's pin comparison at
+       placement
+   * - T5
+     - The sign-off bench calls its take monitor without the chain's
+       ``ref_waited``, so it treats every start as one whose word did not
+       wait. For a start whose word waited and which loses a word among its
+       first 16 slots, that bench would expect the wrong pairing.
+     - low
+     - None in the sign-off bench, which is locked. None of its streams
+       loses a word in the first 16 slots of a start without a reference,
+       and it passes. The staging bench passes the pin to the same monitor
+       and covers those starts.
+     - ``make bench``, ``make bench-staging`` (``start_lost``)
+

@@ -185,6 +185,11 @@ Chain partition ports
      - out
      - 1
      - high for one cycle after each take
+   * - ``ref_waited``
+     - out
+     - 1
+     - high with ``ref_take`` when the taken word waited three cycles or more
+       in the FIFO (Bampton-SPC specification, Take monitor)
    * - ``out_i``, ``out_q``
      - out
      - 16
@@ -566,9 +571,11 @@ Requests that meet
        of lost words is counted, wherever the regular empty slot falls in the
        run. A lost word in the last 6 or 7 slots before a regular empty slot
        is taken as the regular one, and the regular slot that follows is
-       counted instead. After a start without a reference, a lost word ahead
-       of the first regular slot is counted when that slot comes, up to 58
-       slots later (Bampton-SPC specification, Lost words).
+       counted instead. After a start without a reference, a lost word among
+       the first 16 slots is counted at its own slot when the start word
+       waited three cycles or more in the FIFO. Any other lost word ahead of
+       the first regular slot is counted when that slot comes, up to 42 slots
+       later (Bampton-SPC specification, Lost words).
    * - stream pause while the chain runs
      - shorter than 16 slots: every empty slot counts as a lost word and
        moves the staging on by one sample, except the slot at which 52 slots

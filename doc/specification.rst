@@ -111,13 +111,30 @@ sources themselves.
      - the take monitor's change reaches the top's base layers (four chains,
        12 new flops). Releases 1.0 and 1.1, which are no longer delivered,
        keep the layouts and ECO scripts of commit 9222f91
+   * - the sources of every release: the chain raises ``ref_waited`` with a
+       take whose word waited three cycles or more in its FIFO, and the take
+       monitor sets ``space`` from it at a start without a reference, in
+       place of ``early`` and ``check`` (commit 95b66c7; Take monitor, Lost
+       words)
+     - the staging bench of commit 74b2871: a chain started one slot after
+       a regular empty slot at +50 ppm, with the word after its first take
+       lost, counted no lost word and kept the pairing one sample off until
+       its next start (run ``start_wait``), and 11 of 180 such starts of run
+       ``start_lost`` did the same
+   * - releases 1.2, 2.0 and 2.1: both levels laid out anew, the chain of 2.0
+       and 2.1 with its signal pins from a table of its first layout and
+       ``ref_waited`` added (commit d4e8b50)
+     - the new partition pin changes the chain's netlist, and the pin placer
+       follows the netlist
 
 The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
 351f471. Its ports and outline are those of release 1.0. The RTL change of
 release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
 touches only the top's register port. It is frozen at commit cf0b930. Its
 ports and outline are those of release 1.0. The sources, and with them the RTL
-of releases 1.2, 2.0 and 2.1, are frozen again at commit 788e52f.
+of releases 1.2, 2.0 and 2.1, are frozen again at commit 95b66c7. The chain
+has one port more than in release 1.0 (``ref_waited``), and the outlines did
+not change.
 
 Release 2.0 is a derivative at ``TAPS = 16`` with 17 SRAMs, on new base
 layers at both levels. What it changes, and its freeze, are given in Release
@@ -602,39 +619,29 @@ fall 4, 8 and up to 124 edges after its last take.
        and once the chain has been stopped until ``gap`` reaches 127
    * - ``running``
      - set at a take, cleared while disabled and at a stop
-   * - ``fresh``
-     - set by a take that starts the chain while ``space`` is 63, cleared at
-       the next empty slot and while disabled
-   * - ``early``
-     - set when the empty slot that clears ``fresh`` comes within 7 slots of
-       the start, cleared at the next regular slot and while disabled
-   * - ``check``
-     - set by a regular slot that counts a late lost word, cleared at the
-       next regular slot and while disabled
 
 A slot boundary is an edge without a take at which ``gap + 1`` (its value
 before the edge) is a multiple of 4 from 4 to 124, while the chain is enabled.
 While the chain runs, a boundary is an empty slot. The empty slot is regular
-when ``fresh`` is set or ``space`` is at least 52, wherever it falls in its
-run, and ``space`` becomes 0. Otherwise it is a lost word, for which ``lost``
-is high for one edge and ``space`` counts up. Three cases differ:
-
-* The slot that clears ``fresh`` sets ``early`` when it comes at a ``space``
-  of 6 or less, within 7 slots of the start.
-* A regular slot at a ``space`` of 52 to 56 while ``early`` is set also counts
-  as a lost word and sets ``check``. The early slot is then taken to have been
-  a lost word, and this one the regular slot of the first period after the
-  start.
-* An empty slot at a ``space`` of 13 or less while ``check`` is set is
-  regular. Regular slots never come that close, so the slot that set
-  ``check`` was a lost word after all, and it has been counted in place of the
-  early slot.
+when ``space`` is at least 52, wherever it falls in its run, and ``space``
+becomes 0. Otherwise it is a lost word, for which ``lost`` is high for one
+edge and ``space`` counts up.
 
 Every empty slot adds one to ``run``, and at the 16th the chain is stopped.
 While the chain is stopped, a boundary adds one to ``space``, so a take within
 31 slots of the last one restarts the chain with its reference kept. A take
 sets ``run`` to 0 and adds one to ``space``, except a take that starts the
-chain while ``space`` is 63, which sets ``space`` to 0 and ``fresh``.
+chain while ``space`` is 63. Such a start has no reference, and it sets
+``space`` to 52, so that its first empty slot is regular, or to 36 when the
+chain's ``ref_waited`` is high with the take. Empty slots among the first 16
+after that start are then lost words, and the first from the 17th on is
+regular (see Lost words).
+
+The chain raises ``ref_waited`` with ``ref_take`` when the word of the take was
+already in its FIFO, and not yet claimed, in the second cycle of the slot
+(edge A - 3), so it waited three cycles or more before its claim at A. The
+register ``waited`` of ``weight_pipe`` compares the FIFO count with the claims
+not yet popped at that edge.
 
 ``LOST`` counts the lost words of the chain (16 bits, saturating, cleared by
 any write). A stream that stops leaves 16 empty slots before the stop. All 16
@@ -1493,33 +1500,34 @@ word. The count is right and the index moves on up to 7 slots late.
 
 A stop keeps the reference until 31 slots after the last take, which covers
 the 16 empty slots of the stop and a restart within 15 slots of it, so a lost
-word after such a restart is counted at its own slot. A start without a
-reference, after enabling or after a longer stop, takes its first empty slot
-as regular. The true regular slot of the first period comes at most 59 slots
-after the start, because the one before it came before the start. A lost word
-ahead of it is found when that slot comes: as a lost word when the first
-empty slot came 7 or more slots after the start, since ``space`` is then
-below 52, and by the ``early`` rule when it came sooner, since the true
-regular slot then follows it by 53 to 57 slots, fewer than two regular slots
-can lie apart. The index then moves on up to 58 slots late, and the pairing
-is right from there on.
+word after such a restart is counted at its own slot.
 
-When the early slot was the true regular one and a lost word follows it by 53
-to 57 slots, that word is taken for the regular slot and counts the early
-slot as lost, and the true regular slot, which comes at most 7 slots later,
-takes it back (``check``). The index is then one sample ahead for up to 7
-slots.
+A start without a reference, after enabling or after a longer stop, finds the
+regular slot from the wait of its first word. Between regular slots each word
+is claimed about 0.068 ns closer to its arrival than the one before (0.068 to
+0.070 ns over +/-200 ppm), since a slot is 4 ns and a sample 4.069 ns. The
+regular empty slot comes where this wait would fall below one cycle, and lost
+words do not change it, because a word lost between two others leaves their
+wait as if it had been claimed.
 
-One case remains in which the pairing stays one sample off until the chain is
-disabled or stopped. A chain starts one slot after a regular slot, the word
-after its first take is lost, and the true regular slot comes 60 slots after
-the last one, which needs a receive clock more than about 15 ppm fast. The
-lost word's slot and the true regular slot are then 58 slots apart, as two
-regular slots can be at a slow clock, and the monitor takes both as regular.
-The empty slots alone tell the two apart only at a later spacing of 58 or 60
-slots, which near the nominal ratio can be any number of slots away. How long
-the start word waited in the FIFO before its claim would tell them apart at
-once, but only the chain sees that, and the chain has no output for it.
+* A start whose word waited three cycles or more (``ref_waited`` high) lies
+  more than 2 ns ahead of that point, so the regular slot is at least 28
+  slots away. Empty slots among the first 16 after the start are lost words
+  and are counted at their own slots. A lost word after those and ahead of
+  the regular slot is taken as the regular one, and the regular slot that
+  follows, at most 59 slots after the start, is counted in its place, at most
+  42 slots late.
+* A start whose word waited less lies less than 3 ns ahead, so the regular
+  slot comes within 30 slots. Its first empty slot is taken as regular. When
+  that slot was a lost word, the true regular slot is counted in its place,
+  at most 29 slots late.
+
+The pairing is right from the counted slot on. A synchronizer that resolves
+one cycle late in silicon can only lower ``ref_waited``, which leaves the
+first case as it is and moves the bound of the second to 44 slots after the
+start (43 slots late). The staging bench checks the distances on every start
+of its ``wait_bound`` run (run record Take monitor, and the checks of the flow
+and CI, Staging bench).
 
 The rule holds for receive clocks down to about 2,300 ppm slow, where regular
 empty slots come 52 slots apart. A slower stream (the testbench runs one 0.5%
@@ -2057,7 +2065,15 @@ the error and the accumulators. The rate loop vectors run 48,000 edges at
 change of ``ki`` while running, chain 0 enabled under source 1 without taking
 it, chain 1 disabled and chain 0 taking over, a stream of chain 3 that stops
 with its lost words, lost words of chain 2 and of the source, and
-``STEER.enable`` cleared and set again. They contain no take out of range.
+``STEER.enable`` cleared and set again. Four starts without a reference test
+the take monitor's start rule: two of chain 3 whose words waited, one with
+lost words 5 and 16 slots after the start and one with a lost word 17 slots
+after it, one of chain 3 whose word did not wait, with a lost word 3 slots
+after the start, and one of chain 0 one slot after a regular slot, whose next
+regular slot comes 60 slots after the last, with the word after its first
+take lost. The vectors carry no waited bit, so the bench compares the rate
+loop with these cases and the model alone checks the monitor on them. They
+contain no take out of range.
 
 
 Release 2.0
@@ -2113,9 +2129,10 @@ own. Releases 1.0 to 1.2 are unchanged and are still built beside it.
 
 The RTL of release 2.0 (``d16/rtl.patch``, applied after the patches of
 releases 1.1 and 1.2) was frozen at commit 697646e and takes the take
-monitor of the sources from commit 788e52f (table Changes after release 1.0,
-at the start of this specification). Its outline and layout settings are
-frozen at commit 081c0e5.
+monitor of the sources from commits 788e52f and 95b66c7 (table Changes after
+release 1.0, at the start of this specification). Its outline and layout
+settings are frozen at commit 081c0e5, and its chain's signal pins come from a
+table of that layout from commit d4e8b50.
 
 Staging assertions
 ~~~~~~~~~~~~~~~~~~
@@ -2297,11 +2314,13 @@ release 2.0) was frozen at commit aa285fe and changed once after, at commit
 9e917ca: the merged product registers of the filter lanes, for the power
 that the layout of trial t4 reported (the chain at 7.356 mW against 7.449,
 with setup at SS of +19.1 ps against +15.9) and with the lockstep bench
-passing. It takes the take monitor of the sources from commit 788e52f, with
-the monitor's registers behind their clock gate. Its outline is that of
-release 2.0, and its pins and layout settings are frozen at commit a07b1f2, which puts every signal pin where the
-floorplans of release 2.0 put it and moves the lanes further ahead of
-``rx_fclk`` (release record of 2.1, trials t5 and t6).
+passing. It takes the take monitor of the sources from commits 788e52f and
+95b66c7, with the monitor's registers behind their clock gate. Its outline
+is that of release 2.0, and its pins and layout settings are frozen at commit
+a07b1f2, which puts every signal pin where the floorplans of release 2.0 put
+it and moves the lanes further ahead of ``rx_fclk`` (release record of 2.1,
+trials t5 and t6). From commit d4e8b50 the chain's pins come from the table
+of release 2.0, which adds ``ref_waited``.
 
 Clock gates
 ~~~~~~~~~~~
