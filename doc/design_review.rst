@@ -653,14 +653,17 @@ closes are kept here as for the plan.
      - ``make d21-pin-tables``, ``d21-pins``; CI's pin comparison at
        placement
    * - T5
-     - The sign-off bench calls its take monitor without the chain's
-       ``ref_waited``, so it treats every start as one whose word did not
-       wait. For a start whose word waited and which loses a word among its
-       first 16 slots, that bench would expect the wrong pairing.
+     - The locked benches call their take monitor without the chain's
+       ``ref_waited``, so they cannot tell which reading of a start holds. In
+       ``fifo_edge`` a spoiled frame falls within 16 slots of a start whose
+       word waited, and a monitor that reads every start as one whose word
+       did not wait expects ``LOST`` one short there.
      - low
-     - None in the sign-off bench, which is locked. None of its streams
-       loses a word in the first 16 slots of a start without a reference,
-       and it passes. The staging bench passes the pin to the same monitor
-       and covers those starts.
-     - ``make bench``, ``make bench-staging`` (``start_lost``)
-
+     - The package's monitor reads such starts as ones whose word did not
+       wait, and gives ``LOST`` slack wherever the other reading would count
+       otherwise, until no empty slot 17 to 59 slots after the start rules it
+       out. The locked benches then pass, with some of their ``LOST`` windows
+       wider than before (a listed weakness). The staging bench passes the pin
+       and checks every start exactly.
+     - ``make bench``, ``make bench-staging`` (``start_lost``,
+       ``wait_bound``)
