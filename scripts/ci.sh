@@ -33,6 +33,7 @@ step() {
 step function-top signoff run signoff/spc_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/ci/function-top"
 step function-chain signoff run signoff/spc_chain.toml --only lock,design,bench --out "$build/ci/function-chain"
 step bench-staging make --no-print-directory bench-staging
+step bench-staging-inverted make --no-print-directory bench-staging-wait-bound-inverted
 step eco-src make --no-print-directory eco-src
 step eco-bench-model make --no-print-directory eco-bench-model
 step eco-bench-steer make --no-print-directory eco-bench-steer
