@@ -28,6 +28,25 @@ proc load_parasitics {} {
 load_parasitics
 report_corner_slack $::env(STAGE_DIR)/before_slack.txt
 
+# slew on the trees of scan_en and scan_mode
+# Case analysis holds both ports in either mode, so the timer gives their
+# buffer trees no slew, while sign-off judges every pin. The count and its
+# repair are made with the case lifted.
+proc lift_case {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+proc hold_case {} {
+  set_case_analysis [expr {$::spc_mode eq "shift"}] [get_ports {scan_en scan_mode}]
+}
+proc held_tree_misses {} {
+  lift_case
+  set count [sta::max_slew_violation_count]
+  hold_case
+  return $count
+}
+set slew_misses [held_tree_misses]
+puts "eco: $slew_misses pins over their slew limit with scan_en and scan_mode free"
+
 proc misses {} {
   set setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
   set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
@@ -36,7 +55,8 @@ proc misses {} {
 
 # one round of repair on the routed layout, with only new and resized cells
 # free to move
-if {[misses]} {
+set timing_misses [misses]
+if {$timing_misses || $slew_misses > 0} {
   set block [ord::get_db_block]
   remove_fillers
   set held {}
@@ -47,7 +67,14 @@ if {[misses]} {
     }
   }
   global_route -start_incremental
-  repair_timing -setup -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+  if {$slew_misses > 0} {
+    lift_case
+    repair_design
+    hold_case
+  }
+  if {$timing_misses} {
+    repair_timing -setup -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+  }
   detailed_placement
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -67,3 +94,7 @@ write_stage $::env(STAGE_DIR) eco
 puts "eco: [count_markers $::env(STAGE_DIR)/drc.rpt] routing markers"
 extract_for_timing
 report_corner_slack $::env(STAGE_DIR)/clock_slack.txt
+set slew_misses [held_tree_misses]
+if {$slew_misses > 0} {
+  flow_fail "$slew_misses pins over their slew limit with scan_en and scan_mode free, after the round"
+}
