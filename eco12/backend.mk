@@ -11,8 +11,10 @@ ECO12_LAYOUT = $(ECO12_BUILD)/spc_top
 
 # The chain's files are taken as they are behind the link, never remade in
 # the copy, whose sources are newer whenever the copy is made afresh.
+# The top's clock trees take the bound of tools/backend_top.mk for this top.
 ECO12_MAKE = $(MAKE) -C $(ECO12_SRC) --no-print-directory BUILD=$(abspath $(ECO12_BUILD)) \
 	FLOW_THREADS=$(ECO12_THREADS) CHAIN_BACKEND_THREADS=$(ECO12_THREADS) TOP_THREADS=$(ECO12_THREADS) \
+	TOP_CTS_TOOL_ARGS="$(TOP12_CTS_TOOL_ARGS)" \
 	-o $(ECO12_CHAIN)/place/place.def -o $(ECO12_CHAIN)/views/spc_chain.gds
 
 # sources of the chain, which must be the main tree's for its chain to stand in,

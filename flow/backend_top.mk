@@ -47,7 +47,7 @@ endef
 # detailed placement, clock trees, repair at both corners
 cts-top: $(TOP_BUILD)/cts/cts.def
 $(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/place.def $(TOP_CHAIN_VIEWS) flow/scripts/cts_top.tcl \
-		$(TOP_BACKEND_SCRIPTS) flow/constraints/spc_top.sdc
+		$(TOP_BACKEND_SCRIPTS) flow/constraints/spc_top.sdc $(wildcard tools/backend_top.mk)
 	$(call run_top_stage,cts,cts_top.tcl,$(TOP_BUILD)/place/place.def)
 
 # global and detailed route, fill
