@@ -307,3 +307,139 @@ level      lines                branches            mutants   control   survivor
 The tops' survivors are those of r30's function checks (Mutants, above). The
 chains' figures and survivors are those of their release runs on r21, r26
 and r28 (``runs/release.rst``), as their layouts are.
+
+The wait of the start word
+--------------------------
+
+One case stayed open after commit 788e52f. A chain that starts without a
+reference one slot after a regular empty slot, loses the word after its
+first take, and receives more than about 15 ppm fast, so that the next
+regular slot comes 60 slots after the last, has the lost word and the true
+regular slot 58 slots apart. Both were taken as regular, ``LOST`` was one
+short and the pairing stayed one sample off until the chain stopped. The
+empty slots alone cannot tell the two readings apart in a bounded time.
+
+From commit 95b66c7 each chain raises ``ref_waited`` with a take whose word
+waited three cycles or more in its FIFO, and a start without a reference
+sets ``space`` to 36 after such a word and to 52 after any other, in place of
+``early`` and ``check`` (Bampton-SPC specification, Take monitor and Lost
+words). The new port is placed two M3 tracks east of ``ref_take`` on the 2.0
+and 2.1 chains, whose pins now come from a table of 2.0's first layout
+(commit d4e8b50), and the chain's constraints give it the output delay of
+``ref_take``.
+
+Staging bench
+~~~~~~~~~~~~~
+
+Three runs were added at commit 74b2871. ``start_wait`` starts chain 2 at
++50 ppm one slot after a regular slot, after an enable and after a stop of
+more than 31 slots, with the word after its first take lost. ``start_lost``
+makes 180 starts without a reference at -200 to +200 ppm, with lost words in
+their first 60 slots. ``wait_bound`` measures, from the words that the bench
+sent, the distance from each start to its first regular slot against the
+chain's ``ref_waited``.
+
+.. list-table:: Staging bench on the sources before and after the change (run k2)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - sources of 74b2871
+     - sources of 95b66c7
+   * - the six runs of 1caac41
+     - PASS
+     - PASS
+   * - ``start_wait``
+     - FAIL: ``LOST`` +0 for one lost word in every part, and 260 to 280
+       outputs a part one sample behind past the bound, until the next start
+     - PASS: 4 of 4 starts waited, ``LOST`` +1 each, no output behind
+   * - ``start_lost``
+     - FAIL: 11 of 180 starts behind past the bound, 5 ``LOST`` mismatches
+     - PASS: 180 starts (96 waited), 355 lost words, outputs behind for at
+       most 38 slots
+   * - ``wait_bound``
+     - FAIL: the chain has no ``ref_waited``
+     - PASS: first regular slot 30 to 59 slots after a start whose word
+       waited (126 starts), 1 to 29 after one whose word did not (130)
+
+The copies of 1.2, 2.0 and 2.1 give the same nine results with the same
+figures, and ``make bench-staging-wait-bound-inverted`` fails the bound as
+it must (a regular slot 12 slots after a start that waited, at -200 ppm).
+The locked benches call the package's monitor without the pin. In
+``fifo_edge`` a spoiled frame falls within 16 slots of a start whose word
+waited, and a monitor that reads every start as one whose word did not wait
+read ``LOST`` 34 where the chain counted 35. The monitor therefore gives
+``LOST`` slack wherever the other reading would count otherwise, until no
+empty slot 17 to 59 slots after the start rules it out. ``make bench`` then
+passes 16 of 16 and ``bench-steer`` 7 of 7, with some of their ``LOST``
+windows wider than before: "after lone samples" from exact to +/-6, and the
+receive resets' windows by 8 on each side (design review T5).
+
+Reference model and proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the waited bit of each claim from its stream, with
+the FIFO count showing a word three edges after the first core edge that
+samples its write. Its claims and waited bits match a simulation of
+``rx_fifo`` and ``weight_pipe`` alone for every word of ten streams (about
+4,000 words each) but 45 written exactly on a core edge, which the simulator
+samples one edge later. Four new rate-loop cases cover the rule, and the
+model with 36 changed to 52 fails four self-test checks and stops the
+vector writer. ``python3 model/steering.py monitor lost`` gives the figures
+of the specification's table unchanged, since its lost words lie far from
+any start.
+
+=========================================  =========================================================
+run                                        result
+=========================================  =========================================================
+f5, 2.1 chain 3 (``d21-formal-lag21``)     proven by k-induction at depth 24 in 12.5 minutes, with
+                                           ``ref_waited`` free
+f5, 2.1 failing case (``-fire``)           ``staging_lag_bound`` fails at step 21, as it must
+f5, 2.0 chain 3 (``d21-formal-lag``)       proven by k-induction at depth 12 in 14 minutes
+f5, 2.0 failing case (``-fire``)           ``staging_lag_bound`` fails at step 12, as it must
+=========================================  =========================================================
+
+The invariants lose ``fresh_first`` and ``check_alone``, and the one on
+``space`` after a regular slot in a gap is tightened to ``space < run``.
+
+Layouts r32 and r33
+~~~~~~~~~~~~~~~~~~~
+
+Run r32, a clean ``make signoff SIGNOFF_ARGS=--record`` of commit d4e8b50
+(85 minutes), laid out every chain and top of 1.2, 2.0 and 2.1 anew. It
+gave SIGNOFF PASS for ``spc_chain`` and OPEN for ``spc_chain21`` and
+``spc_top21`` on the power goals, and failed two levels:
+
+::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 10 pins over; worst rebuffer115/A 0.362 ns (at most 0.32)
+  SIGNOFF FAIL spc_chain16 (not signed off): 26 passed; failed: electrical
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.022712 ns (at least 0), u_rate_loop.correction[1]$_SDFF_PP0_/QN
+        to u_ref_gen.accumulator[18]$_SDFF_PP0_/D; 16 of 8484 endpoints miss
+  SIGNOFF FAIL spc_top_eco12 (not signed off): 28 passed; failed: slack
+
+``spc_top16`` failed only on the level check, which reads the chain's
+verdict. The 2.0 chain's placement repair had left an INVx1 in the
+``scan_en`` tree driving nine inverters, 23.7 fF with the routed wire. Case
+analysis holds ``scan_en`` and ``scan_mode`` in both modes, so the flow's
+timer gave the tree no slew and saw nothing, while sign-off judges every pin.
+With the case lifted the flow reads the same 10 pins at 366 ps. From commit
+ccc00d3 the chain's ECO stage counts these pins with the case lifted,
+repairs them on the routed wires (``repair_design`` with the case lifted
+added one buffer on this chain) and fails when one is still over. A first
+version that repaired the tree with the case held changed nothing, and the
+end check failed the stage on it.
+
+On the 1.2 top the routed clock tree put the rate loop's ``correction`` and
+``frequency`` registers at 452 ps and the generator's accumulator, which
+they feed, at 379 ps, and the path of 919 ps through the three-operand adder
+missed by 28 ps in the flow. The ECO round found nothing to gain and was
+taken back. The tree builder's report showed that its reserve for skew on
+purpose took up the limit of 20 ps, and named 54 ps as the bound that leaves
+room (``tools/README.rst``). From commit 9eba514 the 1.2 top builds its
+trees with that bound, which on r32's placement left setup +16.0 ps and hold
++10.4 ps at sign-off. The same bound on the 2.0 and 2.1 tops raised their
+flat skew by the flow's estimate from 76 to 95 ps and from 85 to 91 ps with
+no gain in setup, so they keep 20 ps.
