@@ -426,7 +426,7 @@ verdict. The 2.0 chain's placement repair had left an INVx1 in the
 analysis holds ``scan_en`` and ``scan_mode`` in both modes, so the flow's
 timer gave the tree no slew and saw nothing, while sign-off judges every pin.
 With the case lifted the flow reads the same 10 pins at 366 ps. From commit
-ccc00d3 the chain's ECO stage counts these pins with the case lifted,
+ccc00d3 (with 2.0's patch made again at 4d5af1a) the chain's ECO stage counts these pins with the case lifted,
 repairs them on the routed wires (``repair_design`` with the case lifted
 added one buffer on this chain) and fails when one is still over. A first
 version that repaired the tree with the case held changed nothing, and the
