@@ -146,7 +146,11 @@ lappend sram_nets [$delay_net getName]
 
 detailed_placement
 set count [llength [get_cells clkbuf*]]
-clock_tree_synthesis -clk_nets $sram_nets -buf_list $::env(CLOCK_TREE_CELLS) {*}$tree_args
+set sram_tree_args $tree_args
+if {[info exists ::env(TOP_SRAM_CTS_TOOL_ARGS)]} {
+  set sram_tree_args $::env(TOP_SRAM_CTS_TOOL_ARGS)
+}
+clock_tree_synthesis -clk_nets $sram_nets -buf_list $::env(CLOCK_TREE_CELLS) {*}$sram_tree_args
 if {[llength [get_cells clkbuf*]] < $count} {
   flow_fail "the SRAM branches took cells of the register tree"
 }
