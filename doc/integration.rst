@@ -585,16 +585,18 @@ cell with its master and place.
 Release 1.2
 -----------
 
-Release 1.2 keeps the ports, pins, outline, power grid and chain of release
-1.0, and its top is laid out anew from its own sources, which carry the
-held-frequency averager of 1.1, the delay range of 1.2 and the mended take
-monitor (Bampton-SPC specification, table Changes after release 1.0). Every
+Release 1.2 keeps the ports, pins, outline and power grid of release 1.0,
+and both its chain and its top are laid out anew from its own sources, which
+carry the held-frequency averager of 1.1, the delay range of 1.2 and the
+mended take monitor with the chain's ``ref_waited`` (Bampton-SPC
+specification, table Changes after release 1.0). The chain's new pin lies
+inside the top and changes none of the top's pins. Every
 signal pin is placed from a table of release 1.0's top, so a chip built with
 the views of 1.1 or of the metal-only 1.2 takes the new views in their
 place. The integrator sees three differences from release 1.1. A ``DELAY``
 write above 989 is refused (see Known limits). The top's ``clk_core`` scan
-chains ``scan_in/out[24]`` to ``[26]`` hold 644, 644 and 643 flops, so a
-test program must shift 644 cycles on each. The new layout holds no spare
+chains ``scan_in/out[24]`` to ``[26]`` hold 640, 640 and 639 flops, so a
+test program must shift 640 cycles on each. The new layout holds no spare
 cells: the spare groups of 1.1 (above) and the list of the spares that the
 metal-only 1.2 used belong to the earlier layouts, so a later metal-only
 change of 1.2 needs a layout with spares first. The chip should keep the
@@ -989,12 +991,15 @@ layer and shape, the outline and the supply pins equal to those of 2.0, and
 locked benches. A chip built with the views of 2.0 takes those of 2.1 in
 their place, and its floorplan, grid and routing do not change. The figures
 of this section come from run r28, a clean ``make signoff`` of commit
-c82d4de, and its hand-off views from ``make d21-handoff`` on that build.
+c82d4de, and its hand-off views from ``make d21-handoff`` on that build. Both
+levels were laid out again in run r33 with the chain's ``ref_waited``, and
+the README gives the figures of that run.
 
 The release adds clock gates, which are transparent in scan shift, and
 narrows some of the chain's pipeline registers. The chip's scan patterns
-change with them: the chain's ``clk_core`` scan chains hold 385 flops each
-(2.0: 433), and the top's 483, 483, 482 and 482 (480, 480, 480 and 479).
+change with them: the chain's ``clk_core`` scan chains hold 385 or 386 flops
+(2.0: 433 or 434), and the top's 483, 483, 482 and 482 (480, 480, 480 and
+479).
 The ``cfg_clk`` and ``rx_fclk`` chains are as in 2.0.
 
 .. list-table:: Timing and clocks of release 2.1 against 2.0 (flat, SS unless named)

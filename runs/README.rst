@@ -90,6 +90,13 @@ r30    ch16   sign-off, PASS         +0.018      0           +0.016    0        
 r30    top16  sign-off, PASS         +0.031      0           +0.015    0         0    2,090 um2, 46% [1]_
 r30    ch21   sign-off, OPEN         +0.013      0           +0.016    0         0    2,153 um2, 57%
 r30    top21  sign-off, OPEN         +0.041      0           +0.014    0         0    2,160 um2, 46% [1]_
+r33    chain  sign-off, PASS         +0.015      0           +0.013    0         0    2,684 um2, 58%
+r33    eco12  sign-off, PASS         +0.016      0           +0.010    0         0    27,068 um2, 51%
+r34    eco12  sign-off, PASS         +0.009      0           +0.011    0         0    27,068 um2, 51%
+r33    ch16   sign-off, PASS         +0.028      0           +0.016    0         0    2,208 um2, 58%
+r33    top16  sign-off, PASS         +0.016      0           +0.014    0         0    2,120 um2, 46% [1]_
+r33    ch21   sign-off, OPEN         +0.026      0           +0.015    0         0    2,156 um2, 57%
+r33    top21  sign-off, OPEN         +0.014      0           +0.015    0         0    2,188 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 .. [1] The top's share counts its macros, as for release 1.0.
@@ -203,6 +210,20 @@ r31  clean rebuild of 4d07b94 on a new machine: verdicts of r30,       `take_mon
      ``runs/signoff.csv`` unchanged
 rl1  release runs of the six delivered levels on the r31 build: PASS   `take_monitor.rst`_
      at 1.2 and 2.0, FAIL at 2.1 on its power goals alone
+k2   staging bench on the sources of 74b2871 and 95b66c7: 3 new runs   `take_monitor.rst`_
+     fail before the chain's ref_waited, 9 of 9 pass after
+f5   lag bound on the monitor of 95b66c7: 2.1 chain 3 proven           `take_monitor.rst`_
+     (12.5 min), 2.0 chain 3 proven (14 min)
+r32  clean make signoff of d4e8b50: 2.0 chain over its slew limit on  `take_monitor.rst`_
+     the scan_en tree, 1.2 top setup -22.7 ps
+r33  clean make signoff of 4d5af1a: PASS at 1.2 and 2.0, OPEN at 2.1  `take_monitor.rst`_
+     on its power goals; the 1.2 top's SRAM clock lead 34.4 ps
+r34  the 1.2 top laid out again on the r33 build at 609bf9d, SRAM     `take_monitor.rst`_
+     branches at their own skew bound: PASS, all measurements pass
+h6   hand-off views of 2.0 and 2.1 on the r33 build and of 1.2 on     `take_monitor.rst`_
+     r34's (609bf9d): every Liberty check passes
+rl2  release runs of the delivered levels on the r33 build, with      `take_monitor.rst`_
+     1.2's top of r34: PASS at 1.2 and 2.0, FAIL at 2.1 on power
 ===  ===============================================================  =====================
 
 Current placement

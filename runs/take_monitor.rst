@@ -443,3 +443,135 @@ trees with that bound, which on r32's placement left setup +16.0 ps and hold
 +10.4 ps at sign-off. The same bound on the 2.0 and 2.1 tops raised their
 flat skew by the flow's estimate from 76 to 95 ps and from 85 to 91 ps with
 no gain in setup, so they keep 20 ps.
+
+Three survivors of sign-off's mutant check in r33 touch the new logic, and
+each leaves ``ref_waited`` low at every take: 8 in each chain (``take``
+stuck at 0 in ``take & waited``) and, at the tops of 2.0 and 2.1, 94 and 97
+(``phase == 2'd1`` stuck at 0, so ``waited`` never loads). The locked
+benches, which sign-off's check runs, read every start as one whose word
+did not wait. The staging bench's ``start_wait`` fails on both, in a copy of
+the sources with each change made by hand (``make
+bench-staging-start-wait STAGING_TREE=...``: word 2986, 44 slots after the
+start, took the reference one sample off, 43 slots after a lost word).
+
+Run r33, a clean ``make signoff SIGNOFF_ARGS=--record`` of commit 4d5af1a
+(96 minutes beside CI), passed the 2.0 chain's electrical check (the ECO
+stage counted the same 10 pins and added one buffer) and the 1.2 top's
+setup, and gave:
+
+==================  ==================  ==========================================================
+configuration       verdict             notes
+==================  ==================  ==========================================================
+``spc_chain``       PASS, 27 checks     setup +14.5 ps SS, hold +13.0 ps FF, 8.01 mW
+``spc_top_eco12``   PASS, 29 checks     setup +16.0 ps, hold +10.4 ps, but see below
+``spc_chain16``     PASS, 27 checks     setup +27.9 ps, hold +15.7 ps, 7.91 mW
+``spc_top16``       PASS, 29 checks     setup +16.2 ps, hold +13.8 ps, 153.9 mW
+``spc_chain21``     OPEN, 26 passed     ``power_mw`` 7.460 mW against 6.2 (listed)
+``spc_top21``       OPEN, 27 passed     ``power_mw`` 150.9 mW against 145.8 and ``levels`` (listed)
+==================  ==================  ==========================================================
+
+``make signoff`` failed on 2.1's logic power (34.64 mW against 29.5, which
+stays open) and on the 1.2 top's clock measurement::
+
+  FAIL SRAM 1_1 rclk lead (least) = 37.5 ps, under 40 ps
+  FAIL SRAM 1_2 wclk lead (least) = 34.4 ps, under 40 ps
+
+The bound of 54 ps had reached the top's SRAM branches as well, and chain
+1's weight SRAMs had their clocks 16 ps apart. From commit 609bf9d the SRAM
+branches of every top take a bound of their own, 20 ps as before. Run r34
+laid out the 1.2 top again on the r33 build from its clock-tree stage
+(``make eco12-layouts``; the main chain, remade by the same target, equals
+r33's byte for byte), then ran its sign-off with ``--record``, its
+measurements, the scan shift of the final netlists (6 of 6 and 28 of 28
+chains), the four-state run and the equivalence of the routed top. The 2.0
+and 2.1 tops build clock trees equal to r33's byte for byte with the new
+script, so they were not laid out again. The target also ran the main chain's
+stages again; its DEF equals r33's byte for byte, but its GDS was written
+anew, and the top's level check compares the chain's GDS with the one that
+the chain's own run judged, so the chain's sign-off ran again before the
+top's. Both passed (27 and 29 checks): the 1.2 top has setup +9.3 ps at SS
+and hold +10.9 ps at FF by sign-off, 0.7 ps short of the setup aim of
++10 ps, a drop of 0.42% and 182.2 mW at the workload.
+
+.. list-table:: Flat figures of r33 and r34 (``make measure`` of each release)
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (r34)
+     - 2.0 (r33)
+     - 2.1 (r33)
+   * - setup, func SS (ps)
+     - +12.3
+     - +21.2
+     - +18.4
+   * - hold, FF, both modes (ps)
+     - +11.2
+     - +15.0
+     - +14.3
+   * - ``clk_core`` insertion (ps)
+     - 369.7 to 448.9
+     - 336.7 to 414.0
+     - 329.8 to 407.0
+   * - ``clk_core`` skew (ps)
+     - 79.2
+     - 77.3
+     - 77.1
+   * - weight SRAM clock lead (ps)
+     - 44.4 to 62.8
+     - 47.6 to 64.9
+     - 50.1 to 67.0
+   * - lane offset, data minus clock (ps)
+     - -41.4 to -8.1
+     - -30.0 to -3.6
+     - -45.6 to -11.8
+   * - Gray pointer skew (ps)
+     - 7.0
+     - 63.6
+     - 6.9
+   * - ``clk_core`` scan chains of the top
+     - 640, 640, 639
+     - 480, 480, 480, 479
+     - 483, 483, 482, 482
+
+CI of commit 4d5af1a on a clean clone with an empty HOME passed 58 of 58
+steps in 81 minutes beside r33. The hand-off views of 2.0 and 2.1, written
+on the r33 build at commit 609bf9d (run h6: ``make d16-handoff`` and
+``d21-handoff``), hold 26 files each by their manifests, every arc of each
+top's Liberty lies within 10 ps or 5% of flat timing at SS, TT and FF with
+each self-test catching its damaged arc, and the 2.1 top's LEF has its 330
+pins and outline as 2.0's. The 1.2 views, written after r34
+(``make eco12-handoff``), hold 24 files by their manifest, with every arc of
+the top's Liberty within the bound at the three corners and the self-test
+catching its damaged arc.
+
+Release runs rl2
+~~~~~~~~~~~~~~~~
+
+The release runs of sign-off read the r33 build, the 1.2 top and chain of
+r34, with the locked limits beside it, one level at a time, with the
+commands of rl1. The runs of the 1.2 top and chain were made again after
+r34, since the chain's files had been written anew during the first run of
+the chain::
+
+  SIGNOFF PASS spc_top_eco12: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS spc_top16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL spc_top21 (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS spc_chain: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS spc_chain16: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL spc_chain21 (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+With the design's own testbench alone:
+
+=========  ===================  ==================  ========  ========  ===================
+level      lines                branches            mutants   control   survivors
+=========  ===================  ==================  ========  ========  ===================
+1.2 top    97.2% (901 of 927)   96.6% (372 of 385)  28 of 30  19 of 20  22, 23, 94
+2.0 top    97.2% (902 of 928)   96.6% (372 of 385)  27 of 30  19 of 20  12, 22, 23, 94
+2.1 top    97.0% (969 of 999)   93.1% (390 of 419)  27 of 30  18 of 20  23, 24, 26, 97, 104
+1.2 chain  100% (415 of 415)    99.4% (158 of 159)  29 of 30  19 of 20  8, 106
+2.0 chain  100% (415 of 415)    99.4% (158 of 159)  28 of 30  19 of 20  8, 17, 106
+2.1 chain  100% (448 of 448)    98.3% (176 of 179)  27 of 30  18 of 20  8, 10, 18, 103, 107
+=========  ===================  ==================  ========  ========  ===================
+
+The survivors of the new logic are those described above (8, 94 and 97).
+The others are those of r30 and rl1 under new numbers.
