@@ -2,51 +2,51 @@ name,figure,value
 spc_chain,bench_cancellation_db,39.8
 spc_chain,bench_msps_min,245.733
 spc_chain,bench_spur_db,-61.6
-spc_chain,cell_area_um2,2663.5
+spc_chain,cell_area_um2,2664.07
 spc_chain,core_area_um2,4590.95
 spc_chain,die_area_um2,4898.88
 spc_chain,excepted_endpoints,216
 spc_chain,exceptions,16
-spc_chain,hold_slack_ns,0.006062
+spc_chain,hold_slack_ns,0.012964
 spc_chain,max_delays_ns,13.8345
 spc_chain,period_ns,1
-spc_chain,power_mw,7.98409
-spc_chain,setup_slack_ns,0.013662
-spc_chain,synth_cells,15510
-spc_chain,timed_endpoints,12712
-spc_chain,wire_length_um,85489
+spc_chain,power_mw,8.00958
+spc_chain,setup_slack_ns,0.014523
+spc_chain,synth_cells,15368
+spc_chain,timed_endpoints,12722
+spc_chain,wire_length_um,84307.1
 spc_chain16,bench_cancellation_db,41.1
 spc_chain16,bench_msps_min,245.733
 spc_chain16,bench_spur_db,-67
-spc_chain16,cell_area_um2,2190.85
+spc_chain16,cell_area_um2,2208.42
 spc_chain16,core_area_um2,3825.79
 spc_chain16,die_area_um2,4115.06
 spc_chain16,excepted_endpoints,216
 spc_chain16,exceptions,16
-spc_chain16,hold_slack_ns,0.016011
+spc_chain16,hold_slack_ns,0.015731
 spc_chain16,max_delays_ns,13.8345
 spc_chain16,period_ns,1
-spc_chain16,power_mw,7.74241
-spc_chain16,setup_slack_ns,0.021754
-spc_chain16,synth_cells,12395
-spc_chain16,timed_endpoints,10768
-spc_chain16,wire_length_um,69892.5
+spc_chain16,power_mw,7.90536
+spc_chain16,setup_slack_ns,0.027896
+spc_chain16,synth_cells,12540
+spc_chain16,timed_endpoints,10778
+spc_chain16,wire_length_um,69627.4
 spc_chain21,bench_cancellation_db,41.1
 spc_chain21,bench_msps_min,245.733
 spc_chain21,bench_spur_db,-67
-spc_chain21,cell_area_um2,2153.35
+spc_chain21,cell_area_um2,2156.47
 spc_chain21,core_area_um2,3825.79
 spc_chain21,die_area_um2,4115.06
 spc_chain21,excepted_endpoints,216
 spc_chain21,exceptions,16
-spc_chain21,hold_slack_ns,0.015864
+spc_chain21,hold_slack_ns,0.014686
 spc_chain21,max_delays_ns,13.8345
 spc_chain21,period_ns,1
-spc_chain21,power_mw,7.40599
-spc_chain21,setup_slack_ns,0.016564
-spc_chain21,synth_cells,12642
-spc_chain21,timed_endpoints,9818
-spc_chain21,wire_length_um,69932.1
+spc_chain21,power_mw,7.45987
+spc_chain21,setup_slack_ns,0.02568
+spc_chain21,synth_cells,12890
+spc_chain21,timed_endpoints,9828
+spc_chain21,wire_length_um,69458.4
 spc_top,bench_cancellation_db,39.8
 spc_top,bench_msps_min,245.733
 spc_top,bench_spur_db,-61.6
@@ -66,35 +66,35 @@ spc_top,wire_length_um,226292
 spc_top16,bench_cancellation_db,41.1
 spc_top16,bench_msps_min,245.733
 spc_top16,bench_spur_db,-67
-spc_top16,cell_area_um2,2089.94
+spc_top16,cell_area_um2,2120.05
 spc_top16,core_area_um2,49488.1
 spc_top16,die_area_um2,50661.8
 spc_top16,excepted_endpoints,368
 spc_top16,exceptions,17
-spc_top16,hold_slack_ns,0.015254
+spc_top16,hold_slack_ns,0.01377
 spc_top16,max_delays_ns,30.5345
 spc_top16,period_ns,1
-spc_top16,power_mw,153.131
-spc_top16,setup_slack_ns,0.035917
-spc_top16,synth_cells,7999
-spc_top16,timed_endpoints,15728
-spc_top16,wire_length_um,231831
+spc_top16,power_mw,153.883
+spc_top16,setup_slack_ns,0.016214
+spc_top16,synth_cells,7971
+spc_top16,timed_endpoints,15680
+spc_top16,wire_length_um,236153
 spc_top21,bench_cancellation_db,41.1
 spc_top21,bench_msps_min,245.733
 spc_top21,bench_spur_db,-67
-spc_top21,cell_area_um2,2160.2
+spc_top21,cell_area_um2,2188.15
 spc_top21,core_area_um2,49488.1
 spc_top21,die_area_um2,50661.8
 spc_top21,excepted_endpoints,368
 spc_top21,exceptions,17
-spc_top21,hold_slack_ns,0.012511
+spc_top21,hold_slack_ns,0.014537
 spc_top21,max_delays_ns,30.5345
 spc_top21,period_ns,1
-spc_top21,power_mw,150.636
-spc_top21,setup_slack_ns,0.043627
-spc_top21,synth_cells,8146
-spc_top21,timed_endpoints,15870
-spc_top21,wire_length_um,228207
+spc_top21,power_mw,150.914
+spc_top21,setup_slack_ns,0.014301
+spc_top21,synth_cells,8113
+spc_top21,timed_endpoints,15822
+spc_top21,wire_length_um,236955
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6
@@ -114,16 +114,16 @@ spc_top_eco,wire_length_um,240254
 spc_top_eco12,bench_cancellation_db,39.8
 spc_top_eco12,bench_msps_min,245.733
 spc_top_eco12,bench_spur_db,-61.6
-spc_top_eco12,cell_area_um2,2161.76
+spc_top_eco12,cell_area_um2,2149.41
 spc_top_eco12,core_area_um2,52836.2
 spc_top_eco12,die_area_um2,54032.2
 spc_top_eco12,excepted_endpoints,368
 spc_top_eco12,exceptions,17
-spc_top_eco12,hold_slack_ns,0.010219
+spc_top_eco12,hold_slack_ns,0.010868
 spc_top_eco12,max_delays_ns,30.5345
 spc_top_eco12,period_ns,1
-spc_top_eco12,power_mw,182.172
-spc_top_eco12,setup_slack_ns,0.011913
-spc_top_eco12,synth_cells,8013
-spc_top_eco12,timed_endpoints,17374
-spc_top_eco12,wire_length_um,257825
+spc_top_eco12,power_mw,182.173
+spc_top_eco12,setup_slack_ns,0.009312
+spc_top_eco12,synth_cells,7912
+spc_top_eco12,timed_endpoints,17326
+spc_top_eco12,wire_length_um,253386
