@@ -249,7 +249,8 @@ check("steered samples at F = 0", registered, frozen_values[:len(registered)].to
 
 # paired count: P with ph_d2 never steps back, P with ph does
 takes, _ = takes_at(150.0, 9000)
-block, result = block_run(36000, [takes], [(100, spc.steer_word(1, *spc.FAST_GAINS))], trace=True)
+block, result = block_run(36000, [takes], [(100, spc.steer_word(1, *spc.FAST_GAINS))], trace=True,
+                          waited_lists=[waited_at(150.0, 9000)])
 trace = result["trace"]
 kicked = sum(1 for corr in trace["corr"] if corr)
 check("corrections seen in the pairing run", kicked > 1000, True)
@@ -276,27 +277,32 @@ eps = 3072 * 600
 check("corr only at T + 3", trace["corr"], [0, 0, 0, eps >> 4, 0, 0, 0, 0])
 check("F from T + 4", trace["freq"], [0, 0, 0, 0] + [(eps + 2048) >> 12] * 4)
 
-# take monitor: a stream that stops gives 15 lost words and a stop
+# take monitor: a stream that stops after a take whose word did not wait
+# gives a slot taken as regular, 15 lost words and a stop; after one that
+# waited, 16 lost words
 takes = np.arange(4, 44, 4)
 block, result = block_run(200, [takes], trace=True)
 check("lost words before a stop", [edge for edge, _ in result["events"]["lost"]], list(range(48, 108, 4)))
 check("stop after 16 empty slots", result["events"]["stop"], [(104, 0)])
 check("stopped flag", [result["trace"]["stopped"][n] for n in (0, 4, 103, 104)], [1, 0, 0, 1])
+block, result = block_run(200, [takes], waited_lists=[takes[-1:]])
+check("lost words before a stop after a waited take", [edge for edge, _ in result["events"]["lost"]],
+      list(range(44, 108, 4)))
+takes = np.concatenate([np.arange(4, 44, 4), [120]])
+block, result = block_run(124, [takes])
+check("a restart moves on by no word", (len(result["events"]["lost"]), result["events"]["late"]), (15, []))
 
-# start without a reference: space 52, or 36 when the start word waited, so
-# that a waited start takes empty slots as lost words up to the 16th slot
-for waited, space in ((0, 52), (1, 36)):
-    block, _ = block_run(8, [np.array([4])], waited_lists=[np.array([4] if waited else [], dtype=np.int64)])
-    check(f"space after a start, waited {waited}", block.space, [space])
-for waited, empty, lost_words in ((0, 1, 0), (1, 16, 1), (1, 17, 0)):
-    takes = np.array([4 + 4 * k for k in range(empty)] + [4 + 4 * (empty + 1)])
-    block, result = block_run(int(takes[-1]) + 4, [takes], waited_lists=[takes[:waited]])
-    check(f"first empty slot {empty} slots after a start, waited {waited}",
-          (len(result["events"]["lost"]), len(result["events"]["regular"])), (lost_words, 1 - lost_words))
-for restart, space in ((160, 29), (172, 36)):
-    takes = np.concatenate([np.arange(4, 44, 4), [restart]])
-    block, _ = block_run(restart + 2, [takes], waited_lists=[takes[-1:]])
-    check(f"waited restart {(restart - 40) // 4} slots after the last take", block.space, [space])
+# an empty slot after a waited take is a lost word at its own slot; after a
+# take that did not wait, the one at space 52 is taken as regular, and it
+# stands when the next take waited and is moved on late by one that did not
+for waited, empty, lost_words, late in (((4, 8), 1, [12], []), ((16,), 1, [], []), ((), 1, [16], [16]),
+                                       ((20,), 2, [16], []), ((), 2, [16, 20], [20]),
+                                       ((4, 8), 2, [12, 16], []), ((8, 20), 2, [12, 16], [])):
+    takes = np.array([4, 8, 8 + 4 * (empty + 1)])
+    block, result = block_run(int(takes[-1]) + 4, [takes], waited_lists=[np.array(waited, dtype=np.int64)])
+    check(f"{empty} empty slots, waited takes {list(waited)}",
+          ([edge for edge, _ in result["events"]["lost"]], [edge for edge, _ in result["events"]["late"]]),
+          (lost_words, late))
 
 # waited words on a stream: those claimed within 28 slots after a regular empty slot
 for ppm in (-200.0, 200.0):
@@ -327,13 +333,19 @@ check("start one slot after a regular slot, the next word lost, regular slots 60
       (bool(waited[first]), [edge for edge, _ in result["events"]["lost"]]),
       (True, spc.take_edges(slots[first + 1:first + 2]).tolist()))
 
+# below space 52 an empty slot is a lost word even after a take that did not wait
+takes = np.concatenate([[4, 8], np.arange(16, 176, 4), [180]])
+block, result = block_run(184, [takes], waited_lists=[np.array([16])])
+check("a lost word at space 40", ([edge for edge, _ in result["events"]["lost"]], result["events"]["late"]), ([176], []))
+
 # lost words on clean and dropped streams at -200, 0 and +200 ppm
 for ppm in (-200.0, 0.0, 200.0):
     clean, _ = takes_at(ppm, 20000)
     block, result = block_run(int(clean[-1]) - 8, [clean], waited_lists=[waited_at(ppm, 20000)])
-    spaces = [space for _, _, space in result["events"]["regular"][1:]]
+    apart = np.diff([edge for edge, _ in result["events"]["regular"]]) // spc.SLOT_CYCLES
     check(f"no lost word on a clean stream at {ppm:+.0f} ppm", result["events"]["lost"], [])
-    check(f"spaces of regular empty slots at {ppm:+.0f} ppm", (min(spaces) >= 57, max(spaces) <= 59), (True, True))
+    check(f"regular empty slots 58 to 60 slots apart at {ppm:+.0f} ppm", (int(apart.min()) >= 58, int(apart.max()) <= 60),
+          (True, True))
     drops = list(range(500, 19500, 397))
     lossy, dropped = takes_at(ppm, 20000, drop=drops)
     block, result = block_run(int(clean[-1]) - 8, [lossy], waited_lists=[waited_at(ppm, 20000, drop=drops)])
@@ -343,7 +355,8 @@ for ppm in (-200.0, 0.0, 200.0):
 
 # lock on a constant drift at the fast gains, and F against its ideal value
 takes, _ = takes_at(50.0, 30000)
-block, result = block_run(120000, [takes], [(1000, spc.steer_word(1, *spc.FAST_GAINS))], trace=True)
+block, result = block_run(120000, [takes], [(1000, spc.steer_word(1, *spc.FAST_GAINS))], trace=True,
+                          waited_lists=[waited_at(50.0, 30000)])
 locks = [edge for edge, lock in result["events"]["lock"] if lock]
 check("lock at the first block after averaging", bool(locks) and locks[0] < 1000 + 2 * 12600, True)
 mean_freq = float(np.mean(result["trace"]["freq"][60000:]))
@@ -389,14 +402,7 @@ check("integrator clamped high", (high.integral, high.freq), (16383 * 4096, 1638
 low = loop_at(0, 7, set_point=-3072 * 24000, integral=-16383 * 4096 + 5, steer=spc.steer_word(1, 0, 0))
 check("integrator clamped low", (low.integral, low.freq), (-16383 * 4096, -16383))
 
-# regular empty slot at space 52, a lost word at 51, LOST saturating
-for spacing, lost_words in ((52, 0), (51, 1)):
-    takes = np.concatenate([np.arange(4, 44, 4), np.arange(48, 48 + 4 * spacing, 4)])
-    takes = np.concatenate([takes, [takes[-1] + 8, takes[-1] + 12]])
-    block, result = block_run(int(takes[-1]) + 4, [takes])
-    check(f"empty slot after {spacing} slots", (len(result["events"]["lost"]), len(result["events"]["regular"])),
-          (lost_words, 2 - lost_words))
-check("space saturates at 63", block_run(400, [np.arange(4, 400, 4)])[0].space, [63])
+# LOST saturating
 block = spc.SteeringBlock(1)
 block.lost_count = [0xFFFF]
 block_run(80, [np.array([4, 8, 16, 24])], block=block)

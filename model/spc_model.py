@@ -42,16 +42,17 @@ STEER_MASK = 0x00000FF1
 DEFAULT_GAINS = (4, 11)
 FAST_GAINS = (0, 3)
 
-# take monitor
+# take monitor: after a take whose word waited (ref_waited) every empty slot
+# of the run is a lost word; after one that did not, the empty slot at which
+# space reaches REGULAR_SPACE is taken as regular, and a take that ends that
+# run without a wait moves on by it late. DUE_SPACE after a late move, a stop
+# and a disable
 SPACE_LIMIT = 63
 REGULAR_SPACE = 52
+DUE_SPACE = 52
 STOP_RUN = 16
 # slot boundaries seen after a take
 BOUNDARY_SLOTS = 31
-# space at a start without a reference, lower when the start word waited,
-# because the regular slot is then at least 28 slots away
-START_SPACE = 52
-WAITED_START_SPACE = 36
 LOST_LIMIT = 0xFFFF
 
 # loop states
@@ -245,7 +246,9 @@ class SteeringBlock:
         # take monitors and snapshots
         self.snapshots = [None] * self.chains
         self.last_take = [None] * self.chains
-        self.space = [SPACE_LIMIT] * self.chains
+        self.space = [DUE_SPACE] * self.chains
+        self.last_low = [0] * self.chains
+        self.taken = [0] * self.chains
         self.run_length = [0] * self.chains
         self.stopped = [1] * self.chains
         self.lost = [0] * self.chains
@@ -278,8 +281,9 @@ class SteeringBlock:
         none. levels: agg_in levels or None for 0. steer: (edge, STEER word)
         changes, the word being in effect from that edge on. Returns a dict of arrays: counts
         (P after each edge, not wrapped), instant edges and remainders r, and
-        per-edge traces when asked. Events: lost words, regular empty slots with
-        their space, stops, state changes and lock decisions.
+        per-edge traces when asked. Events: lost words (those moved on late by
+        the take that ends their run also under late), regular empty slots,
+        stops, state changes and lock decisions.
         """
         chains = self.chains
         base = self.edge_index
@@ -306,6 +310,8 @@ class SteeringBlock:
         snapshots = list(self.snapshots)
         last_take = list(self.last_take)
         space = list(self.space)
+        last_low = list(self.last_low)
+        taken_regular = list(self.taken)
         run_length = list(self.run_length)
         stopped = list(self.stopped)
         lost = list(self.lost)
@@ -330,7 +336,7 @@ class SteeringBlock:
         instant_edges = []
         remainders = []
         instant_times = []
-        events = {"lost": [], "regular": [], "stop": [], "state": [], "lock": []}
+        events = {"lost": [], "late": [], "regular": [], "stop": [], "state": [], "lock": []}
         columns = ("freq", "corr", "state", "source", "lock", "ph", "ph_d2", "count",
                    "lost", "stopped", "sample", "steer")
         record = {name: [] for name in columns} if trace else None
@@ -343,7 +349,7 @@ class SteeringBlock:
                 change += 1
             enabled = int(enable[i])
             taken = int(take[i])
-            start_waited = int(waited[i]) if waited is not None else 0
+            take_waited = int(waited[i]) if waited is not None else 0
             level = int(levels[i]) if levels is not None else 0
 
             # generator, with F and corr as registered before the edge
@@ -385,7 +391,7 @@ class SteeringBlock:
             stopped = list(old_stopped)
             for c in range(chains):
                 if not (enabled >> c) & 1:
-                    space[c] = SPACE_LIMIT
+                    space[c] = DUE_SPACE
                     run_length[c] = 0
                     if not stopped[c]:
                         events["stop"].append((n, c))
@@ -393,32 +399,37 @@ class SteeringBlock:
                 elif (taken >> c) & 1:
                     snapshots[c] = (old_stage_count, old_stage_phase)
                     last_take[c] = n
-                    if stopped[c] and space[c] == SPACE_LIMIT:
-                        space[c] = WAITED_START_SPACE if (start_waited >> c) & 1 else START_SPACE
+                    word_waited = (take_waited >> c) & 1
+                    if not stopped[c] and taken_regular[c] and not word_waited:
+                        lost[c] = 1
+                        events["lost"].append((n, c))
+                        events["late"].append((n, c))
+                        self.lost_count[c] = min(self.lost_count[c] + 1, LOST_LIMIT)
+                        space[c] = DUE_SPACE
                     else:
                         space[c] = min(space[c] + 1, SPACE_LIMIT)
+                    last_low[c] = 1 - word_waited
+                    taken_regular[c] = 0
                     run_length[c] = 0
                     stopped[c] = 0
                 elif last_take[c] is not None:
                     gap = n - last_take[c]
                     boundary = gap & 3 == 0 and 4 <= gap <= 4 * BOUNDARY_SLOTS
                     if boundary and not stopped[c]:
-                        if space[c] >= REGULAR_SPACE:
-                            events["regular"].append((n, c, space[c]))
+                        if last_low[c] and space[c] >= REGULAR_SPACE:
+                            events["regular"].append((n, c))
                             space[c] = 0
+                            taken_regular[c] = 1
                         else:
                             lost[c] = 1
-                            space[c] = min(space[c] + 1, SPACE_LIMIT)
                             events["lost"].append((n, c))
                             self.lost_count[c] = min(self.lost_count[c] + 1, LOST_LIMIT)
+                            space[c] = min(space[c] + 1, SPACE_LIMIT)
                         run_length[c] += 1
                         if run_length[c] == STOP_RUN:
                             stopped[c] = 1
+                            space[c] = DUE_SPACE
                             events["stop"].append((n, c))
-                    elif boundary:
-                        space[c] = min(space[c] + 1, SPACE_LIMIT)
-                    elif stopped[c] and gap == 4 * BOUNDARY_SLOTS + 3:
-                        space[c] = SPACE_LIMIT
 
             # rate loop, from the registers before the edge; the loop captures
             # the source's stage register at its take and registers its lost word
@@ -526,6 +537,8 @@ class SteeringBlock:
         self.snapshots = snapshots
         self.last_take = last_take
         self.space = space
+        self.last_low = last_low
+        self.taken = taken_regular
         self.run_length = run_length
         self.stopped = stopped
         self.lost = lost
@@ -755,7 +768,8 @@ def run_chain(chain, ref_values, samples, arrival_ns, weight_set=0,
     Samples are (di, dq) pairs written into the FIFO at arrival_ns on the core
     time axis (edge n at n ns, edge 0 the reference generator's first edge out
     of reset). counts: P after each edge of a steered run. staging_events:
-    (edge, "lost" or "stop") of this chain's take monitor, in edge order.
+    (edge, "lost", "late" or "stop") of this chain's take monitor, in edge
+    order, "late" for a lost word that the take at that edge moves on.
     """
     slots = claim_slots(arrival_ns, slot_origin)
     staging = Staging(chain.delay)
@@ -776,10 +790,10 @@ def run_chain(chain, ref_values, samples, arrival_ns, weight_set=0,
     for slot in range(last_slot + 1):
         edge_a = slot_origin + SLOT_CYCLES * slot
         while event < len(events) and events[event][0] < edge_a:
-            if events[event][1] == "lost":
-                staging.lose()
-            else:
+            if events[event][1] == "stop":
                 staging.disable()
+            else:
+                staging.lose()
             event += 1
         carried = position < len(slot_list) and slot_list[position] == slot
         if carried:
@@ -788,6 +802,10 @@ def run_chain(chain, ref_values, samples, arrival_ns, weight_set=0,
             ref_index[position] = index
             reference = ref_list[index] if 0 <= index < len(ref_list) else 0
             result = chain.step(current_set, True, sample_list[position], reference)
+            # a lost word that this take moves on late counts in its slip decision
+            if event < len(events) and events[event] == (edge_a + STAGING_TAKE_EDGE, "late"):
+                staging.lose()
+                event += 1
             if staging.settle(counter_at(edge_a + SLIP_CHECK_EDGE, counts)):
                 slips.append(position)
             if result["out"] is not None:

@@ -54,7 +54,8 @@ def steer_run(slot_lists, edges, steer, enable=None, levels=None, trace=False, t
 
 
 def chain_events(result, chain):
-    events = [(edge, "lost") for edge, c in result["events"]["lost"] if c == chain]
+    late = {edge for edge, c in result["events"]["late"] if c == chain}
+    events = [(edge, "late" if edge in late else "lost") for edge, c in result["events"]["lost"] if c == chain]
     events += [(edge, "stop") for edge, c in result["events"]["stop"] if c == chain]
     return sorted(events)
 
@@ -76,12 +77,16 @@ def staging_slips(slots, counts, events, delay=spc.DELAY_RESET):
     for position, slot in enumerate(np.asarray(slots).tolist()):
         edge_a = spc.CHAIN_GRID_ORIGIN + spc.SLOT_CYCLES * slot
         while event < len(events) and events[event][0] < edge_a:
-            if events[event][1] == "lost":
-                staging.lose()
-            else:
+            if events[event][1] == "stop":
                 staging.disable()
+            else:
+                staging.lose()
             event += 1
         staging.take(spc.counter_at(edge_a + spc.FIRST_INDEX_EDGE, counts))
+        # a lost word moved on late by this take counts in its decision
+        if event < len(events) and events[event] == (edge_a + spc.STAGING_TAKE_EDGE, "late"):
+            staging.lose()
+            event += 1
         if staging.settle(spc.counter_at(edge_a + spc.SLIP_CHECK_EDGE, counts)):
             slips.append(position)
     return slips, staging
@@ -394,13 +399,13 @@ def monitor_point(job):
     steer = [(0, spc.steer_word(1, *spc.DEFAULT_GAINS))]
     result = steer_run(clean, edges, steer, waited_lists=waited)
 
-    # the first regular empty slot of a chain sees the space of its enable
-    seen = set()
+    # slots from each regular empty slot of a chain to its next
+    last = {}
     spaces = []
-    for _, c, space in result["events"]["regular"]:
-        if c in seen:
-            spaces.append(space)
-        seen.add(c)
+    for edge, c in result["events"]["regular"]:
+        if c in last:
+            spaces.append((edge - last[c]) // spc.SLOT_CYCLES)
+        last[c] = edge
     clean_lost = len(result["events"]["lost"])
 
     # one word dropped every spacing samples, at a phase that moves through the take pattern
@@ -432,7 +437,7 @@ def monitor_point(job):
 def monitor_table(pool, seed, count=100000, spacing=500):
     jobs = [(ppm, seed, count, spacing) for ppm in (-200.0, -100.0, 0.0, 11.0, 100.0, 200.0)]
     print(f"take monitor: four clean streams of {count} samples, then one word in {spacing} dropped")
-    print(f"{'ppm':>7} {'space min':>10} {'space max':>10} {'regular':>8} {'lost clean':>11}"
+    print(f"{'ppm':>7} {'apart min':>10} {'apart max':>10} {'regular':>8} {'lost clean':>11}"
           f" {'dropped':>8} {'lost':>6} {'late':>6} {'late slots':>11} {'slips':>6}")
     for ppm, low, high, regular, clean_lost, drops, found, late, slips in pool.map(monitor_point, jobs):
         delays = [d for d in late if d]

@@ -148,13 +148,13 @@ def write_rate_loop(path, edges, seed):
     run_b = regular_word(ppm, starts[2], count, 3500)
     locked = regular_word(ppm, starts[1], count, 4500)
 
-    # starts without a reference. chain 0 starts one slot after a regular
-    # slot that the next one follows by 60 slots, and the word after its
-    # first take is lost. chain 3 starts three times: two slots after a
-    # regular slot, waited, with lost words 5 and 16 slots after the start;
-    # five slots after a regular slot, waited, with a lost word 17 slots after
-    # the start, taken as regular; 40 slots after a regular slot, not waited,
-    # with a lost word 3 slots after the start, taken as regular
+    # starts. chain 0 starts one slot after a regular slot that the next one
+    # follows by 60 slots, and the word after its first take is lost. chain 3
+    # starts three times: two slots after a regular slot, waited, with lost
+    # words 5 and 16 slots after the start; five slots after a regular slot,
+    # waited, with a lost word 17 slots after the start; 40 slots after a
+    # regular slot, not waited, with a lost word 3 slots after the start,
+    # taken as regular and moved on late by the next take
     takes0 = stream_takes(ppm, starts[0], count)
     first0 = regular_word(ppm, starts[0], count, int(np.searchsorted(takes0, 26700)), spacing=60) + 1
     takes3 = stream_takes(ppm, starts[3], count)
@@ -198,8 +198,8 @@ def write_rate_loop(path, edges, seed):
     result = block.run(edges, enable, take, levels, steer, trace=True, waited=waited)
     trace = result["trace"]
 
-    # each start's lost words up to its first regular slot, the true regular
-    # slot standing for a lost word that was taken as regular
+    # each start's lost words up to its first regular slot: at their own
+    # slots, and the one taken as regular at the next take
     boundary = spc.SLOT_CYCLES
     next0 = regular_word(ppm, starts[0], count, first0)
     expect_lost(result, 0, int(takes0[first0]), int(takes0[next0]) + 2 * boundary,
@@ -207,9 +207,10 @@ def write_rate_loop(path, edges, seed):
     next3 = [regular_word(ppm, starts[3], count, first) for first in first3]
     expect_lost(result, 3, int(takes3[first3[0]]), int(takes3[next3[0]]) + 2 * boundary,
                 [int(takes3[first3[0] + 5]), int(takes3[first3[0] + 16])])
-    for first, last in zip(first3[1:], next3[1:]):
-        expect_lost(result, 3, int(takes3[first]), int(takes3[last]) + 2 * boundary,
-                    [int(takes3[last]) + boundary])
+    expect_lost(result, 3, int(takes3[first3[1]]), int(takes3[next3[1]]) + 2 * boundary,
+                [int(takes3[first3[1] + 17])])
+    expect_lost(result, 3, int(takes3[first3[2]]), int(takes3[next3[2]]) + 2 * boundary,
+                [int(takes3[first3[2] + 4])])
 
     # inputs as seen at each edge, outputs after it
     with open(path, "w") as out:

@@ -173,8 +173,8 @@ module staging_env #(
       assume (!ref_take[c] || (slot_phase[c] == 2'd0));
       assume (!ref_take[c] || (!rst && enable_seen[c]));
 
-      // no rule on ref_waited, because the monitor reads it only at a start
-      // and either start value of space is legal there
+      // no rule on ref_waited: the monitor reads it at every take, and any
+      // value leaves at most one regular slot in a gap
 
       // DELAY 16 to 989, written only while the chain is disabled
       // (Delay line and staging; chain_regs delay_error)

@@ -88,15 +88,23 @@ module staging_proof #(
         run_bounded: assert (u_env.u_line.gen_stage[c].run <= 5'd16);
         regular_once: assert (!regular_seen || (u_env.u_line.gen_stage[c].run != 5'd0));
 
+        // the slot taken as regular is the monitor's own flag, and only a
+        // take that did not wait can have one after it
+        taken_regular: assert (!u_env.u_line.gen_stage[c].running
+                || (u_env.u_line.gen_stage[c].taken == regular_seen));
+        taken_low: assert (!u_env.u_line.gen_stage[c].taken || u_env.u_line.gen_stage[c].last_low);
+
         // a regular slot clears space, which then counts the later empty
         // slots of the gap alongside run and so stays below 52
         regular_space: assert (!regular_seen || !u_env.u_line.gen_stage[c].running
                 || (u_env.u_line.gen_stage[c].space < 6'(u_env.u_line.gen_stage[c].run)));
 
-        // lag sums at the decision
+        // lag sums at the decision. a slot taken as regular left the index
+        // where a lost word would have moved it, one sample of lag above the
+        // floor of its run, which a take that finds it lost moves back
         if (decision && on_path) begin
           lag_upper_sum: assert (upper <= 16'sd8 + (regular_seen ? 16'sd4 : 16'sd0));
-          lag_lower_sum: assert (lower >= lower_floor);
+          lag_lower_sum: assert (lower >= lower_floor + (regular_seen ? 24'sd4096 : 24'sd0));
         end
       end
     end

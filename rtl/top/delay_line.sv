@@ -164,9 +164,15 @@ module delay_line (
     logic [5:0]       space;
     logic [5:0]       space_next;
     logic             running;
+    logic             last_low;
+    logic             taken;
     logic             boundary;
     logic             empty_slot;
     logic             regular;
+    logic             late;
+    logic             skip_late;
+    logic             repeat_late;
+    logic             move;
     logic             lost;
     logic [15:0]      lost_total;
     logic [7:0]       head;
@@ -230,25 +236,36 @@ module delay_line (
     // plus the staged strobe that comes with a new count
     assign lag = target - shown - 10'd1;
 
+    // the decision of a take that also moves on by a lost word of its run
+    // (late) is that of a lag one sample smaller, as if the word had moved the
+    // index at its own slot
     always_ff @(posedge clk) begin
       if (rst) begin
-        skip       <= 1'b0;
-        repeat_one <= 1'b0;
+        skip        <= 1'b0;
+        repeat_one  <= 1'b0;
+        skip_late   <= 1'b0;
+        repeat_late <= 1'b0;
       end else if (stage_strobe) begin
-        skip       <= ~lag[9] & (lag > 10'd1);
-        repeat_one <= lag[9] & (lag < 10'h3fd);
+        skip        <= ~lag[9] & (lag > 10'd1);
+        repeat_one  <= lag[9] & (lag < 10'h3fd);
+        skip_late   <= ~lag[9] & (lag > 10'd2);
+        repeat_late <= lag[9] & (lag < 10'h3fe);
       end else begin
-        skip       <= ~lag[9] & (lag > 10'd2);
-        repeat_one <= lag[9] & (lag < 10'h3fe);
+        skip        <= ~lag[9] & (lag > 10'd2);
+        repeat_one  <= lag[9] & (lag < 10'h3fe);
+        skip_late   <= ~lag[9] & (lag > 10'd3);
+        repeat_late <= lag[9] & (lag < 10'h3ff);
       end
     end
 
-    assign step = repeat_one ? 2'd0 : (skip ? 2'd2 : 2'd1);
+    assign step = late ? (repeat_late ? 2'd1 : (skip_late ? 2'd3 : 2'd2))
+                       : (repeat_one ? 2'd0 : (skip ? 2'd2 : 2'd1));
     assign advanced = {1'b0, shown_prev} + {9'd0, step};
     assign index_next = {1'b0, index} + 11'd1;
 
     // the taken sample is shown_prev, because tracking moves index up to the take.
-    // a lost word moves the index on by one sample, which is no slip
+    // a lost word moves the index on by one sample, which is no slip: at the
+    // edge after its slot (move), or with the take that ends its run (late)
     always_ff @(posedge clk) begin
       if (rst) begin
         index     <= '0;
@@ -256,7 +273,7 @@ module delay_line (
         locked    <= 1'b0;
         slip      <= 1'b0;
       end else begin
-        slip      <= ref_take[c] & (skip | repeat_one);
+        slip      <= ref_take[c] & (late ? (skip_late | repeat_late) : (skip | repeat_one));
         if (ref_take[c]) begin
           index     <= advanced[9:0];
           index_neg <= shown_prev_neg & ~advanced[10];
@@ -265,7 +282,7 @@ module delay_line (
           if (!locked) begin
             index     <= target;
             index_neg <= target_neg;
-          end else if (lost) begin
+          end else if (move) begin
             index     <= index_next[9:0];
             index_neg <= index_neg & ~index_next[10];
           end
@@ -277,59 +294,60 @@ module delay_line (
     end
 
     // take monitor
-    // slot boundaries fall 4, 8 .. 124 edges after the last take. an empty
-    // slot is regular when space reaches 52, wherever it falls in its run, and
-    // a lost word otherwise. a stop keeps space counting on the boundaries, so
-    // a restart within 31 slots keeps the reference. a start without one sets
-    // space to 52, so that its first empty slot is regular, or to 36 when the
-    // start word waited three cycles or more in the FIFO, since the regular
-    // slot is then at least 28 slots away and an empty slot among the first
-    // 16 after the start is a lost word
+    // slot boundaries fall 4, 8 .. 124 edges after the last take. a word that
+    // waited in the FIFO (ref_waited) was claimed within 29 slots after a
+    // regular empty slot, and only a regular slot raises the wait again. so
+    // after a take that waited every empty slot of the run is a lost word, and
+    // after one that did not, the empty slot at which space reaches 52 is taken
+    // as regular. when the take that ends that run did not wait either, the
+    // slot was a lost word: the take moves on by it (late), counts it and
+    // leaves space at 52, since the regular slot is still due. a stop or a
+    // disable leaves space at 52 as well
     assign boundary = enabled & ~ref_take[c] & (gap[1:0] == 2'd3) & (gap != 7'd127);
     assign empty_slot = boundary & running;
-    assign regular = (space >= 6'd52);
+    assign regular = last_low & (space >= 6'd52);
     assign space_next = (space == 6'd63) ? space : space + 6'd1;
+    assign late = running & taken & ~ref_waited[c];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        gap     <= '1;
-        run     <= '0;
-        space   <= '1;
-        running <= 1'b0;
-        lost    <= 1'b0;
+        gap      <= '1;
+        run      <= '0;
+        space    <= 6'd52;
+        running  <= 1'b0;
+        last_low <= 1'b0;
+        taken    <= 1'b0;
+        move     <= 1'b0;
+        lost     <= 1'b0;
       end else begin
-        lost <= empty_slot & ~regular;
+        move <= empty_slot & ~regular;
+        lost <= (empty_slot & ~regular) | (ref_take[c] & late);
         if (ref_take[c]) begin
-          gap     <= '0;
-          run     <= '0;
-          running <= 1'b1;
-          if (!running && space == 6'd63) begin
-            space <= ref_waited[c] ? 6'd36 : 6'd52;
-          end else begin
-            space <= space_next;
-          end
+          gap      <= '0;
+          run      <= '0;
+          running  <= 1'b1;
+          last_low <= ~ref_waited[c];
+          taken    <= 1'b0;
+          space    <= late ? 6'd52 : space_next;
         end else begin
           if (gap != 7'd127) begin
             gap <= gap + 7'd1;
           end
           if (!enabled) begin
             run     <= '0;
-            space   <= '1;
+            space   <= 6'd52;
             running <= 1'b0;
           end else if (empty_slot) begin
             run <= run + 5'd1;
             if (run == 5'd15) begin
               running <= 1'b0;
-            end
-            if (regular) begin
+              space   <= 6'd52;
+            end else if (regular) begin
               space <= '0;
+              taken <= 1'b1;
             end else begin
               space <= space_next;
             end
-          end else if (boundary) begin
-            space <= space_next;
-          end else if (!running && gap == 7'd126) begin
-            space <= '1;
           end
         end
       end
