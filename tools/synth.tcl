@@ -44,7 +44,14 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # about 1% of area
 set_timing_derate -late -cell_delay 1.10
 
-synthesize -stages $out/stages
+# the tops build at high effort, which also builds at medium and keeps the
+# better: at medium the mapping of the rate loop's sums hangs on the order of
+# the gates, and a change elsewhere in the top drew one 56 ps slower
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt

@@ -25,7 +25,7 @@ TOP_SYNTH := $(BUILD)/spc_top/synth
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis of $(2) at TAPS $(TAPS) in $(1)"
-	@SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) \
+	@SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(6) \
 	SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FILES="$(5)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	@grep -h "FLOW-04\|OUT-0" $(1)/synth.log || true
@@ -41,7 +41,7 @@ $(CHAIN_SYNTH)/synth.v: $(CHAIN_RTL) flow/constraints/spc_chain.sdc tools/synth.
 
 synth-top: $(TOP_SYNTH)/synth.v
 $(TOP_SYNTH)/synth.v: $(TOP_RTL) flow/constraints/spc_top.sdc tools/synth.tcl
-	$(call synthesize,$(TOP_SYNTH),spc_top,flow/constraints/spc_top.sdc,spc_chain,$(TOP_RTL))
+	$(call synthesize,$(TOP_SYNTH),spc_top,flow/constraints/spc_top.sdc,spc_chain,$(TOP_RTL),high)
 
 # equivalence of a flow netlist with the RTL, scan_en held at 0 and the scan
 # outputs taken off both sides: top, synthesis folder, RTL, netlist, options
