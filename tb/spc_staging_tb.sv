@@ -13,6 +13,7 @@ module spc_staging_tb;
   localparam real RESET_NS = 32.0;
   localparam real WATCHDOG_NS = 150_000.0;
   localparam real LONG_WATCHDOG_NS = 600_000.0;
+  localparam real PAUSES_WATCHDOG_NS = 1_500_000.0;
   localparam int FAST_KP = 0;
   localparam int FAST_KI = 3;
   localparam int PERIOD_SLOTS = 59;
@@ -282,6 +283,7 @@ module spc_staging_tb;
     int value;
     bit start;
     bit waited;
+    bit late;
     bit [4:0] fits;
   } take_record;
 
@@ -314,9 +316,12 @@ module spc_staging_tb;
   int outputs [CHAINS] = '{default: 0};
   int starts [CHAINS] = '{default: 0};
 
-  // pairing judged at every output unless the run has opened a window for it
+  // pairing judged at every output unless the run has opened a window for it. The output of a
+  // take that moves on by a lost word late is paired with the reference sample one before its
+  // own, and it alone may be.
   bit strict [CHAINS] = '{default: 1};
   int mispaired [CHAINS] = '{default: 0};
+  int late_outputs [CHAINS] = '{default: 0};
 
   // claim latency of each chain, as an interval learned from its outputs
   bit calibrate [CHAINS] = '{default: 0};
@@ -393,13 +398,15 @@ module spc_staging_tb;
     end
     entry.slot = a;
     entry.waited = waited[c][a % CYCLES];
+    entry.late = monitor[c].late;
     entry.sample = n;
     entry.index = n + offset[c];
     entry.value = -int'($signed(oq));
     entry.fits = fits_at(entry.index, entry.value);
     records[c].push_back(entry);
 
-    if (!entry.fits[2] && strict[c]) begin
+    if (entry.late) late_outputs[c]++;
+    if (!entry.fits[2] && strict[c] && !(entry.late && entry.fits[1])) begin
       mispaired[c]++;
       if (mispaired[c] <= 3) begin
         fail($sformatf("chain %0d: word %0d at slot %0d took %s (own index %0d)", c, n, a, pairing_text(entry.fits), entry.index));
@@ -523,6 +530,15 @@ module spc_staging_tb;
       drop[c][k % WORDS] = 1;
       count++;
       k++;
+    end
+  endtask
+
+  // count words from the one that a stream without gaps would claim at slot from
+  task automatic drop_words(int c, longint from, int count, output longint first);
+    first = word_after(c, from - SLOT);
+    for (longint k = first; k < first + count; k++) begin
+      if (k <= word_now[c] + 1) fail($sformatf("chain %0d: word %0d aimed at too late", c, k));
+      drop[c][k % WORDS] = 1;
     end
   endtask
 
@@ -684,8 +700,8 @@ module spc_staging_tb;
     for (int c = 0; c < CHAINS; c++) begin
       right = 0;
       for (int i = 0; i < records[c].size(); i++) right += records[c][i].fits[2];
-      $display("chain %0d: %0d outputs, %0d with their own reference, %0d mispaired, %0d starts, %0d words dropped", c,
-               records[c].size(), right, mispaired[c], starts[c], dropped[c]);
+      $display("chain %0d: %0d outputs, %0d with their own reference, %0d mispaired, %0d moved on late, %0d starts, %0d words dropped",
+               c, records[c].size(), right, mispaired[c], late_outputs[c], starts[c], dropped[c]);
     end
   endtask
 
@@ -1420,6 +1436,269 @@ module spc_staging_tb;
     expect_slips(slips, "across the starts");
   endtask
 
+  // lost words after the mended rule
+
+  // LOST and the take monitor's count since lost_before and counted_before, against the count
+  // that the rule gives
+  task automatic expect_lost(int c, int lost_before, int counted_before, int expected);
+    int lost_after;
+    read_count(lost_address(c), lost_after);
+    wait_core(OUT_EDGE + SLOT);
+    expect_count("LOST rose by", c, lost_after - lost_before, expected);
+    expect_count("take monitor counted", c, monitor[c].lost - counted_before, expected);
+  endtask
+
+  function automatic int take_at(int c, longint a);
+    for (int i = records[c].size() - 1; i >= 0; i--) if (records[c][i].slot == a) return i;
+    return -1;
+  endfunction
+
+  // A pause of 17 samples whose first empty slot has space 37, 38, 39 and 40 in turn, in the
+  // period that ends at regular slot R. The empty slot with space 52 is taken as regular, the
+  // 16th stops the chain and the stream comes back a few slots before R, which must be taken
+  // as regular again. LOST rises by the 16 empty slots before the stop less the regular one.
+  task automatic test_pause_keep();
+    int c;
+    int lost_before;
+    int counted_before;
+    int first_starts;
+    int slips [CHAINS];
+    longint regular;
+    longint first;
+    longint word;
+    run_record run;
+    c = 0;
+    bring_up(0);
+    read_slips(slips);
+    for (int space = 37; space <= 40; space++) begin
+      read_count(lost_address(c), lost_before);
+      wait_core(OUT_EDGE + SLOT);
+      counted_before = monitor[c].lost;
+      first_starts = starts[c];
+      regular = aim_regular(c, PERIOD_SLOTS + 12, 1);
+      if (regular < 0) return;
+      first = regular - SLOT * (PERIOD_SLOTS - 1 - space);
+      drop_words(c, first, 17, word);
+      wait_slot(regular + SLOT * (PERIOD_SLOTS + 20) + OUT_EDGE);
+
+      if (run_at(c, regular - SLOT * PERIOD_SLOTS, first - SLOT, run) != 1 || run.first != regular - SLOT * PERIOD_SLOTS
+          || run.length != 1) begin
+        fail($sformatf("chain %0d: slot %0d before the pause is not the only empty slot of its period", c, regular - SLOT * PERIOD_SLOTS));
+      end
+      if (run_at(c, first, regular - SLOT, run) != 1 || run.first != first || run.length != 17) begin
+        fail($sformatf("chain %0d: aim missed, no run of 17 empty slots from slot %0d", c, first));
+      end
+      if (run_at(c, regular, regular, run) != 1 || run.length != 1) begin
+        fail($sformatf("chain %0d: regular slot %0d not a lone empty slot", c, regular));
+      end
+      if (starts[c] != first_starts + 1 || take_at(c, first + SLOT * 17) < 0 || !records[c][take_at(c, first + SLOT * 17)].start) begin
+        fail($sformatf("chain %0d: no single restart at slot %0d", c, first + SLOT * 17));
+      end
+      $display("chain %0d: pause of 17 samples from slot %0d (space %0d), restart at slot %0d, regular slot %0d", c, first, space,
+               first + SLOT * 17, regular);
+      expect_lost(c, lost_before, counted_before, STOP_RUN - 1);
+    end
+    $display("FIGURE lost_words %0d", monitor[c].lost);
+    expect_slips(slips, "across the pauses");
+  endtask
+
+  // A pause of 26 samples over slots R - 24 to R + 2 around regular slot R. The 16th empty
+  // slot stops the chain, R passes while it is stopped, and the stream comes back at R + 3
+  // with a word that waited. The next word is sent with rx_frame low in its UI0, so slot R + 4
+  // is empty after a take that waited and is a lost word. LOST rises by 17.
+  task automatic test_pause_pass();
+    int c;
+    int count;
+    int lost_before;
+    int counted_before;
+    int slips [CHAINS];
+    int restart;
+    longint regular;
+    longint next_regular;
+    run_record run;
+    c = 1;
+    bring_up(0);
+    read_slips(slips);
+    for (int round = 0; round < 2; round++) begin
+      read_count(lost_address(c), lost_before);
+      wait_core(OUT_EDGE + SLOT);
+      counted_before = monitor[c].lost;
+      regular = aim_regular(c, 40, 1);
+      if (regular < 0) return;
+      drop_claimed(c, regular - SLOT * 24, regular + SLOT * 2, count);
+      expect_count("words aimed around the regular slot", c, count, 26);
+      drop_claimed(c, regular + SLOT * 4, regular + SLOT * 4, count);
+      expect_count("words aimed after the restart", c, count, 1);
+      next_regular = regular_after(c, regular);
+      wait_slot(next_regular + SLOT * 20 + OUT_EDGE);
+
+      if (run_at(c, regular - SLOT * 30, regular, run) != 1 || run.first != regular - SLOT * 24 || run.length != 27) begin
+        fail($sformatf("chain %0d: aim missed, no run of 27 empty slots from slot %0d", c, regular - SLOT * 24));
+      end
+      restart = take_at(c, regular + SLOT * 3);
+      if (restart < 0 || !records[c][restart].start) begin
+        fail($sformatf("chain %0d: no restart at slot %0d", c, regular + SLOT * 3));
+      end else if (!records[c][restart].waited) begin
+        fail($sformatf("chain %0d: the word of the restart at slot %0d did not wait", c, regular + SLOT * 3));
+      end
+      if (run_at(c, regular + SLOT * 4, regular + SLOT * 4, run) != 1 || run.length != 1) begin
+        fail($sformatf("chain %0d: slot %0d not a lone empty slot", c, regular + SLOT * 4));
+      end
+      if (run_at(c, regular + SLOT * 5, next_regular, run) != 1 || run.first != next_regular || run.length != 1) begin
+        fail($sformatf("chain %0d: the next regular slot %0d is not a lone empty slot", c, next_regular));
+      end
+      $display("chain %0d: pause of 26 samples around regular slot %0d, restart at slot %0d, lost word at slot %0d", c, regular,
+               regular + SLOT * 3, regular + SLOT * 4);
+      expect_lost(c, lost_before, counted_before, STOP_RUN + 1);
+    end
+    $display("FIGURE lost_words %0d", monitor[c].lost);
+    expect_slips(slips, "across the pauses");
+  endtask
+
+  // One frame in every 52 sent with rx_frame low in its UI0, 14 times in a row, so that each
+  // lost word comes 53 or 54 slots after the one before and six slots earlier in each regular
+  // period. Rounds start at six places in the period. LOST rises by 14 in each round.
+  task automatic test_lost_period();
+    int c;
+    int offsets [6] = '{2, 12, 22, 32, 42, 52};
+    int lost_before;
+    int counted_before;
+    int dropped_before;
+    int late_before;
+    int late_total;
+    int slips [CHAINS];
+    longint regular;
+    longint first;
+    c = 2;
+    bring_up(0);
+    read_slips(slips);
+    late_total = 0;
+    for (int round = 0; round < 6; round++) begin
+      read_count(lost_address(c), lost_before);
+      wait_core(OUT_EDGE + SLOT);
+      counted_before = monitor[c].lost;
+      dropped_before = dropped[c];
+      late_before = late_outputs[c];
+      regular = aim_regular(c, 20, 1);
+      if (regular < 0) return;
+      first = word_after(c, regular + SLOT * (offsets[round] - 1));
+      for (int i = 0; i < 14; i++) begin
+        if (first + 52 * i <= word_now[c] + 1) fail($sformatf("chain %0d: word %0d aimed at too late", c, first + 52 * i));
+        drop[c][(first + 52 * i) % WORDS] = 1;
+      end
+      wait_slot(predicted_slot(c, first + 52 * 13) + SLOT * (PERIOD_SLOTS + 20) + OUT_EDGE);
+
+      expect_count("words dropped", c, dropped[c] - dropped_before, 14);
+      $display("chain %0d: 14 lost words from slot %0d, %0d slots after regular slot %0d; %0d outputs moved on late", c,
+               predicted_slot(c, first), offsets[round], regular, late_outputs[c] - late_before);
+      late_total += late_outputs[c] - late_before;
+      expect_lost(c, lost_before, counted_before, 14);
+    end
+    $display("FIGURE lost_words %0d", monitor[c].lost);
+    $display("FIGURE late_outputs %0d", late_total);
+    if (late_total == 0) fail($sformatf("chain %0d: no lost word was taken as regular, so no take moved on late", c));
+    expect_slips(slips, "across the lost words");
+  endtask
+
+  // Stream pauses of 1 to 40 samples, each length started at every slot of a regular period
+  // (slot j after the regular slot, j = 59 being the next regular slot itself), the lengths
+  // spread over the four chains. Each pause is judged from the pairing of every output and
+  // from LOST against the take monitor's count, which is the length itself for a pause that
+  // does not stop the chain.
+  bit pause_cover [41][PERIOD_SLOTS + 1];
+  int pause_count [CHAINS] = '{default: 0};
+  int pause_stops [CHAINS] = '{default: 0};
+  int pause_words [CHAINS] = '{default: 0};
+  int pause_lost [CHAINS] = '{default: 0};
+
+  // the run of empty slots that holds slot a
+  function automatic bit run_holding(int c, longint a, output run_record found);
+    for (int i = runs[c].size() - 1; i >= 0; i--) begin
+      if (runs[c][i].first <= a && a < runs[c][i].first + SLOT * runs[c][i].length) begin
+        found = runs[c][i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic pause_series(int c);
+    int lost_before;
+    int lost_after;
+    int counted;
+    longint regular;
+    longint start;
+    longint previous;
+    longint word;
+    run_record leading;
+    run_record run;
+    for (int length = c + 1; length <= 40; length += CHAINS) begin
+      for (int j = 1; j <= PERIOD_SLOTS; j++) begin
+        read_count(lost_address(c), lost_before);
+        wait_core(OUT_EDGE + SLOT);
+        counted = monitor[c].lost;
+        regular = aim_regular(c, PERIOD_SLOTS - j + 12, 1);
+        if (regular < 0) return;
+        start = regular - SLOT * (PERIOD_SLOTS - j);
+        drop_words(c, start, length, word);
+        wait_slot(start + SLOT * (length + PERIOD_SLOTS + 20) + OUT_EDGE);
+        read_count(lost_address(c), lost_after);
+        wait_core(OUT_EDGE + SLOT);
+        counted = monitor[c].lost - counted;
+
+        // the pause that starts right after a regular slot joins its run
+        previous = regular - SLOT * PERIOD_SLOTS;
+        if (!run_holding(c, previous, leading) || leading.first != previous || (j > 1 && leading.length != 1)
+            || !run_holding(c, start, run) || run.first != (j > 1 ? start : previous) || run.length < length) begin
+          fail($sformatf("chain %0d: aim missed, pause of %0d samples not from slot %0d, %0d slots after a regular slot", c,
+                         length, start, j));
+          continue;
+        end
+        if (verbose) begin
+          $display("chain %0d: pause of %0d samples from slot %0d, %0d slots after regular slot %0d: %0d empty slots, LOST +%0d",
+                   c, length, start, j, previous, run.length, lost_after - lost_before);
+        end
+        pause_cover[length][j] = 1;
+        pause_count[c]++;
+        pause_words[c] += length;
+        pause_lost[c] += counted;
+        if (run.length >= STOP_RUN) pause_stops[c]++;
+        if (lost_after - lost_before != counted || (run.length < STOP_RUN && counted != length)) begin
+          fail($sformatf("chain %0d: pause of %0d samples %0d slots after regular slot %0d, %0d empty slots: LOST +%0d, take monitor %0d",
+                         c, length, j, regular - SLOT * PERIOD_SLOTS, run.length, lost_after - lost_before, counted));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_pauses();
+    int slips [CHAINS];
+    int reached;
+    bring_up(40);
+    read_slips(slips);
+    fork
+      pause_series(0);
+      pause_series(1);
+      pause_series(2);
+      pause_series(3);
+    join
+    for (int length = 1; length <= 40; length++) begin
+      reached = 0;
+      for (int j = 1; j <= PERIOD_SLOTS; j++) reached += pause_cover[length][j];
+      $display("pauses of %0d samples: %0d of %0d start slots", length, reached, PERIOD_SLOTS);
+      if (reached != PERIOD_SLOTS) fail($sformatf("pauses of %0d samples reached %0d of %0d start slots", length, reached, PERIOD_SLOTS));
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %0d: %0d pauses, %0d of them stopped the chain, %0d samples missing, %0d lost words counted, %0d outputs moved on late",
+               c, pause_count[c], pause_stops[c], pause_words[c], pause_lost[c], late_outputs[c]);
+    end
+    $display("FIGURE pauses %0d", sum_of(pause_count));
+    $display("FIGURE stopped %0d", sum_of(pause_stops));
+    $display("FIGURE lost_words %0d", sum_of(pause_lost));
+    $display("FIGURE late_outputs %0d", sum_of(late_outputs));
+    expect_slips(slips, "across the pauses");
+  endtask
+
   // test selection and watchdog; the design's assertions judge nothing before reset
   initial begin
     $assertoff;
@@ -1442,6 +1721,13 @@ module spc_staging_tb;
       "wait_bound": begin
         watchdog_ns = LONG_WATCHDOG_NS;
         test_wait_bound();
+      end
+      "pause_keep": test_pause_keep();
+      "pause_pass": test_pause_pass();
+      "lost_period": test_lost_period();
+      "pauses": begin
+        watchdog_ns = PAUSES_WATCHDOG_NS;
+        test_pauses();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -131,19 +131,55 @@ package spc_tb_pkg;
   endfunction
 
   // take monitor of one chain's staging, driven by the slots in order: a take per carried slot
-  // while enabled, an empty slot per slot of the grid without one. Lost words found while the
-  // outcome at the pins is open (doubt set) count in slack as well.
+  // while enabled, an empty slot per slot of the grid without one. With sees_waited the bench
+  // passes the chain's ref_waited with each take, and the monitor follows the design exactly.
+  // Without it the monitor follows every reading of the unseen waits that the stream allows,
+  // counts from one of them, and slack covers the others.
   class take_monitor;
 
-    localparam int WAITED_SPACE = 36;
-    localparam int WAITED_FIRST = 17;
-    localparam int WAITED_LAST = 59;
-    localparam int REFERENCE_SLOTS = 31;
+    // Regular slots come 45 to 83 slots apart from a stream 0.5% slow to 0.5% fast. After a
+    // regular slot the wait falls by a slot's worth in one period and is high for about the
+    // first half of it. Once two regular slots are placed, the next comes within two slots of
+    // the same period, waits are high for at least a quarter of it and low after half of it
+    // (a synchronizer that resolves late only lowers ref_waited), and the regular slot comes
+    // within 3/4 of a period of the first take that did not wait.
+    localparam int WAITED_MOST = 44;
+    localparam int LOW_MOST = 64;
+    localparam int PERIOD_LEAST = 40;
+    localparam int PERIOD_MOST = 86;
+    localparam int PERIOD_SPREAD = 2;
+    localparam int WAITED_USUAL = 30;
+    localparam int BURST_RUN = 3;
+    localparam int BURST_SLOTS = 32;
+    localparam int READINGS_MOST = 64;
+
+    typedef struct {
+      int space;
+      bit last_low;
+      bit taken;
+      bit late;
+      bit moved;
+      bit anchored;
+      int phase;
+      int period;
+      int lead_in;
+      bit started;
+      bit after_regular;
+      bit dropped;
+      int drop_age;
+      bit burst;
+      int count;
+      int low;
+      int high;
+      bit chosen;
+    } reading_t;
+
+    reading_t readings [$];
+    reading_t stepped [$];
 
     bit running;
     int run;
     int space;
-    int idle;
     int lost;
     int slack;
     int stops;
@@ -152,129 +188,396 @@ package spc_tb_pkg;
     // set by a bench that passes the chain's ref_waited with each take
     bit sees_waited;
 
-    // the other reading of a start whose wait was not seen, as one that waited: its space, its
-    // count less this reading's, the slack given for it, the slots since the start, and
-    // whether an empty slot came where its regular slot must lie
-    bit other_open;
-    int other_space;
-    int other_lead;
-    int other_slack;
-    int other_age;
-    bit other_placed;
+    // the last take moved the index on by a lost word of its run as well (late), so its output
+    // is paired with the reference sample one before its own
+    bit late;
+
+    // a late move of the chosen reading, which a bench without sees_waited learns from the next
+    // empty slot, since such a bench moves its own index only there
+    bit owed;
+
+    // slack held for the readings, the rest of slack, and both fields as last left
+    int spread;
+    int outside;
+    int lost_left;
+    int slack_left;
 
     function new();
-      reset();
-      clear_count();
       stops = 0;
       doubt = 0;
       sees_waited = 0;
+      clear_count();
+      reset();
     endfunction
 
+    // disable and reset: space 52 and the readings merged into one, which counts from the
+    // middle of their counts
     function void reset();
+      reading_t merged;
+      notice_edits();
+      merged = loosened(merged);
+      merged.space = REGULAR_SPACE;
+      merged.last_low = 0;
+      merged.taken = 0;
+      merged.late = 0;
+      merged.moved = 0;
+      merged.low = 0;
+      merged.high = 0;
+      merged.chosen = 1;
+      foreach (readings[i]) begin
+        if (readings[i].low < merged.low) merged.low = readings[i].low;
+        if (readings[i].high > merged.high) merged.high = readings[i].high;
+      end
+      merged.count = (merged.low + merged.high) >>> 1;
+      readings.delete();
+      readings.push_back(merged);
       running = 0;
       run = 0;
-      space = SPACE_LIMIT;
-      idle = 0;
-      other_open = 0;
+      late = 0;
+      owed = 0;
+      settle();
     endfunction
 
     function void clear_count();
+      foreach (readings[i]) begin
+        readings[i].count = 0;
+        readings[i].low = 0;
+        readings[i].high = 0;
+      end
       lost = 0;
       slack = 0;
+      outside = 0;
+      spread = 0;
+      lost_left = 0;
+      slack_left = 0;
     endfunction
 
-    // A start without a reference takes its first empty slot as regular, unless its word waited
-    // three cycles or more in the FIFO (ref_waited), which puts the regular slot at least 28
-    // slots away, so an empty slot among its first 16 slots is a lost word. Without sees_waited
-    // a start is read as one that did not wait, and wherever the other reading counts
-    // differently, slack takes up the difference.
     function void take(bit waited = 0);
-      if (!running && space == SPACE_LIMIT) begin
-        space = waited ? WAITED_SPACE : REGULAR_SPACE;
-        other_open = !sees_waited;
-        other_space = WAITED_SPACE;
-        other_lead = 0;
-        other_slack = 0;
-        other_age = 0;
-        other_placed = 0;
-      end else begin
-        if (space < SPACE_LIMIT) space++;
-        if (other_space < SPACE_LIMIT) other_space++;
-        other_age++;
+      bit starting;
+      starting = !running;
+      notice_edits();
+      step_take(waited, starting);
+      if (stepped.size() == 0) begin
+        foreach (readings[i]) readings[i] = loosened(readings[i]);
+        step_take(waited, starting);
       end
+      readings = stepped;
       running = 1;
       run = 0;
-      idle = 0;
-      settle_other();
+      settle();
+      late = readings[0].late;
+      if (late && !sees_waited) owed = 1;
     endfunction
 
-    // returns 1 for a lost word; stopped tells that this slot stopped the chain
+    // returns 1 for a slot that moves the index on at its own slot (a lost word); stopped tells
+    // that this slot stopped the chain. Where the readings differ, the chosen one answers, and
+    // without sees_waited a late move of the last take is returned here as well.
     function bit empty(output bit stopped);
-      bit word_lost;
-      bit other_lost;
+      bit stop;
+      bit moved;
       stopped = 0;
-      idle++;
-
-      // a stopped chain keeps its reference for 31 slots after its last take
-      if (!running) begin
-        if (space < SPACE_LIMIT) space++;
-        if (idle >= REFERENCE_SLOTS) space = SPACE_LIMIT;
-        if (other_space < SPACE_LIMIT) other_space++;
-        if (idle >= REFERENCE_SLOTS) other_open = 0;
-        return 0;
-      end
-
-      word_lost = space < REGULAR_SPACE;
-      if (word_lost) begin
-        space++;
-        lost++;
-        if (doubt) slack++;
-      end else begin
-        space = 0;
-      end
-
-      if (other_open) begin
-        other_age++;
-        other_placed |= other_age >= WAITED_FIRST && other_age <= WAITED_LAST;
-        other_lost = other_space < REGULAR_SPACE;
-        other_space = other_lost ? other_space + 1 : 0;
-        other_lead += int'(other_lost) - int'(word_lost);
-        if (other_lead > other_slack || -other_lead > other_slack) begin
-          other_slack++;
-          slack++;
-        end
-        if (other_space == space) other_open = 0;
-      end
-      settle_other();
+      notice_edits();
+      if (!running) return 0;
 
       run++;
-      if (run == STOP_RUN) begin
+      stop = run == STOP_RUN;
+      step_empty(stop);
+      if (stepped.size() == 0) begin
+        foreach (readings[i]) readings[i] = loosened(readings[i]);
+        step_empty(stop);
+      end
+      moved = stepped[0].moved;
+      foreach (stepped[i]) if (stepped[i].chosen) moved = stepped[i].moved;
+      moved |= owed;
+      owed = 0;
+
+      readings = stepped;
+      if (stop) begin
         running = 0;
         stops++;
         stopped = 1;
       end
-      return word_lost;
-    endfunction
-
-    // A start that waited has its regular slot 17 to 59 slots after it, at up to +200 ppm. With
-    // no empty slot there the other reading is ruled out, and the slack it took is given back.
-    function void settle_other();
-      if (other_open && other_age >= WAITED_LAST && !other_placed) begin
-        slack = slack > other_slack ? slack - other_slack : 0;
-        other_open = 0;
-      end
+      settle();
+      return moved;
     endfunction
 
     // A claim that a receive reset cancels took its reference but gives no output, so its take
     // is not seen. While the chain runs, up to two such takes move the count by at most three.
     // On a stopped chain one such take restarts it, and it then counts up to 16 lost words.
+    // The wait of the words after the reset is not known either.
     function void receive_reset();
-      slack += running ? 3 : STOP_RUN;
+      notice_edits();
+      outside += running ? 3 : STOP_RUN;
+      foreach (readings[i]) readings[i] = loosened(readings[i]);
+      settle();
     endfunction
 
     // LOST as the register shows it
     function int expected();
       return lost > 65535 ? 65535 : lost;
+    endfunction
+
+    // nothing known of the stream's wait
+    function reading_t loosened(reading_t r);
+      r.anchored = 0;
+      r.phase = 0;
+      r.period = 0;
+      r.lead_in = 0;
+      r.started = 0;
+      r.after_regular = 0;
+      r.dropped = 0;
+      r.drop_age = 0;
+      r.burst = 0;
+      return r;
+    endfunction
+
+    // bounds in slots after the last regular slot that a reading placed
+    function int waited_most(reading_t r);
+      if (r.period > 0) return r.period / 2 + 2;
+      return WAITED_MOST;
+    endfunction
+
+    function int waited_least(reading_t r);
+      if (r.period > 0) return r.period / 4 - 1;
+      return 0;
+    endfunction
+
+    function int low_most(reading_t r);
+      if (r.period > 0) return (3 * r.period) / 4 + 2;
+      return LOW_MOST;
+    endfunction
+
+    function int regular_least(reading_t r);
+      if (!r.anchored) return 0;
+      if (r.period - PERIOD_SPREAD > PERIOD_LEAST) return r.period - PERIOD_SPREAD;
+      return PERIOD_LEAST;
+    endfunction
+
+    function int regular_most(reading_t r);
+      if (r.period > 0) return r.period + PERIOD_SPREAD;
+      return PERIOD_MOST;
+    endfunction
+
+    // one slot on; a reading whose regular slot is overdue is ruled out
+    function bit aged(inout reading_t r);
+      if (r.phase <= PERIOD_MOST) r.phase++;
+      if (r.dropped) r.drop_age++;
+      if (r.dropped && r.drop_age > low_most(r)) return 0;
+      if (r.burst && r.phase > BURST_SLOTS) return 0;
+      return !(r.anchored && r.phase > regular_most(r));
+    endfunction
+
+    function void count_one(inout reading_t r);
+      r.count++;
+      r.low++;
+      r.high++;
+    endfunction
+
+    // The wait shrinks from slot to slot and only a regular slot raises it: the take after a
+    // regular slot waited, once a take did not wait none does until the next regular slot,
+    // and the wait is high early in the period and low late in it. A take that waits against
+    // this (a burst or a full FIFO) must be followed within BURST_SLOTS slots by a run of
+    // BURST_RUN empty slots or more, after which the wait is unknown.
+    function void step_take(bit waited, bit starting);
+      reading_t r;
+      reading_t c;
+      bit allowed [2];
+      bit usual;
+      stepped.delete();
+      foreach (readings[i]) begin
+        r = readings[i];
+        if (!sees_waited) begin
+          if (starting) begin
+            r = loosened(r);
+            r.started = 1;
+          end else if (run > 0 && r.burst) begin
+            if (run < BURST_RUN) continue;
+            r = loosened(r);
+          end
+        end
+
+        if (sees_waited) begin
+          allowed = '{!waited, waited};
+          usual = waited;
+        end else if (r.after_regular || (r.anchored && !r.dropped && r.phase <= waited_least(r))) begin
+          allowed = '{0, 1};
+          usual = 1;
+        end else if (r.dropped || r.phase > waited_most(r)) begin
+          allowed = '{1, 0};
+          usual = 0;
+        end else begin
+          allowed = '{1, 1};
+          usual = r.anchored && r.phase <= (r.period > 0 ? r.period / 2 : WAITED_USUAL);
+        end
+
+        for (int w = 0; w < 2; w++) begin
+          if (!allowed[w] && (sees_waited || w == 0)) continue;
+          c = r;
+          c.chosen = r.chosen && allowed[w] && w == int'(usual);
+          c.late = running && r.taken && w == 0;
+          if (c.late) count_one(c);
+          if (c.late) c.space = REGULAR_SPACE;
+          else if (c.space < SPACE_LIMIT) c.space++;
+          c.last_low = w == 0;
+          c.taken = 0;
+          c.moved = 0;
+          if (!sees_waited) begin
+            c.after_regular = 0;
+            if (!allowed[w]) begin
+              c = loosened(c);
+              c.burst = 1;
+            end else if (w == 0 && !c.dropped) begin
+              c.dropped = 1;
+              c.drop_age = 0;
+            end
+            if (!aged(c)) continue;
+          end
+          stepped.push_back(c);
+        end
+      end
+    endfunction
+
+    // an empty slot can be the regular one only where the last take did not wait, and only
+    // about a period after the last regular one
+    function void step_empty(bit stop);
+      reading_t r;
+      reading_t c;
+      bit regular;
+      bit placed;
+      stepped.delete();
+      foreach (readings[i]) begin
+        r = readings[i];
+        regular = r.last_low && r.space >= REGULAR_SPACE;
+        r.moved = !regular;
+        if (!regular) count_one(r);
+        if (stop) r.space = REGULAR_SPACE;
+        else if (regular) begin
+          r.space = 0;
+          r.taken = 1;
+        end else if (r.space < SPACE_LIMIT) r.space++;
+
+        if (sees_waited) begin
+          stepped.push_back(r);
+          continue;
+        end
+
+        placed = r.last_low && r.phase >= regular_least(r) && (!r.anchored || r.phase <= PERIOD_MOST);
+        for (int p = 0; p < 2; p++) begin
+          if (p == 1 && !placed) continue;
+          c = r;
+          c.chosen = r.chosen && p == int'(placed);
+          if (p == 1) begin
+            // after a start the regular slot one period before the first one placed was seen
+            // as an empty slot too, unless the start came within a period of it
+            if (r.anchored && r.period == 0 && r.lead_in > r.phase + PERIOD_SPREAD) continue;
+            if (!r.anchored) c.lead_in = r.started ? r.phase : 0;
+            c.period = r.anchored ? r.phase : 0;
+            c.anchored = 1;
+            c.phase = 0;
+            c.after_regular = 1;
+            c.dropped = 0;
+            c.drop_age = 0;
+          end
+          if (!aged(c)) continue;
+          stepped.push_back(c);
+        end
+      end
+    endfunction
+
+    // a write of lost or slack by the bench (its LOST clear) starts the counts afresh
+    function void notice_edits();
+      if (lost != lost_left || slack != slack_left) begin
+        foreach (readings[i]) begin
+          readings[i].count = 0;
+          readings[i].low = 0;
+          readings[i].high = 0;
+        end
+        outside = slack;
+        spread = 0;
+      end
+    endfunction
+
+    function bit same_state(reading_t a, reading_t b);
+      return a.space == b.space && a.last_low == b.last_low && a.taken == b.taken && a.anchored == b.anchored
+             && (a.phase == b.phase || !a.anchored) && a.period == b.period && a.lead_in == b.lead_in && a.started == b.started
+             && a.after_regular == b.after_regular
+             && a.dropped == b.dropped && a.burst == b.burst;
+    endfunction
+
+    // a later drop of the wait allows all that an earlier one does, and so does a later start
+    // of a reading that knows no regular slot, so the latest is kept
+    function void merge();
+      reading_t kept [$];
+      bit found;
+      foreach (readings[i]) begin
+        found = 0;
+        foreach (kept[k]) begin
+          if (!found && same_state(kept[k], readings[i])) begin
+            found = 1;
+            if (readings[i].chosen && !kept[k].chosen) begin
+              kept[k].chosen = 1;
+              kept[k].count = readings[i].count;
+              kept[k].late = readings[i].late;
+            end
+            if (readings[i].low < kept[k].low) kept[k].low = readings[i].low;
+            if (readings[i].high > kept[k].high) kept[k].high = readings[i].high;
+            if (readings[i].drop_age < kept[k].drop_age) kept[k].drop_age = readings[i].drop_age;
+            if (readings[i].phase < kept[k].phase) kept[k].phase = readings[i].phase;
+          end
+        end
+        if (!found) kept.push_back(readings[i]);
+      end
+      readings = kept;
+    endfunction
+
+    function int magnitude(int value);
+      return value < 0 ? -value : value;
+    endfunction
+
+    // readings of one state merged, the chosen one first, lost counted from it, slack set
+    function void settle();
+      int best;
+      int shift;
+      reading_t first;
+      merge();
+
+      // too many readings: the wait is taken as unknown, which only widens them
+      if (readings.size() > READINGS_MOST) begin
+        foreach (readings[i]) readings[i] = loosened(readings[i]);
+        merge();
+      end
+
+      // when the chosen reading was ruled out, the one nearest its count, bursts last
+      best = -1;
+      foreach (readings[k]) if (readings[k].chosen) best = k;
+      if (best < 0) begin
+        foreach (readings[k]) begin
+          if (best < 0 || readings[k].burst < readings[best].burst
+              || (readings[k].burst == readings[best].burst && magnitude(readings[k].count) < magnitude(readings[best].count))) begin
+            best = k;
+          end
+        end
+        readings[best].chosen = 1;
+      end
+      first = readings[best];
+      readings.delete(best);
+      readings.push_front(first);
+
+      shift = first.count;
+      lost += shift;
+      if (doubt && shift > 0) outside += shift;
+      spread = 0;
+      foreach (readings[i]) begin
+        readings[i].count -= shift;
+        readings[i].low -= shift;
+        readings[i].high -= shift;
+        if (-readings[i].low > spread) spread = -readings[i].low;
+        if (readings[i].high > spread) spread = readings[i].high;
+      end
+      slack = outside + spread;
+      space = first.space;
+      lost_left = lost;
+      slack_left = slack;
     endfunction
 
   endclass

@@ -2,7 +2,8 @@
 # a release copy such as build/eco12/src after make eco12-src. The engine and its settings are
 # those of tb/bench.mk, and each tree is built in a folder of its own.
 STAGING_TREE ?= .
-STAGING_RUNS := run_hold receive_reset source restart enable delay_write start_wait start_lost wait_bound
+STAGING_RUNS := run_hold receive_reset source restart enable delay_write start_wait start_lost wait_bound \
+	pause_keep pause_pass lost_period pauses
 STAGING_TARGETS := $(addprefix bench-staging-,$(subst _,-,$(STAGING_RUNS)))
 
 STAGING_DIR := $(BUILD)/tb/staging$(if $(filter .,$(STAGING_TREE)),,/$(subst /,_,$(STAGING_TREE)))
