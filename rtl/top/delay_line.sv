@@ -286,7 +286,9 @@ module delay_line (
             index     <= index_next[9:0];
             index_neg <= index_neg & ~index_next[10];
           end
-          if (!enabled || !running) begin
+          // the 16th empty slot unlocks at its own edge, so that a take in
+          // the next slot already presents q_0 = P - D
+          if (!enabled || !running || (empty_slot && (run == 5'd15))) begin
             locked <= 1'b0;
           end
         end
