@@ -589,7 +589,8 @@ are fixed in the sources, and with them in releases 1.2, 2.0 and 2.1
        falls in its run; a stop keeps the reference for 31 slots after the
        last take; the first regular slot within 7 slots of a start without a
        reference is checked by the next one (``early``, ``check``). One case
-       of a single lost word stayed open, and T3 closes it.
+       of a single lost word stayed open, and T3 closes it. T6 to T8 replace
+       the rule.
      - ``make bench-staging`` on the sources and the 1.2, 2.0 and 2.1 copies
        (six runs, all failing before the change), the rate-loop vectors of
        the reference model, ``make d21-formal-lag21``
@@ -638,7 +639,8 @@ closes are kept here as for the plan.
        lost words (``space`` starts at 36). Any other start takes its first
        empty slot as regular (``space`` starts at 52), and its regular slot
        comes within 30 slots, before a second one could. The index moves on
-       at most 42 slots late and is never left off.
+       at most 42 slots late and is never left off. T6 to T8 replace the
+       start rule.
      - ``make bench-staging`` runs ``start_wait`` (fails before the change),
        ``start_lost`` and ``wait_bound`` on the sources and the 1.2, 2.0
        and 2.1 copies; ``make d21-formal-lag`` and ``d21-formal-lag21``
@@ -667,3 +669,85 @@ closes are kept here as for the plan.
        and checks every start exactly.
      - ``make bench``, ``make bench-staging`` (``start_lost``,
        ``wait_bound``)
+
+
+The wait at every take
+----------------------
+
+The take monitor of T1 and T3 still drew its reference from the run before a
+stop, and an empty slot taken as regular reset ``space`` whether it was the
+regular slot or a lost word. The monitor now reads ``ref_waited`` at every
+take: after a take whose word waited every empty slot of the run is a lost
+word, and a slot taken as regular is checked by the take that ends its run,
+since only a regular slot raises the wait (Bampton-SPC specification, Take
+monitor and Lost words).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T6
+     - A stream pause of 14 to 20 samples whose run takes a lost word for the
+       regular slot and stops the chain. The restart kept ``space``, so the
+       true regular slot after it was counted as a lost word, and every later
+       output was paired with the reference sample next to its own.
+     - high
+     - A stop, a disable and a late move set ``space`` to 52, so the first
+       empty slot after a take whose word did not wait is taken as regular,
+       and a slot taken as regular is checked by the next take.
+     - ``make bench-staging`` (``pause_keep``, ``pauses``)
+   * - T7
+     - A pause of 26 samples lets the regular slot pass while the chain is
+       stopped, and a word lost just after the restart is taken as regular.
+       The lost word was never counted.
+     - high
+     - After the restart's take, whose word waited, every empty slot of the
+       run is a lost word.
+     - ``make bench-staging`` (``pause_pass``, ``pauses``)
+   * - T8
+     - Lost words about one regular period apart, each 6 slots earlier in the
+       period. Once one was taken as regular, ``space`` counted from it, the
+       next one was taken as regular too, and after some periods a lost word
+       was never counted.
+     - high
+     - The take that ends the run of a lost word taken as regular finds it
+       lost, since its word did not wait. It counts the word, moves on by it
+       with its step, decided on the lag less one, and sets ``space`` to 52.
+     - ``make bench-staging`` (``lost_period``); the reference model's
+       vectors; ``make d21-formal-lag`` and ``d21-formal-lag21``
+   * - T9
+     - A pause of exactly 16 samples: the 16th empty slot stopped the chain,
+       but the index still held its old value for the take in the next slot,
+       so that take did not restart at ``P - D``, and every later output
+       stayed one sample off.
+     - high
+     - The 16th empty slot unlocks the index at its own edge, as a disable
+       does.
+     - ``make bench-staging`` (``pauses``)
+   * - T10
+     - The take that finds a lost word late presents its sample before the
+       move, one sample before its own.
+     - low
+     - None: the wait of that take is known only at the take. Only that one
+       output of the run is paired off, and the move comes at most 15 slots
+       after the word's slot.
+     - ``make bench-staging`` (counts such outputs and allows no other)
+   * - T11
+     - The locked benches call the package's take monitor without
+       ``ref_waited``, so they cannot tell which slot taken as regular the
+       take that ends its run finds lost.
+     - low
+     - Without the pin the monitor keeps every reading of the unseen waits
+       that a stream between 0.5% slow and 0.5% fast allows, counts from one
+       and gives ``LOST`` slack for the others: about one more a start and a
+       stop, so some windows are wider than before (after 18 enables of
+       ``reference`` 31 to 71 where they were 38 to 46). It assumes that a
+       burst or a full FIFO, after which the waits are unknown, is followed
+       within 32 slots by a run of at least three empty slots. The staging
+       bench passes the pin and checks every output exactly.
+     - ``make bench``, ``bench-steer``; ``make bench-staging``

@@ -510,9 +510,9 @@ Rules of the registers:
   ``HOLD`` is cleared only by the core reset, and writes to it are ignored.
   ``STEER.hold_fast`` should be changed only while ``STEER.enable`` is 0
   (Bampton-SPC specification, Held frequency).
-* ``LOST`` counts the empty slots of chain c that its take monitor finds to be
-  lost words. A stream that stops leaves 15 or 16 of them before the chain
-  stops.
+* ``LOST`` counts the words of chain c that its take monitor finds to be
+  lost, each once. A stream that stops leaves 15 or 16 of them before the
+  chain stops.
 
 
 Requests that meet
@@ -566,24 +566,24 @@ Requests that meet
    * - word lost ahead of the FIFO while the chain runs (a spoiled frame,
        the words around a receive reset)
      - the chain finds one empty slot more than the sample rate gives.
-       ``LOST`` counts it, and the staging moves on by one sample at the next
-       edge, without a slip, so the pairing stays right. Every word of a run
-       of lost words is counted, wherever the regular empty slot falls in the
-       run. A lost word in the last 6 or 7 slots before a regular empty slot
-       is taken as the regular one, and the regular slot that follows is
-       counted instead. After a start without a reference, a lost word among
-       the first 16 slots is counted at its own slot when the start word
-       waited three cycles or more in the FIFO. Any other lost word ahead of
-       the first regular slot is counted when that slot comes, up to 42 slots
-       later (Bampton-SPC specification, Lost words).
+       ``LOST`` counts it, and the staging moves on by one sample, without a
+       slip, so the pairing stays right. After a take whose word waited three
+       cycles or more in the FIFO (``ref_waited``), every empty slot of the run
+       is a lost word, counted at its own slot. After a take whose word did
+       not wait, the empty slot at which 52 slots have passed since the last
+       regular one is taken as the regular slot. When the take that ends the
+       run did not wait either, that slot was a lost word: the take counts it
+       and moves on by it, at most 15 slots late, and only that take is
+       paired with the reference sample one before its own (Bampton-SPC
+       specification, Lost words).
    * - stream pause while the chain runs
-     - shorter than 16 slots: every empty slot counts as a lost word and
-       moves the staging on by one sample, except the slot at which 52 slots
-       have passed since the last regular one, which is taken as the regular
-       slot of the pause. At 16 empty slots in a row the chain stops. The
-       staging then tracks ``P - D`` again, and the next take restarts at
-       ``q_0 = P - D`` as after an enable. A take within 31 slots of the last
-       one keeps the take monitor's reference.
+     - shorter than 16 slots: every empty slot of the pause but a regular
+       one counts as a lost word and moves the staging on by one sample, at
+       its slot or with the take that ends the pause, as above. At 16 empty slots in a row the chain
+       stops. The staging then tracks ``P - D`` again, and the next take
+       restarts at ``q_0 = P - D`` as after an enable. The take monitor then
+       takes the first empty slot after a take whose word did not wait as
+       the regular slot, as after an enable.
    * - ``STEER.enable`` written 0 while the loop runs
      - idle at the next edge. ``FREQ`` holds, so the reference keeps the rate
        it had, and ``LOOP.lock`` falls. From release 1.1, ``FREQ`` takes

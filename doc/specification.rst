@@ -126,15 +126,37 @@ sources themselves.
        ``ref_waited`` added (commit d4e8b50)
      - the new partition pin changes the chain's netlist, and the pin placer
        follows the netlist
+   * - the sources of every release: the take monitor reads ``ref_waited``
+       at every take, checks each slot taken as regular by the take that
+       ends its run, and keeps no reference across a stop (commit ef906c5;
+       Take monitor, Lost words)
+     - the staging bench's runs ``pause_keep``, ``pause_pass``,
+       ``lost_period`` and ``pauses``: a stream pause that stopped the chain
+       after a lost word was taken as regular, a pause that let the regular
+       slot pass while the chain was stopped, and lost words about one
+       regular period apart each left the pairing one sample off for good
+   * - the sources of every release: the 16th empty slot of a run unlocks
+       the staging's index at its own edge, so that a take in the next slot
+       restarts at ``q_0 = P - D`` (commit 6de2d95; Delay line and staging)
+     - the staging bench's run ``pauses``: after a pause of exactly 16
+       samples the take in the slot after the stop presented a sample from
+       the old index, and every later output stayed one sample off
+   * - releases 1.2, 2.0 and 2.1: the tops laid out anew, with the top's
+       synthesis at high effort; the chains' sources and settings are those
+       of run r33
+     - the change reaches the top's base layers alone. At the default effort
+       the 2.0 top's rate loop came out 56 ps slower by synthesis's estimate,
+       and its layout missed setup by 79 ps
 
 The RTL change of release 1.1 (``eco/rtl.patch``) is frozen at commit
 351f471. Its ports and outline are those of release 1.0. The RTL change of
 release 1.2 (``eco12/rtl.patch``) is applied after that of release 1.1 and
 touches only the top's register port. It is frozen at commit cf0b930. Its
 ports and outline are those of release 1.0. The sources, and with them the RTL
-of releases 1.2, 2.0 and 2.1, are frozen again at commit 95b66c7. The chain
-has one port more than in release 1.0 (``ref_waited``), and the outlines did
-not change.
+of releases 1.2, 2.0 and 2.1, were frozen again at commit 95b66c7, and the
+top's delay line changed at commits ef906c5 and 6de2d95, for the reasons
+given in the table. They are frozen at 6de2d95. The chain has one port more than in
+release 1.0 (``ref_waited``), and the outlines did not change.
 
 Release 2.0 is a derivative at ``TAPS = 16`` with 17 SRAMs, on new base
 layers at both levels. What it changes, and its freeze, are given in Release
@@ -583,8 +605,10 @@ presented as 0.
   repeated) when ``L < -2`` and 0 otherwise. The staging applies it at A + 1.
 * Every ``s`` other than 0 is a slip. ``ref_slip`` is high in the cycle after
   A + 1, and the chain's ``SLIPS`` register counts it at A + 2.
-* A lost word found by the take monitor at edge E moves the index on by one
-  sample at E + 1. It is not a slip.
+* A lost word found by the take monitor at an empty slot at edge E moves the
+  index on by one sample at E + 1. One found at take k moves it with the
+  take: ``q_(k+1) = q_k + 2 + s``, with ``s`` decided on ``L - 1``. Neither
+  is a slip.
 
 The staging registers the take at A + 1, so on the generator's edges a take
 of the chain at A is seen by the take monitor and the rate loop at edge
@@ -614,28 +638,32 @@ fall 4, 8 and up to 124 edges after its last take.
    * - ``run``
      - empty slots since the last take (0 to 16)
    * - ``space``
-     - slots since the last regular empty slot, saturating at 63. The value
-       63 also stands for no reference: at reset, while the chain is disabled,
-       and once the chain has been stopped until ``gap`` reaches 127
+     - slots since the last empty slot taken as regular, saturating at 63.
+       It is 52 at reset, while the chain is disabled and after a stop
    * - ``running``
      - set at a take, cleared while disabled and at a stop
+   * - ``last_low``
+     - ``ref_waited`` was low with the last take
+   * - ``taken``
+     - an empty slot of the current run was taken as regular
 
 A slot boundary is an edge without a take at which ``gap + 1`` (its value
 before the edge) is a multiple of 4 from 4 to 124, while the chain is enabled.
-While the chain runs, a boundary is an empty slot. The empty slot is regular
-when ``space`` is at least 52, wherever it falls in its run, and ``space``
-becomes 0. Otherwise it is a lost word, for which ``lost`` is high for one
-edge and ``space`` counts up.
+While the chain runs, a boundary is an empty slot. The empty slot is taken as
+regular when ``last_low`` is 1 and ``space`` is at least 52: ``space``
+becomes 0 and ``taken`` is set. Every other empty slot is a lost word, for
+which ``lost`` is high for one edge, the index moves on by one sample at the
+next edge and ``space`` counts up. Every empty slot adds one to ``run``, and
+at the 16th the chain is stopped and ``space`` set to 52.
 
-Every empty slot adds one to ``run``, and at the 16th the chain is stopped.
-While the chain is stopped, a boundary adds one to ``space``, so a take within
-31 slots of the last one restarts the chain with its reference kept. A take
-sets ``run`` to 0 and adds one to ``space``, except a take that starts the
-chain while ``space`` is 63. Such a start has no reference, and it sets
-``space`` to 52, so that its first empty slot is regular, or to 36 when the
-chain's ``ref_waited`` is high with the take. Empty slots among the first 16
-after that start are then lost words, and the first from the 17th on is
-regular (see Lost words).
+A take sets ``run`` and ``taken`` to 0 and ``last_low`` to the inverse of
+``ref_waited``. When ``taken`` is set, the chain runs and ``ref_waited`` is
+low with the take, the slot taken as regular was a lost word (see Lost
+words). The take then counts it (``lost`` high for one edge), moves the index
+on by it together with its own step, and sets ``space`` to 52. Its slip rule
+decides on ``L - 1``, the lag that the index would have had if the word had
+moved it at its own slot, and the take itself is presented before the move.
+Any other take adds one to ``space``.
 
 The chain raises ``ref_waited`` with ``ref_take`` when the word of the take was
 already in its FIFO, and not yet claimed, in the second cycle of the slot
@@ -645,7 +673,7 @@ not yet popped at that edge.
 
 ``LOST`` counts the lost words of the chain (16 bits, saturating, cleared by
 any write). A stream that stops leaves 16 empty slots before the stop. All 16
-are counted as lost words, less one when ``space`` reaches 52 among them.
+are counted as lost words, less one when one of them is taken as regular.
 Words lost while the chain is stopped are not counted, because the staging
 restarts at ``P - D``.
 
@@ -1488,46 +1516,53 @@ averaging. No chain slipped.
 Lost words
 ~~~~~~~~~~
 
-Over +/-200 ppm regular empty slots come 58 to 60 slots apart, so ``space`` is
-57 to 59 at a regular empty slot, and the threshold of 52 leaves 5 slots of
-margin. A lost word adds one empty slot. A run of empty slots that holds a
-regular one reaches a ``space`` of 52 at exactly one of its slots, wherever
-the regular slot lies in the run, so the index moves on by exactly the lost
-words of the run before the next take. A lost word that falls at ``space`` of
-52 or more, within the last 6 or 7 slots before a regular one, is taken as the
-regular one, and the true regular slot that follows is counted as the lost
-word. The count is right and the index moves on up to 7 slots late.
+Between regular empty slots each word is claimed about 0.068 ns closer to its
+arrival than the one before (0.068 to 0.070 ns over +/-200 ppm), since a slot
+is 4 ns and a sample 4.069 ns. The regular empty slot comes where this wait
+would fall below the shortest that a claim allows, and the word after it
+waits nearly 4 ns longer. A lost word does not change the wait of the words
+around it, because the next word keeps its place on the arrival grid. In
+cycles counted from the FIFO count, the wait runs from 7 down to 4 over a
+period, so ``ref_waited`` (a wait of 6 or 7) is high for the first 28 to 30
+takes after a regular slot and low for the rest. Two facts follow, whatever
+words are lost:
 
-A stop keeps the reference until 31 slots after the last take, which covers
-the 16 empty slots of the stop and a restart within 15 slots of it, so a lost
-word after such a restart is counted at its own slot.
+* After a take whose word waited, the next regular slot is at least 28 slots
+  away (more than 2 ns of wait), so every empty slot of its run, which stops
+  the chain at 16, is a lost word.
+* Only a regular slot raises the wait. A run that follows a take whose word
+  did not wait holds the regular slot exactly when the take that ends it has
+  ``ref_waited`` high.
 
-A start without a reference, after enabling or after a longer stop, finds the
-regular slot from the wait of its first word. Between regular slots each word
-is claimed about 0.068 ns closer to its arrival than the one before (0.068 to
-0.070 ns over +/-200 ppm), since a slot is 4 ns and a sample 4.069 ns. The
-regular empty slot comes where this wait would fall below one cycle, and lost
-words do not change it, because a word lost between two others leaves their
-wait as if it had been claimed.
+Over +/-200 ppm regular empty slots come 58 to 60 slots apart. While the
+chain runs, the slot taken as regular in a run that holds the regular slot
+is the first at which ``space`` reaches 52, which is that slot or one before
+it in the run, so ``space`` is at least 58 at the next regular slot, and the
+threshold of 52 leaves 6 slots of margin. After a start, a stop or a late move
+``space`` is 52, so the next empty slot after a take whose word did not wait
+is taken as regular. Every regular slot is therefore taken as regular, and a
+run that holds one reaches a ``space`` of 52 at exactly one of its slots,
+wherever the regular slot lies in the run.
 
-* A start whose word waited three cycles or more (``ref_waited`` high) lies
-  more than 2 ns ahead of that point, so the regular slot is at least 28
-  slots away. Empty slots among the first 16 after the start are lost words
-  and are counted at their own slots. A lost word after those and ahead of
-  the regular slot is taken as the regular one, and the regular slot that
-  follows, at most 59 slots after the start, is counted in its place, at most
-  42 slots late.
-* A start whose word waited less lies less than 3 ns ahead, so the regular
-  slot comes within 30 slots. Its first empty slot is taken as regular. When
-  that slot was a lost word, the true regular slot is counted in its place,
-  at most 29 slots late.
+A lost word taken as regular is found by the take that ends its run, whose
+word did not wait. That take counts it and moves the index on by it, and
+decides its slip as if the word had moved the index at its own slot. So
+every lost word moves the staging on by exactly one sample and is counted
+once, and a restart at ``P - D`` is followed by exactly the moves of the words
+lost after it. Such a word is moved at most 15 slots late, and the one take
+that ends its run is presented the reference sample one before its own. From
+the next take on the pairing is right. In a running stream these are the lost
+words in the last 6 or 7 slots before a regular slot. After a start, a stop
+or a late move they are the lost words that come after a take whose word did
+not wait and ahead of the next regular slot.
 
-The pairing is right from the counted slot on. A synchronizer that resolves
-one cycle late in silicon can only lower ``ref_waited``, which leaves the
-first case as it is and moves the bound of the second to 44 slots after the
-start (43 slots late). The staging bench checks the distances on every start
-of its ``wait_bound`` run (run record Take monitor, and the checks of the flow
-and CI, Staging bench).
+In silicon a synchronizer that resolves one cycle late can only lower the
+wait by one cycle. The word after a regular slot then still waits 6 cycles,
+and a word that waited keeps the regular slot at least 27 slots away, so both
+facts hold. The staging bench checks the distance from every start to the
+next regular slot against ``ref_waited`` in its ``wait_bound`` run, and the
+pairing of every output in the runs of the checks of the flow and CI, Staging
+bench.
 
 The rule holds for receive clocks down to about 2,300 ppm slow, where regular
 empty slots come 52 slots apart. A slower stream (the testbench runs one 0.5%
@@ -1542,59 +1577,59 @@ the FIFO is full, so they are corrected by slips as before.
    :header-rows: 1
 
    * - offset
-     - ``space`` at regular slots
+     - slots from one regular slot to the next
      - lost words, clean streams
      - dropped words
      - lost words found
-     - found late
+     - found by the next take
      - slips
    * - -200 ppm
-     - 57 to 58
+     - 58 to 59
      - 0
      - 784
      - 784
-     - 71, at most 6 slots
+     - 71, one slot late
      - 0
    * - -100 ppm
-     - 57 to 58
+     - 58 to 59
      - 0
      - 784
      - 784
-     - 79, at most 6 slots
+     - 79, one slot late
      - 0
    * - 0 ppm
-     - 57 to 58
+     - 58 to 59
      - 0
      - 784
      - 784
-     - 80, at most 6 slots
+     - 80, one slot late
      - 0
    * - +11 ppm
-     - 57 to 58
+     - 58 to 59
      - 0
      - 784
      - 784
-     - 81, at most 6 slots
+     - 81, one slot late
      - 0
    * - +100 ppm
-     - 58 to 59
+     - 59 to 60
      - 0
      - 784
      - 784
-     - 86, at most 7 slots
+     - 86, one slot late
      - 0
    * - +200 ppm
-     - 58 to 59
+     - 59 to 60
      - 0
      - 784
      - 784
-     - 95, at most 7 slots
+     - 95, one slot late
      - 0
 
 A lost word of the source adds one to ``Tc``, so it does not reach the loop
 as a step of one sample. Against the same run without the loss, a lost word
-found at its own slot moved the reference by at most 0.6 ps, and one found 2
-and 5 slots late by 1.1 and 3.3 ps.
+found at its own slot moved the reference by at most 0.4 ps, and one found by
+the next take by 1.1 ps.
 
 Delay range
 ~~~~~~~~~~~
@@ -1626,7 +1661,10 @@ word that it keeps behind the index was read before the index left it. The
 oldest read is that of the index word after a flush, when a take moves the
 index outside the held words. After take k the index is
 ``q_(k+1) = q_k + 1 + s = P - D - L + s``, with ``P`` as sampled at edge A - 1,
-and a lag of 3 or more gives ``s = +1``. The index changes at A + 1 and the
+and a lag of 3 or more gives ``s = +1``. A take that moves on by a lost word
+late leaves the index where a take decided on ``L - 1`` would, and the sample
+that it presents, one before its own, lies in a word that the staging holds.
+The index changes at A + 1 and the
 flush reloads the head at A + 2. The read is issued in the chain's next read
 cycle. The longest wait is that of chain 3, whose flush in frame cycle 12
 leaves the read to frame cycle 4, 8 cycles later. The write count at that
@@ -1701,18 +1739,22 @@ alone, so it holds at any offset between the receive clocks and in release
 
 Let take k of a chain come at edge A_k, n_k slots after take k - 1, with
 ``L_k`` the lag that decides it and ``s_k`` its step. A gap holds at most one
-regular empty slot that leaves the index where it is, because ``space`` stays
-below 52 for the rest of the gap after one, and every other empty slot moves
-the index on by one sample before the next take. While the chain stays
-enabled, with gaps of at most 17 slots, the lag of the next take is::
+empty slot taken as regular that leaves the index where it is, because
+``space`` stays below 52 for the rest of the gap after one, and every other
+empty slot moves the index on by one sample before the next take. When the
+take finds the slot taken as regular to be a lost word, it decides on the lag
+less one, as if the word had moved the index, and moves on by it with its
+step, so the lag that decides it is that of a gap without a regular slot.
+While the chain stays enabled, with gaps of at most 16 slots, the lag of the
+next take is::
 
    L_(k+1) = L_k + dP_k - n_k - s_k + r_(k+1)
 
 where ``dP_k`` counts the instants found at edges A_k - 3 to A_(k+1) - 4 and
-``r_(k+1)`` is 1 when the gap held a regular slot. A gap of 17 slots (the
-16th empty slot stops the chain and a take follows four edges later) keeps the
-old index and obeys the same rule. A longer gap or a new enable restarts the
-staging from ``P - D``, with a lag of 0 or -1, which is no skip.
+``r_(k+1)`` is 1 when the gap held a slot taken as regular that the take
+keeps as regular. A gap of 17 slots or more (the 16th empty slot stops the
+chain) or a new enable restarts the staging from ``P - D``, with a lag of 0 or
+-1, which is no skip.
 
 For a take b, let a be the last take of the same run of the staging whose
 step is not a skip. Then ``L_a - s_a`` is at most 2, every take between them
@@ -1754,15 +1796,17 @@ When t1 lies before the averaging that led to t*, the 3,072 takes of that
 averaging lower ``Z`` by more than 51 samples, more than any RUN raises it.
 ``dP - N`` is an integer, so it is at most 11, and ``L_b`` is at most 14. The
 same sums taken the other way round keep ``L`` above -25, so the 10-bit lag
-never wraps. That bound uses the repeats, gaps of at most 17 slots and at
+never wraps. That bound uses the repeats, gaps of at most 16 slots and at
 most one regular slot of the source in 53.
 
-A lag far above 3 needs a chain that stops after 16 empty slots and takes
-again four edges later, over and over. Such a chain moves its index exactly
-one sample a slot even with a skip at every take, so its lag rises while the
-correction makes the reference faster than one sample a slot. That needs an
-error more than 5.6 samples below the set point at ``kp`` 0, and the error's
-range leaves room for about 10 samples of such a rise.
+The bound was derived while a take four edges after a stop still kept the
+old index. A chain that stopped after 16 empty slots and took again four
+edges later, over and over, then moved its index exactly one sample a slot
+even with a skip at every take, so its lag rose while the correction made the
+reference faster than one sample a slot. That needed an error more than 5.6
+samples below the set point at ``kp`` 0, and the error's range left room for
+about 10 samples of such a rise. Such a take now restarts at ``P - D``, so the
+bound of 14 stands as an upper bound with room to spare.
 
 From release 1.2 the upper bound of the delay range leaves room for this
 bound with one word to spare (see Delay range). Releases 1.0 and 1.1 accept a
@@ -1773,8 +1817,9 @@ reached 5 (Bampton-SPC function record, Mutant 22). It is a listed limit of
 release 1.1.
 
 The model checker proves the bound for chain 3 of the delay lines of
-releases 2.0 and 2.1, with the take monitor of Take monitor (runs f3 and f4,
-``make d21-formal-lag`` and ``make d21-formal-lag21``). In place of the rate loop it assumes the envelope
+releases 2.0 and 2.1, with the take monitor of Take monitor and
+``ref_waited`` free (run f6, ``make d21-formal-lag`` and ``make
+d21-formal-lag21``). In place of the rate loop it assumes the envelope
 that the argument above gives the reference: at most 46 quarter samples
 ahead of one sample a slot, and at most 22 samples behind the slowest fixed
 rate, with instants 3 to 5 edges apart. It models 2.1's clock gates as the
@@ -1792,7 +1837,7 @@ Steering across resets and register writes
    * - ``core_rst_n``
      - the loop to IDLE with ``F``, ``I``, ``corr`` and ``lock`` at 0 and
        source 0, ``acc`` and ``P`` to 0, ``STEER`` to its reset value
-       (enable 0), ``LOST`` to 0 and every take monitor to ``space`` 63 and
+       (enable 0), ``LOST`` to 0 and every take monitor to ``space`` 52 and
        stopped. The generator runs at the fixed rate until steering is
        enabled again.
    * - ``cfg_rst_n``

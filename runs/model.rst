@@ -170,9 +170,22 @@ cores. Excerpts::
       chain 1: first slip 96.6 ms after the stop (L = -3)
 
    take monitor: four clean streams of 100000 samples, then one word in 500 dropped
-       ppm  space min  space max  regular  lost clean  dropped   lost   late  late slots  slips
-    -200.0         57         58     6980           0      784    784     71           6      0
-    +200.0         58         59     6816           0      784    784     95           7      0
+       ppm  apart min  apart max  regular  lost clean  dropped   lost   late  late slots  slips
+    -200.0         58         59     6980           0      784    784     71           1      0
+    +200.0         59         60     6816           0      784    784     95           1      0
+
+   lost words of the source: 15 words of chain 0 dropped 20000 samples apart after edge 300000; reference instants against the same run without drops, ps
+   +10.0 ppm: 14 found at their slot, largest move 0.31 ps; 1 found late [(1, 1.13)]; slips of chain 0: 0
+   -100.0 ppm: 14 found at their slot, largest move 0.39 ps; 1 found late [(1, 1.04)]; slips of chain 0: 0
+
+The take monitor and lost-word figures above are those of ``python3
+model/steering.py monitor lost`` at commit ef906c5, whose monitor reads
+``ref_waited`` at every take (8.1 and 13.7 s). A lost word taken as regular
+is now found by the take that ends its run, one slot later here, where it
+was found at the next regular slot, up to 7 slots later. The other figures
+come from streams without lost words and were not made again; on such
+streams both rules take exactly the regular slots as regular (0 lost words
+on the clean streams above).
 
 .. list-table:: Fixed rate against steering (default gains)
    :header-rows: 1
