@@ -1699,6 +1699,146 @@ module spc_staging_tb;
     expect_slips(slips, "across the pauses");
   endtask
 
+  // Late takes at every phase of the generator's P count against the chain's slots. Each round
+  // stops the chain by a pause of its stream, moves the stream later by 7/24 of a word while
+  // it pauses, and starts it again at a different place in the regular period. A word is then
+  // dropped 3 to 5 slots before a regular slot, so that its empty slot is taken as regular and
+  // the take after it moves the index on late. SLIPS must rise by exactly the slips that the
+  // rule gives on the lags of the bench's own indices, and the late takes must reach every
+  // phase of P and the lags -2 and -1 just after P moved.
+  localparam int LATE_ROUNDS = 24;
+  localparam int LATE_AGES = 5;
+  localparam int LATE_LAGS = 7;
+
+  int late_cover [LATE_AGES][LATE_LAGS];
+  int late_found [CHAINS] = '{default: 0};
+  int late_missed [CHAINS] = '{default: 0};
+  int slips_given [CHAINS] = '{default: 0};
+
+  // the stream of chain c later by shift from two words ahead on, while it pauses
+  function automatic void delay_stream(int c, real shift);
+    longint k;
+    k = word_now[c] + 2;
+    rx_origin_before[c] = rx_origin[c];
+    rx_first_before[c] = rx_first[c];
+    rx_ui_before[c] = rx_ui[c];
+    rx_origin[c] = word_time(c, k) + shift;
+    rx_first[c] = k;
+  endfunction
+
+  // edges from the last move of P to edge A - 2, so 0 when P as sampled at A - 1 has just moved
+  function automatic int count_age(longint a);
+    int age;
+    age = 0;
+    while (age < LATE_AGES - 1 && produced[(a - 2 - age) % CYCLES] == produced[(a - 3 - age) % CYCLES]) age++;
+    return age;
+  endfunction
+
+  // the lag that the slip rule of the take at slot a decides on, for a take whose own sample is
+  // index: L = (P - D) - (q + 1) with P as sampled at A - 1, or L - 1 for a late take, which is
+  // presented q = index - 1
+  function automatic longint decided_lag(int c, longint a, longint index);
+    return produced[(a - 2) % CYCLES] - delay[c] - index - 1;
+  endfunction
+
+  task automatic late_series(int c);
+    int lost_before;
+    int counted_before;
+    int round_records;
+    int entry;
+    int age;
+    longint lag;
+    longint earliest;
+    longint first;
+    longint start_slot;
+    longint regular;
+    longint dropped_slot;
+    longint word;
+    for (int round = 0; round < LATE_ROUNDS; round++) begin
+      drop_reference(c, 0, earliest);
+      round_records = records[c].size();
+      delay_stream(c, 4.0 * rx_ui[c] * 7.0 / 24.0);
+      first = word_after(c, later_of(earliest, cycle + SLOT * 24)) + (round * 13 + c * 7) % PERIOD_SLOTS;
+      stream_start(c, first);
+      start_slot = predicted_slot(c, first);
+      wait_slot(start_slot + SLOT * 8 + OUT_EDGE);
+
+      read_count(lost_address(c), lost_before);
+      wait_core(OUT_EDGE + SLOT);
+      counted_before = monitor[c].lost;
+      regular = aim_regular(c, PERIOD_SLOTS + 12, 1);
+      if (regular < 0) return;
+
+      // a period can be 58 slots and the aim one slot off, so the drop keeps clear of both ends
+      dropped_slot = regular - SLOT * (3 + (round + c) % 3);
+      drop_words(c, dropped_slot, 1, word);
+      wait_slot(regular + SLOT * 20 + OUT_EDGE);
+      expect_lost(c, lost_before, counted_before, 1);
+
+      entry = take_at(c, dropped_slot + SLOT);
+      if (entry < 0 || !records[c][entry].late || !records[c][entry].fits[1] || records[c][entry].sample != word + 1) begin
+        late_missed[c]++;
+        fail($sformatf("chain %0d: word %0d dropped at slot %0d, %0d slots before regular slot %0d, no late move at the next take",
+                       c, word, dropped_slot, (regular - dropped_slot) / SLOT, regular));
+        continue;
+      end
+      age = count_age(records[c][entry].slot);
+      lag = decided_lag(c, records[c][entry].slot, records[c][entry].index);
+      if (lag >= -3 && lag <= 3) late_cover[age][lag + 3]++;
+      late_found[c]++;
+      if (verbose) begin
+        $display("chain %0d: round %0d, start at slot %0d, word %0d lost at slot %0d, late take at slot %0d: P moved %0d edges before A - 2, lag %0d",
+                 c, round, start_slot, word, dropped_slot, records[c][entry].slot, age, lag);
+      end
+
+      // slips that the rule gives over the takes of the round
+      for (int i = round_records; i < records[c].size(); i++) begin
+        lag = decided_lag(c, records[c][i].slot, records[c][i].index);
+        if (lag > 2 || lag < -2) slips_given[c]++;
+      end
+    end
+  endtask
+
+  task automatic test_late_phases();
+    int slips [CHAINS];
+    int now;
+    int ages;
+    int near;
+    string line;
+    bring_up(0);
+    read_slips(slips);
+    fork
+      late_series(0);
+      late_series(1);
+      late_series(2);
+      late_series(3);
+    join
+
+    $display("late takes by edges since P moved (rows) and decided lag -3 to 3 (columns)");
+    ages = 0;
+    for (int age = 0; age < LATE_AGES; age++) begin
+      line = "";
+      for (int lag = 0; lag < LATE_LAGS; lag++) line = {line, $sformatf(" %4d", late_cover[age][lag])};
+      $display("  %0d: %s", age, line);
+      if (age < LATE_AGES - 1 && late_cover[age][2] + late_cover[age][3] > 0) ages++;
+    end
+    near = late_cover[0][1] + late_cover[0][2];
+    for (int c = 0; c < CHAINS; c++) begin
+      read_count(slips_address(c), now);
+      $display("chain %0d: %0d late takes, %0d drops without one, SLIPS +%0d, %0d slips given by the rule", c, late_found[c],
+               late_missed[c], now - slips[c], slips_given[c]);
+      if (now - slips[c] != slips_given[c]) begin
+        fail($sformatf("chain %0d: SLIPS rose by %0d, the slip rule gives %0d", c, now - slips[c], slips_given[c]));
+      end
+    end
+    $display("FIGURE late_takes %0d", sum_of(late_found));
+    $display("FIGURE late_phases %0d", ages);
+    $display("FIGURE late_after_move %0d", near);
+    $display("FIGURE slips %0d", sum_of(slips_given));
+    if (ages < LATE_AGES - 1) fail($sformatf("late takes with a lag of -1 or 0 at %0d of %0d phases of P", ages, LATE_AGES - 1));
+    if (near < 4) fail($sformatf("only %0d late takes decided on a lag of -2 or -1 just after P moved", near));
+  endtask
+
   // test selection and watchdog; the design's assertions judge nothing before reset
   initial begin
     $assertoff;
@@ -1729,6 +1869,7 @@ module spc_staging_tb;
         watchdog_ns = PAUSES_WATCHDOG_NS;
         test_pauses();
       end
+      "late_phases": test_late_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -3,7 +3,7 @@
 # those of tb/bench.mk, and each tree is built in a folder of its own.
 STAGING_TREE ?= .
 STAGING_RUNS := run_hold receive_reset source restart enable delay_write start_wait start_lost wait_bound \
-	pause_keep pause_pass lost_period pauses
+	pause_keep pause_pass lost_period pauses late_phases
 STAGING_TARGETS := $(addprefix bench-staging-,$(subst _,-,$(STAGING_RUNS)))
 
 STAGING_DIR := $(BUILD)/tb/staging$(if $(filter .,$(STAGING_TREE)),,/$(subst /,_,$(STAGING_TREE)))
