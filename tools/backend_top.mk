@@ -4,13 +4,12 @@
 # 20 ps keeps the spread of the top's registers near 35 ps after routing
 export TOP_CTS_TOOL_ARGS = -max_skew 20
 
-# On the 1.2 top the builder keeps 45 ps back for skew on purpose, which takes
-# up the limit of 20 ps (CTS-0911), and the routed tree put the rate loop's
-# registers 73 ps after the generator's accumulator that they feed. Its
-# register tree takes the 54 ps that the message names. The tops of 2.0 and
-# 2.1 keep 20 ps, since 54 raised their flat skew to 95 and 91 ps by the
-# flow's estimate with no gain in setup.
-export TOP12_CTS_TOOL_ARGS = -max_skew 54
+# The 1.2 top keeps a bound of its own. With the top synthesized at medium
+# effort its rate loop's registers came 73 ps after the generator's
+# accumulator that they feed, and 54 ps, which CTS-0911 named, mended that.
+# At high effort 20 ps meets setup (+29 ps in the flow), and 54 ps spread the
+# top's own registers over 102.7 ps of flat skew against the limit of 100.
+export TOP12_CTS_TOOL_ARGS = -max_skew 20
 
 # The SRAM branches of every top keep 20 ps. With 54 ps on them too, the 1.2
 # top's weight SRAMs of chain 1 had their clocks 16 ps apart and led the
