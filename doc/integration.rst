@@ -595,8 +595,8 @@ signal pin is placed from a table of release 1.0's top, so a chip built with
 the views of 1.1 or of the metal-only 1.2 takes the new views in their
 place. The integrator sees three differences from release 1.1. A ``DELAY``
 write above 989 is refused (see Known limits). The top's ``clk_core`` scan
-chains ``scan_in/out[24]`` to ``[26]`` hold 640, 640 and 639 flops, so a
-test program must shift 640 cycles on each. The new layout holds no spare
+chains ``scan_in/out[24]`` to ``[26]`` hold 647, 646 and 646 flops (run
+r36), so a test program must shift 647 cycles on each. The new layout holds no spare
 cells: the spare groups of 1.1 (above) and the list of the spares that the
 metal-only 1.2 used belong to the earlier layouts, so a later metal-only
 change of 1.2 needs a layout with spares first. The chip should keep the
@@ -756,12 +756,12 @@ The lengths come from the stitching reports of ``make d16-top``.
      - chain c's core side
    * - ``scan_in/out[24]`` to ``[26]``
      - ``clk_core``
-     - 480 each
+     - 485 each
      - no
      - the top's core logic
    * - ``scan_in/out[28]``
      - ``clk_core``
-     - 479
+     - 484
      - yes
      - the top's core logic
    * - ``scan_in/out[27]``
@@ -772,7 +772,7 @@ The lengths come from the stitching reports of ``make d16-top``.
 
 ``scan_in/out[28]`` has the budgets of the other ``clk_core`` scan ports
 (see `Port timing`_). A test program sized for release 1.2 must add the new
-chain and can shorten the top's shift from 640 to 480 cycles.
+chain and can shorten the top's shift from 647 to 485 cycles (run r36).
 
 Spare cells
 ~~~~~~~~~~~
@@ -992,14 +992,15 @@ locked benches. A chip built with the views of 2.0 takes those of 2.1 in
 their place, and its floorplan, grid and routing do not change. The figures
 of this section come from run r28, a clean ``make signoff`` of commit
 c82d4de, and its hand-off views from ``make d21-handoff`` on that build. Both
-levels were laid out again in run r33 with the chain's ``ref_waited``, and
-the README gives the figures of that run.
+levels were laid out again in run r33 with the chain's ``ref_waited``, the
+top again in run r36 with the take monitor of commit 6de2d95, and the README
+gives the figures of r36.
 
 The release adds clock gates, which are transparent in scan shift, and
 narrows some of the chain's pipeline registers. The chip's scan patterns
 change with them: the chain's ``clk_core`` scan chains hold 385 or 386 flops
-(2.0: 433 or 434), and the top's 483, 483, 482 and 482 (480, 480, 480 and
-479).
+(2.0: 433 or 434), and the top's 488, 488, 487 and 487 (485, 485, 485 and
+484; run r36).
 The ``cfg_clk`` and ``rx_fclk`` chains are as in 2.0.
 
 .. list-table:: Timing and clocks of release 2.1 against 2.0 (flat, SS unless named)
@@ -1079,7 +1080,7 @@ Known limits
 Release 1.0 is signed off at both levels in r21. For release 1.1, chain 25
 of the top holds 765 flops against the flow's limit of 600 (see `Spare cells
 (release 1.1)`_ for the ECO's other figures), and in release 1.2 the three
-``clk_core`` chains hold 640, 640 and 639, which ``signoff/pending`` lists. What the checks leave out, and limits of the design:
+``clk_core`` chains hold 647, 646 and 646, which ``signoff/pending`` lists. What the checks leave out, and limits of the design:
 
 - The SRAM views are typical only (see `SRAM views`_).
 - ASAP7 has no antenna rules, so no antenna check ran. Sign-off's DRC ran on

@@ -1818,7 +1818,7 @@ release 1.1.
 
 The model checker proves the bound for chain 3 of the delay lines of
 releases 2.0 and 2.1, with the take monitor of Take monitor and
-``ref_waited`` free (run f6, ``make d21-formal-lag`` and ``make
+``ref_waited`` free (run f7, ``make d21-formal-lag`` and ``make
 d21-formal-lag21``). In place of the rate loop it assumes the envelope
 that the argument above gives the reference: at most 46 quarter samples
 ahead of one sample a slot, and at most 22 samples behind the slowest fixed

@@ -97,6 +97,13 @@ r33    ch16   sign-off, PASS         +0.028      0           +0.016    0        
 r33    top16  sign-off, PASS         +0.016      0           +0.014    0         0    2,120 um2, 46% [1]_
 r33    ch21   sign-off, OPEN         +0.026      0           +0.015    0         0    2,156 um2, 57%
 r33    top21  sign-off, OPEN         +0.014      0           +0.015    0         0    2,188 um2, 46% [1]_
+r36    chain  sign-off, PASS         +0.015      0           +0.013    0         0    2,684 um2, 58%
+r36    eco12  sign-off, PASS         +0.033      0           +0.010    0         0    26,967 um2, 51%
+r37    eco12  sign-off, R37VERD      R37WNS      0           R37HOLD   0         0    R37AREA
+r36    ch16   sign-off, PASS         +0.028      0           +0.016    0         0    2,225 um2, 58%
+r36    top16  sign-off, PASS         +0.019      0           +0.015    0         0    22,864 um2, 46% [1]_
+r36    ch21   sign-off, OPEN         +0.026      0           +0.015    0         0    2,173 um2, 57%
+r36    top21  sign-off, OPEN         +0.038      0           +0.013    0         0    22,929 um2, 46% [1]_
 =====  =====  =====================  ==========  ==========  ========  ========  ===  ==================
 
 .. [1] The top's share counts its macros, as for release 1.0.
@@ -224,6 +231,19 @@ h6   hand-off views of 2.0 and 2.1 on the r33 build and of 1.2 on     `take_moni
      r34's (609bf9d): every Liberty check passes
 rl2  release runs of the delivered levels on the r33 build, with      `take_monitor.rst`_
      1.2's top of r34: PASS at 1.2 and 2.0, FAIL at 2.1 on power
+k3   staging bench: 4 runs on pauses and lost words fail on ef3c690,  `take_monitor.rst`_
+     ``pauses`` also on ef906c5; 13 of 13 pass on 6de2d95
+f6   lag bound on the monitor of ef906c5: 2.0 and 2.1 chain 3 proven   `take_monitor.rst`_
+f7   lag bound on 6de2d95: 2.0 and 2.1 chain 3 proven, failing cases   `take_monitor.rst`_
+     fail
+r35  make signoff on the layouts of 6844ccd: stopped for the restart   `take_monitor.rst`_
+     fault
+r36  layouts and make signoff of 6de2d95: PASS at 1.2 and 2.0, OPEN    `take_monitor.rst`_
+     at 2.1 on power; 1.2 top's flat skew 102.7 ps
+r37  the 1.2 top at 20 ps of tree bound on the r36 build (4918c4a):    `take_monitor.rst`_
+     R37LINE
+h7   hand-off views of 2.0 and 2.1 on the r36 build: every Liberty     `take_monitor.rst`_
+     check passes
 ===  ===============================================================  =====================
 
 Current placement

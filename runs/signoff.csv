@@ -66,35 +66,35 @@ spc_top,wire_length_um,226292
 spc_top16,bench_cancellation_db,41.1
 spc_top16,bench_msps_min,245.733
 spc_top16,bench_spur_db,-67
-spc_top16,cell_area_um2,2120.05
+spc_top16,cell_area_um2,2116.18
 spc_top16,core_area_um2,49488.1
 spc_top16,die_area_um2,50661.8
 spc_top16,excepted_endpoints,368
 spc_top16,exceptions,17
-spc_top16,hold_slack_ns,0.01377
+spc_top16,hold_slack_ns,0.014867
 spc_top16,max_delays_ns,30.5345
 spc_top16,period_ns,1
-spc_top16,power_mw,153.883
-spc_top16,setup_slack_ns,0.016214
-spc_top16,synth_cells,7971
-spc_top16,timed_endpoints,15680
-spc_top16,wire_length_um,236153
+spc_top16,power_mw,154.004
+spc_top16,setup_slack_ns,0.018747
+spc_top16,synth_cells,7739
+spc_top16,timed_endpoints,15760
+spc_top16,wire_length_um,227318
 spc_top21,bench_cancellation_db,41.1
 spc_top21,bench_msps_min,245.733
 spc_top21,bench_spur_db,-67
-spc_top21,cell_area_um2,2188.15
+spc_top21,cell_area_um2,2181.53
 spc_top21,core_area_um2,49488.1
 spc_top21,die_area_um2,50661.8
 spc_top21,excepted_endpoints,368
 spc_top21,exceptions,17
-spc_top21,hold_slack_ns,0.014537
+spc_top21,hold_slack_ns,0.013023
 spc_top21,max_delays_ns,30.5345
 spc_top21,period_ns,1
-spc_top21,power_mw,150.914
-spc_top21,setup_slack_ns,0.014301
-spc_top21,synth_cells,8113
-spc_top21,timed_endpoints,15822
-spc_top21,wire_length_um,236955
+spc_top21,power_mw,150.883
+spc_top21,setup_slack_ns,0.038441
+spc_top21,synth_cells,7945
+spc_top21,timed_endpoints,15902
+spc_top21,wire_length_um,237942
 spc_top_eco,bench_cancellation_db,39.8
 spc_top_eco,bench_msps_min,245.733
 spc_top_eco,bench_spur_db,-61.6
@@ -114,16 +114,16 @@ spc_top_eco,wire_length_um,240254
 spc_top_eco12,bench_cancellation_db,39.8
 spc_top_eco12,bench_msps_min,245.733
 spc_top_eco12,bench_spur_db,-61.6
-spc_top_eco12,cell_area_um2,2149.41
+spc_top_eco12,cell_area_um2,2147.81
 spc_top_eco12,core_area_um2,52836.2
 spc_top_eco12,die_area_um2,54032.2
 spc_top_eco12,excepted_endpoints,368
 spc_top_eco12,exceptions,17
-spc_top_eco12,hold_slack_ns,0.010868
+spc_top_eco12,hold_slack_ns,0.010083
 spc_top_eco12,max_delays_ns,30.5345
 spc_top_eco12,period_ns,1
-spc_top_eco12,power_mw,182.173
-spc_top_eco12,setup_slack_ns,0.009312
-spc_top_eco12,synth_cells,7912
-spc_top_eco12,timed_endpoints,17326
-spc_top_eco12,wire_length_um,253386
+spc_top_eco12,power_mw,182.337
+spc_top_eco12,setup_slack_ns,0.033191
+spc_top_eco12,synth_cells,7744
+spc_top_eco12,timed_endpoints,17406
+spc_top_eco12,wire_length_um,263974

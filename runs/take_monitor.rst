@@ -575,3 +575,219 @@ level      lines                branches            mutants   control   survivor
 
 The survivors of the new logic are those described above (8, 94 and 97).
 The others are those of r30 and rl1 under new numbers.
+
+The wait at every take
+----------------------
+
+The monitor of 95b66c7 still kept ``space`` across a stop, and an empty slot
+taken as regular set ``space`` to 0 whether it was the regular slot or a lost
+word. Three kinds of input left every later output one sample off with no
+slip counted: a stream pause that stopped the chain after a lost word had
+been taken as regular (the true regular slot after the restart was then
+counted as lost), a pause that let the regular slot pass while the chain was
+stopped (a word lost just after the restart was taken as regular), and lost
+words about one regular period apart, each 6 slots earlier in the period,
+which moved the anchor of ``space`` a period at a time until one was never
+counted.
+
+From commit ef906c5 the monitor reads ``ref_waited`` at every take. A word
+that waited lies within 28 to 30 takes after a regular slot, and only a
+regular slot raises the wait again, so after a take whose word waited every
+empty slot of the run is a lost word, and a slot taken as regular after a
+take whose word did not wait is confirmed by the take that ends its run only
+if that take waited. Otherwise the take counts the lost word, moves on by it
+with its step decided on the lag less one, and sets ``space`` to 52; a stop
+and a disable do the same. Each chain's monitor gains ``last_low``,
+``taken``, ``move`` and the two late slip decisions (20 flops in the top).
+The reference model, its rate-loop vectors (four records of chain 3 change:
+the lost word after a start whose word waited, 17 slots after it, is now
+counted at its own slot, and the one after a start whose word did not wait is
+counted by the next take), and the model patches of 1.1, 1.2 and 2.0 follow.
+
+Staging bench
+~~~~~~~~~~~~~
+
+Four runs were added at commit 78cc079, each judged from the pairing of every
+output with its reference sample. Strict pairing allows one exception, the
+output of a take that moves on by a lost word late, which may carry the
+reference sample one before its own; the bench counts those outputs.
+``pause_keep`` makes a 17-sample pause whose first empty slot has ``space``
+37, 38, 39 and 40 in turn. ``pause_pass`` makes a 26-sample pause over the
+regular slot and then loses the word after the restart. ``lost_period``
+loses one frame in 52, 14 times in a row, from six phases of the period.
+``pauses`` makes every pause of 1 to 40 samples at every start slot of a
+period on the four chains (2,360 pauses, every length at 59 of 59 start
+slots). The runs on the old RTL used the new package.
+
+.. list-table:: New staging runs (run k3)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - ef3c690
+     - ef906c5
+     - 6de2d95
+   * - ``pause_keep``
+     - FAIL: word 635 took the reference one sample after its own, ``LOST``
+       +16 for 15
+     - PASS
+     - PASS, 60 lost words
+   * - ``pause_pass``
+     - FAIL: one sample before its own, ``LOST`` +16 for 17
+     - PASS
+     - PASS, 34 lost words
+   * - ``lost_period``
+     - FAIL: one sample before its own, ``LOST`` +13 for 14
+     - PASS, 8 late outputs
+     - PASS, 84 lost words, 8 late outputs
+   * - ``pauses``
+     - FAIL: one sample before its own, ``LOST`` +16 where the rule gives 15
+     - FAIL: after a 16-sample pause chain 3 restarted from its old index,
+       670 outputs one sample off, 3 slips
+     - PASS, 30,105 lost words, 75 late outputs
+
+The failure of ``pauses`` on ef906c5 lay in the staging, not in the monitor.
+The 16th empty slot stopped the chain at edge E, ``locked`` fell at E + 1 and
+the index followed ``P - D`` from E + 2, too late for a take in the next slot,
+which presents the index of E + 1. From commit 6de2d95 the 16th empty slot
+unlocks the index at its own edge, as a disable does. All 13 staging runs
+pass on the sources and on the 1.2, 2.0 and 2.1 copies of 6de2d95 (1.9
+minutes for the 13 runs), ``make bench-staging-wait-bound-inverted`` still
+fails its bound, and ``make bench`` passes 16 of 16, ``bench-steer`` 7 of 7
+and ``bench-model`` its vectors.
+
+The package's monitor follows the rule exactly where the bench passes
+``ref_waited``. Driven from the design's takes and waits inside copies of the
+locked benches, its count matched the design's ``lost_word`` pulses in all
+16 runs of ``spc_tb`` and 7 of the steering bench. Without the pin it keeps
+the readings of the unseen waits that a stream between 0.5% slow and 0.5%
+fast allows and gives ``LOST`` slack for the others, so the locked benches'
+windows are wider than before (design review T11): after 18 enables of
+``reference`` 31 to 71 where they were 38 to 46, after lone samples of
+``fifo_edge`` 173 to 195 where they were 179 to 191, and after overflow 47
+to 55 for a count of 51, where the old package expected 50 exactly.
+
+Proofs
+~~~~~~
+
+With the new monitor the k-induction of the lag bound failed at once on the
+lower sum: a state in which a slot had been taken as regular, with the sum
+just above the floor of its run, let a late move take it below. A slot taken
+as regular leaves the index one sample behind the run's lost words, so the
+invariant now asks the lower sum to clear the floor by that sample while one
+is held, and two invariants tie ``taken`` to the proof's own record of the
+regular slot and to ``last_low``. ``ref_waited`` stays free.
+
+=========================================  =========================================================
+run                                        result
+=========================================  =========================================================
+f6, 2.0 chain 3 (``d21-formal-lag``)       ef906c5: proven by k-induction at depth 12 in 11.9 minutes
+f6, 2.1 chain 3 (``d21-formal-lag21``)     ef906c5: proven by k-induction at depth 24 in 17.1 minutes
+f7, 2.0 chain 3                            6de2d95: proven at depth 12 in 24.1 minutes (beside CI
+                                           and sign-off)
+f7, 2.1 chain 3                            6de2d95: proven at depth 24 in 37.8 minutes (beside CI
+                                           and sign-off)
+f7, 2.0 failing case (``-fire``)           ``staging_lag_bound`` fails at step 12, as it must
+f7, 2.1 failing case (``-fire``)           ``staging_lag_bound`` fails at step 21, as it must
+=========================================  =========================================================
+
+The proofs of all four chains at once were not run again.
+
+Synthesis and layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+The new logic changed the draw of the top's synthesis at its default
+effort. The 2.0 top came out at -105.8 ps by synthesis's estimate (-49.5 ps
+before), with the rate loop's sums and comparisons mapped as long chains,
+and its layout missed setup in the flow by 79 ps on the path from
+``u_rate_loop.frequency[0]`` to ``u_ref_gen.accumulator[26]``, with the
+launch clock 77 ps after the capture. The tree bound of 54 ps that the 1.2
+top takes left -81 ps. From commit 6844ccd the tops synthesize at high
+effort, which also builds at medium and keeps the better by its own rating
+of period and area; the chain keeps medium, so its netlist does not change.
+
+==========  ============  ============  ============  ======================
+top         ef906c5,      ef906c5,      6de2d95,      flow's final, 6de2d95
+            medium (ps)   high (ps)     high (ps)     setup / hold (ps)
+==========  ============  ============  ============  ======================
+1.2         -49.4         -52.0         -66.2         +21 / +10
+2.0         -105.8        -62.0         -53.3         +12 / +15
+2.1         -52.7         -36.0         -57.4         +31 / +15
+==========  ============  ============  ============  ======================
+
+The first three columns are synthesis's estimates of the worst slack, the
+last the flow's own setup at SS and hold at FF for ``clk_core``. The chains'
+DEF files are byte-identical to those laid out at 6844ccd.
+
+Sign-off r36 and r37
+~~~~~~~~~~~~~~~~~~~~
+
+Run r35, ``make signoff`` on the layouts of 6844ccd, was stopped once the
+staging bench's ``pauses`` had found the restart fault. Run r36 laid out the
+levels of 6de2d95 in the same build folder, which had started empty at
+6844ccd, by the layout targets of ``make signoff`` (4 minutes; the chains'
+inputs did not change, and their DEF files stayed as they were), and then
+ran ``make signoff SIGNOFF_ARGS=--record`` on it (about 120 minutes beside
+CI and the proofs)::
+
+  SIGNOFF PASS spc_chain16: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN spc_chain21 (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS spc_chain: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS spc_top16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN spc_top21 (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS spc_top_eco12: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make signoff`` failed on two project checks. ``make d21-power`` read the
+logic power of 2.1 at 34.612 mW against 29.5 (open, as before). The flat
+clock measurement of the 1.2 top failed::
+
+  level      sinks     min     max    skew
+  spc_top     1980   358.8   461.5   102.7
+  all        12428   358.8   461.5   102.7
+  FAIL clk_core skew = 102.7 ps, over 100 ps
+
+The 1.2 top's register tree still took the bound of 54 ps that had mended
+its setup at medium effort. At high effort a trial layout with 20 ps met
+setup in the flow at +29 ps and passed every project measurement (flat skew
+87.3 ps), so from commit 4918c4a that top takes 20 ps. Run r37 made
+``make eco12-layouts`` and ``make eco12-checks SIGNOFF_ARGS=--record`` on the
+r36 build.
+
+=====================  ==========  ==========  ==========  ==========  ==========
+level                  setup (ps)  hold (ps)   power (mW)  flat skew   run
+=====================  ==========  ==========  ==========  ==========  ==========
+1.2 chain              +14.5       +13.0       8.01        \-          r36
+1.2 top                R37S        R37H        R37P        R37K        r37
+2.0 chain              +27.9       +15.7       7.91        \-          r36
+2.0 top                +18.7       +14.9       154.0       71.7        r36
+2.1 chain              +25.7       +14.7       7.46        \-          r36
+2.1 top                +38.4       +13.0       150.88      82.0        r36
+=====================  ==========  ==========  ==========  ==========  ==========
+
+Sign-off's mutant check kept one survivor in the new logic at the 1.2, 2.0
+and 2.1 tops (21, 21 and 22): ``skip_late``'s sign bit stuck at 1, which
+skips at a late take decided on a lag of -1 or -2 right after ``P`` moved.
+The locked benches never reach that case, and neither did the staging
+bench's runs, since each chain's stream keeps one phase against the
+generator. The run ``late_phases`` (commit f83eebb) moves each paused stream
+7/24 of a word a round over 24 rounds on four chains, 96 late takes of which
+10 are the mutant's case. It passes on the sources and the three copies and
+fails on a copy with the mutant made by hand (SLIPS +2 to +4 where the rule
+gives none, 56 to 78 outputs a chain one sample after their own). No
+survivor of r36 leaves ``ref_waited`` low, as 8 of every chain and 94 and
+97 of the tops did in r33.
+
+CI of a570643 on a clean clone with an empty HOME ran 58 steps beside r36
+and the proofs: 54 passed, and four failed when the disk filled
+(``OSError: [Errno 28] No space left on device``). Those four (``early-top``,
+``place12``, ``early-top12``, ``levels-selftest``) passed when run again in
+the same clone with the same environment once space was freed.
+
+The hand-off views of 2.0 and 2.1 (run h7, ``make d16-handoff`` and
+``d21-handoff`` on the r36 build) hold 26 files each by their manifests, and
+every arc of each top's Liberty lies within 10 ps or 5% of flat timing at
+SS, TT and FF, each self-test catching its damaged arc; the 2.1 top's LEF has its 330
+pins and outline as 2.0's. The chains' netlists, LEFs and Liberty views are
+byte-identical to those of h6. Their SPEF and GDS files differ: the 2.0
+chain's slow SPEF in its date line alone, and the GDS files were not
+examined. The 1.2 views were not written again from r37's layout.
