@@ -99,7 +99,7 @@ r33    ch21   sign-off, OPEN         +0.026      0           +0.015    0        
 r33    top21  sign-off, OPEN         +0.014      0           +0.015    0         0    2,188 um2, 46% [1]_
 r36    chain  sign-off, PASS         +0.015      0           +0.013    0         0    2,684 um2, 58%
 r36    eco12  sign-off, PASS         +0.033      0           +0.010    0         0    26,967 um2, 51%
-r37    eco12  sign-off, R37VERD      R37WNS      0           R37HOLD   0         0    R37AREA
+r37    eco12  sign-off, PASS         +0.039      0           +0.008    0         0    26,972 um2, 51%
 r36    ch16   sign-off, PASS         +0.028      0           +0.016    0         0    2,225 um2, 58%
 r36    top16  sign-off, PASS         +0.019      0           +0.015    0         0    22,864 um2, 46% [1]_
 r36    ch21   sign-off, OPEN         +0.026      0           +0.015    0         0    2,173 um2, 57%
@@ -241,7 +241,7 @@ r35  make signoff on the layouts of 6844ccd: stopped for the restart   `take_mon
 r36  layouts and make signoff of 6de2d95: PASS at 1.2 and 2.0, OPEN    `take_monitor.rst`_
      at 2.1 on power; 1.2 top's flat skew 102.7 ps
 r37  the 1.2 top at 20 ps of tree bound on the r36 build (4918c4a):    `take_monitor.rst`_
-     R37LINE
+     PASS, every project measurement passes (flat skew 87.3 ps)
 h7   hand-off views of 2.0 and 2.1 on the r36 build: every Liberty     `take_monitor.rst`_
      check passes
 ===  ===============================================================  =====================

@@ -114,16 +114,16 @@ spc_top_eco,wire_length_um,240254
 spc_top_eco12,bench_cancellation_db,39.8
 spc_top_eco12,bench_msps_min,245.733
 spc_top_eco12,bench_spur_db,-61.6
-spc_top_eco12,cell_area_um2,2147.81
+spc_top_eco12,cell_area_um2,2153.5
 spc_top_eco12,core_area_um2,52836.2
 spc_top_eco12,die_area_um2,54032.2
 spc_top_eco12,excepted_endpoints,368
 spc_top_eco12,exceptions,17
-spc_top_eco12,hold_slack_ns,0.010083
+spc_top_eco12,hold_slack_ns,0.008489
 spc_top_eco12,max_delays_ns,30.5345
 spc_top_eco12,period_ns,1
-spc_top_eco12,power_mw,182.337
-spc_top_eco12,setup_slack_ns,0.033191
+spc_top_eco12,power_mw,182.357
+spc_top_eco12,setup_slack_ns,0.038607
 spc_top_eco12,synth_cells,7744
 spc_top_eco12,timed_endpoints,17406
-spc_top_eco12,wire_length_um,263974
+spc_top_eco12,wire_length_um,263430

@@ -751,13 +751,18 @@ its setup at medium effort. At high effort a trial layout with 20 ps met
 setup in the flow at +29 ps and passed every project measurement (flat skew
 87.3 ps), so from commit 4918c4a that top takes 20 ps. Run r37 made
 ``make eco12-layouts`` and ``make eco12-checks SIGNOFF_ARGS=--record`` on the
-r36 build.
+r36 build. Its DEF is byte-identical to the trial's, whose six project
+measurements passed (flat skew 87.3 ps, flat setup +17.5 ps and hold +9.2
+ps, SRAM leads 44.5 to 65.3 ps)::
+
+  SIGNOFF PASS spc_top_eco12: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 =====================  ==========  ==========  ==========  ==========  ==========
 level                  setup (ps)  hold (ps)   power (mW)  flat skew   run
 =====================  ==========  ==========  ==========  ==========  ==========
 1.2 chain              +14.5       +13.0       8.01        \-          r36
-1.2 top                R37S        R37H        R37P        R37K        r37
+1.2 top                +38.6       +8.5        182.36      87.3        r37
 2.0 chain              +27.9       +15.7       7.91        \-          r36
 2.0 top                +18.7       +14.9       154.0       71.7        r36
 2.1 chain              +25.7       +14.7       7.46        \-          r36
