@@ -639,7 +639,8 @@ fall 4, 8 and up to 124 edges after its last take.
      - empty slots since the last take (0 to 16)
    * - ``space``
      - slots since the last empty slot taken as regular, saturating at 63.
-       It is 52 at reset, while the chain is disabled and after a stop
+       It is 52 at reset, while the chain is disabled, after a stop and
+       after a late move
    * - ``running``
      - set at a take, cleared while disabled and at a stop
    * - ``last_low``
@@ -1799,19 +1800,14 @@ same sums taken the other way round keep ``L`` above -25, so the 10-bit lag
 never wraps. That bound uses the repeats, gaps of at most 16 slots and at
 most one regular slot of the source in 53.
 
-The bound was derived while a take four edges after a stop still kept the
-old index. A chain that stopped after 16 empty slots and took again four
-edges later, over and over, then moved its index exactly one sample a slot
-even with a skip at every take, so its lag rose while the correction made the
-reference faster than one sample a slot. That needed an error more than 5.6
-samples below the set point at ``kp`` 0, and the error's range left room for
-about 10 samples of such a rise. Such a take now restarts at ``P - D``, so the
-bound of 14 stands as an upper bound with room to spare.
+A take after the 16th empty slot restarts at ``P - D``, so no staging keeps
+its index across a stop, and the bound of 14 holds with room to spare.
 
 From release 1.2 the upper bound of the delay range leaves room for this
 bound with one word to spare (see Delay range). Releases 1.0 and 1.1 accept a
 delay of up to 1,000, where a lag of 8 or more can present a word that is
-being overwritten. Such a lag needs that stop and restart cycle during a deep
+being overwritten. Such a lag needs a chain there that stops after 16 empty
+slots and takes again four edges later, over and over, during a deep
 transient of the error, and runs with streams within this specification
 reached 5 (Bampton-SPC function record, Mutant 22). It is a listed limit of
 release 1.1.
